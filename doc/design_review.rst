@@ -1,0 +1,233 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below gives the case that fails, its
+severity, the fix now in the plan, and the test or run that covers it. The
+second table holds the cases of a second review of the plan, the third the
+review of the lock-step crossbar, and the fourth the review of the reset
+changes at the top, both of which changed the architecture.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``res_ready`` registered at the partition edge, the egress moves one cycle after the station has dropped ready, so a result is lost, and one is sent twice after ready returns.
+     - high
+     - ``res_ready`` drives the egress advance directly; every other partition port stays registered.
+     - Bench run ``backpressure``: ``res<n>_ready`` toggles every cycle and stalls at random; the model checks one result per accepted word, in order.
+   * - R2
+     - The kit's 256x64 model ORs a write into the old word and drives X while idle, so a rewritten reference reads as the OR of old and new, and a held lookup reads X.
+     - medium
+     - Own models of all three SRAMs: a write replaces the word and the read output holds while idle.
+     - Bench run ``config`` rewrites a field entry with another reference and looks it up; gate-level simulation of the final netlist.
+   * - R3
+     - After the initialization sweep every entry holds key 0, so a field value of 0 installed in way 1 also matches the empty way 0.
+     - medium
+     - A way matches only when its key is equal and at least one of its references is valid.
+     - Bench run ``config``: field value 0 in each way for vNIC, protocol and a port.
+   * - R4
+     - With an equality compare of bitmap and mask, a packet in flight while a clause is added to a rule misses, although the old and the new rule both match it.
+     - medium
+     - A conjunction is a candidate when ``bitmap & mask == mask`` with a nonzero mask; the interface specification states that references are added before a mask grows and removed after it shrinks.
+     - Bench run ``config``: rule changes under traffic in both orders of the writes, checked against the model.
+   * - R5
+     - A packet with six updates in one bank builds a queue backlog, so a later conflict-free packet leaves late and breaks the 20-cycle latency.
+     - medium
+     - The ingress holds one cycle for each update beyond two per bank, counted after the lookup, so the excess falls on the conflicting packet.
+     - Bench run ``conflicts`` measures the latency of conflict-free packets that follow conflicting ones; goal at most 20.
+   * - R6
+     - A core reset in mid-traffic reaches stations and partitions through registered stages, so ``desc<n>_ready`` stays high for a few cycles of reset and words are accepted and then lost; after release a station accepts a word during the partition's sweep.
+     - high
+     - ``desc<n>_ready`` and ``res<n>_valid`` are gated at the ports by a port gate that ``core_rst_n`` clears directly; loss of lock clears the core reset synchronizer and closes the ports at the next edge; the stations keep ready low until the partitions have finished their sweeps. The review of the reset changes (below) narrowed this fix for lock loss and for ``dma_n_valid``.
+     - Bench runs ``reset_core``, ``reset_dma`` and ``reset_ref``, each in mid-traffic with a word offered in the first cycle after the reset ends.
+   * - R7
+     - Twelve references of one packet in one bank keep the crossbar busy for six cycles while the next two packets' lookup results arrive and overwrite the pending references.
+     - high
+     - A reference buffer in front of the crossbar holds every packet past the ingress; the ingress stall comes from the per-bank counts.
+     - Bench run ``conflicts``: twelve references in one bank followed by packets at full rate.
+   * - R8
+     - A forced scrub that reads a word in the cycle in which an update writes it writes back the stale copy, so the packet's later update sees zero and the rule misses.
+     - high
+     - The scrub is an operation of the bank pipeline like an update, forwarded to and from its neighbours; its interval is a register.
+     - Bench run ``epoch``: short scrub interval, epoch preset near the wrap, updates to the scrubbed word on both sides of the scrub.
+   * - R9
+     - With ``NUM_BANKS`` below 16, a command or reference that names a missing bank either hangs the result stream or aliases to another conjunction and gives a false hit.
+     - medium
+     - Such commands and field-table writes are rejected with an error result.
+     - Bench run ``config`` at the default size; a separate simulation at ``NUM_BANKS`` = 8 (``tests/run_banks8.sh``).
+   * - R10
+     - Macros with all pins on one edge block M1 to M4: eight bank groups side by side leave under 1 um between them, two facing columns of six field tables need 252 um of a 230 um outline, and no horizontal wire crosses a macro column.
+     - high
+     - Short macro columns above and below a mid-height crossbar channel, in facing pairs; the partition width is derived again (about 190 to 200 um).
+     - Partition floorplan script and layout picture; the floorplan check of macro orientation and pin edges; the global-route congestion map of the mid-height channel.
+   * - R11
+     - Macro power alone is about 1.9 W/mm2 in a partition; with VDD and VSS alternating on a 50 um pitch the top's drop is about 3%, over its 2% share.
+     - high
+     - VDD and VSS each on their own 40 um pitch, interleaved; the PLL's pads lie over the PLL, off the array. The split stays top 2.0%, partition 1.0%, PLL rail 2.0%.
+     - Sign-off ``ir`` at both levels with the bumps as power sources; a script that adds the two levels' worst drop per rail.
+   * - R12
+     - Partition port delays of 321 ps leave the partition 372 ps and the top 321 ps, which fill the whole period and leave nothing for OCV or for the clock offset between the top's link registers and the partition's port registers, so flat timing fails setup on outputs and hold on about 560 inputs.
+     - medium
+     - Partition port delays of 428 ps (60%), and the top's link registers clocked within 50 ps of the partitions' port registers.
+     - Flat timing across both levels with extracted parasitics, setup at SS and hold at SS and FF, in both modes.
+   * - R13
+     - The SRAM inputs need about 50 ps of hold at every corner, which can take several buffers on each of over 3,000 inputs a partition; neither the cell count nor the channels allowed for them.
+     - medium
+     - Placed counts include hold buffers; SRAM clock pins are taken from the tree ahead of the registers that drive them, or delay cells are allowed; the channels are sized for the buffers.
+     - Cell counts by kind after placement and routing in the run records, hold buffers per partition, sign-off hold at FF.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 30 37
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - The core clock exists only inside the block, so the NIC, which has only the reference clock, cannot launch or sample the links within a known part of the 714 ps period.
+     - An output ``core_clk_out`` on the north edge carries the core clock, tapped at the latency of the link registers; the link budgets count from that arrival.
+     - Sign-off timing of the link ports against the forwarded clock; port skew of the link registers.
+   * - S2
+     - A reset or lock dropout shorter than one cycle releases the synchronizer and opens the port gates one cycle before the last distribution stage has reset the stations, so a word is accepted and then erased.
+     - The port gates stay closed from the asynchronous assertion until every distribution stage has released, and then until the partitions' sweeps are over.
+     - Bench run ``reset_core`` with a pulse shorter than one core cycle and a word offered in every cycle.
+   * - S3
+     - With every packet giving one bank three updates, the bank is never idle, so every scrub visit is forced; each leaves one update queued, and the queues and the reference buffer overflow after about 0.6 s.
+     - Each forced scrub holds the ingress one cycle, and the ingress also holds whenever the reference buffer or the result queue lacks room for the words in flight.
+     - Bench run ``conflicts`` with a short scrub interval and one bank busy in every cycle.
+   * - S4
+     - The plan did not say what ``ref_rst_n`` alone does to the divider register; clearing it would move the core clock under live traffic.
+     - The divider register has no reset and always samples ``pll_div``; ``ref_rst_n`` alone affects only ``pll_lock``.
+     - Bench run ``reset_ref`` checks that core traffic continues and ``pll_lock`` recovers.
+   * - S5
+     - With the NIC holding valid high, both descriptor stations fill with two words each, so each word spends three cycles in a station and the latency reaches 24 cycles.
+     - ``desc<n>_ready`` is paced to the partition's two-cycle acceptance and stays low while an earlier word waits in a station.
+     - Bench run ``workload`` holds valid high on all four ports and prints the longest latency.
+
+Review of the lock-step crossbar
+--------------------------------
+
+The partition replaced sixteen independent bank queues with a four-slot
+reference buffer whose head slot all banks work on in lock step. The change
+was reviewed from the requirements, the plan and this specification, with
+directed and random partition runs (about 110,000 checked words) and no
+functional fault found. The cases below are the faults it did find.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The plan still described per-bank queues and a tracker that keeps the banks that owe updates, and promised a pipeline table that it lacked. A packet with twelve references in bank 0 leaves banks 1 to 15 idle for ten cycles, which per-bank queues would not, although results leave in order either way, so nothing changes at the ports.
+     - medium
+     - The plan describes the lock-step slot, its length and hold rules, and gives the pipeline by edge. The requirement's per-bank queues are the per-bank reference lists of the head slot and the buffer.
+     - This document and the plan; bench run ``conflicts``.
+   * - A2
+     - The top takes 5 cycles, not 4, so the budget split was wrong. Under forced scrubs a conflict-free packet can reach 20 cycles, exactly the limit, and the bench did not measure those packets.
+     - medium
+     - Budget set to top 5 and partition at most 15. A bench run keeps one bank busy with two updates from every packet at a short scrub interval and holds those packets to 20 cycles.
+     - Bench run for forced scrubs under conflict-free traffic.
+   * - A3
+     - The specification said a scrub writes the tag ``EPOCH ^ 0x80000000``; the banks write the epoch of the newest packet that reached them. Results are unaffected, since a visited word has empty bitmaps, but an ``ACC_READ`` shows the difference.
+     - low
+     - The specification states that the age and the written tag follow the newest packet's epoch in the banks.
+     - Interface specification, section on epochs and scrubbing.
+   * - A4
+     - The hold of one cycle per update beyond two, summed over banks, charges more than lock step needs: 4 + 4 + 4 references in three banks take a 4-cycle slot but hold the port 8 cycles.
+     - low
+     - None. The hold is what the requirements state; the throughput it leaves unused is not required.
+     - Bench run ``conflicts``.
+
+Review of the reset changes at the top
+--------------------------------------
+
+The top changed the plan's reset scheme because the locked 0.7 ns bound on
+an asynchronous input, less the 320 ps and 420 ps output delays, left no room
+for the plan's paths from the core reset synchronizer at the die centre, or
+from the south-edge ``dma_rst_n`` pin, to the north-edge ports. Each link got
+its own port gate, cleared by ``core_rst_n`` beside its ports; the DMA reset
+travels north with the bus; ``pll_lock`` became a register; and shift mode
+holds the resets inactive. The change was reviewed with the project's bench,
+224 core reset and lock dropout episodes at 14 phases, 160 DMA reset pulses
+and six divider changes under traffic. Ordinary core resets and the DMA
+reset behaved as specified in every case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - When the PLL loses lock under traffic, the ports close one core edge later, so a port with ready high takes one word at that edge while the core is already in reset, and the word is erased. This is R6's case again, limited to one word a port.
+     - medium
+     - The interface specification requires the NIC to hold every ``desc<n>_valid`` low from before a ``pll_div`` change until the links reopen. A spontaneous loss of lock can still cost one word a port; closing the ports at once does not fit the bound, since the PLL's lock delay alone is 337 ps at SS against 380 ps for the whole path.
+     - Bench run ``resets`` with a divider change under traffic that follows the rule. The spontaneous case stays a listed weakness.
+   * - B2
+     - The four-state check failed on the good RTL: ``pll_lock`` is unknown until the first reference edge and ``dma_n_valid`` until the third DMA edge, because their registers have no asynchronous reset; and its must-fail patch no longer applied.
+     - medium
+     - The check samples each control output once its clock has run the edges that its reset needs; the must-fail patch is written against the registered ``pll_lock``.
+     - ``tools/four_state.sh`` and its must-fail case.
+   * - B3
+     - The bench sampled ``dma_rst_n`` only at edges, so a pulse between two edges was invisible to it, and each reset was applied at one phase and one width only.
+     - medium
+     - The bench tracks each reset by its events, with pulses shorter than a cycle at several phases.
+     - Bench run ``resets``.
+   * - B4
+     - The plan, the interface specification and this table still described the old scheme, and said that the scan chains control every reset in test mode, where the bypass hands each reset to its port.
+     - low
+     - The documents describe the new scheme.
+     - This table, the plan and the interface specification.
+   * - B5
+     - The core reset row said the ports fall at once, while the constraints allow up to 0.7 ns from the pin, so a fall just before an edge can be seen from the next edge.
+     - low
+     - The core reset row carries the same caveat as the DMA row.
+     - Interface specification, section on resets.
+
+Status of the covering tests
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Findings
+     - Status
+   * - R1 to R9, S2 to S5, A2, B1, B3
+     - The bench runs named above pass at both levels in the sign-off bench (16 of 16 runs), and at ``NUM_BANKS`` = 8 for R9 (``make banks8``).
+   * - R2
+     - Gate-level simulation of the final netlists passes at both levels (partition r15, top t14).
+   * - R10
+     - The partition floorplan places its macros in short columns around a 19.4 um mid-height channel (run record of the partition's routing); the floorplan check passes at both levels.
+   * - R11
+     - Open. The partition's own drop is 0.65% (r15). On the rebuilt grid sign-off reads 3.94% on VDD and 4.23% on VSS at the top (t15); the project's drop check, which feeds each partition over its supply pins, reads 1.63% and 3.30% at the top and 2.28% and 3.92% with the partition (``make check-top-ir`` on t16). VDD passes there; VSS is open at the spine's north edge. The PLL rail reads 0.013% (t15). See the pending list.
+   * - R12
+     - Partition port delays are 428 ps; the top's link registers are clocked 27 ps before the partitions' port registers at SS and FF (top flow t14). Flat timing across both levels with each level's parasitics passes in both modes: setup +21.2 ps at SS, hold +3.6 ps at FF (``make check-flat`` on t16 and r15), and every partition port group keeps within its budget, by 34.3 ps at least (``make check-budgets`` on t16 and r15).
+   * - R13
+     - Hold buffers by kind are in the run records: 53 at SRAM inputs in the partition (r14), with the SRAM clocks led by about 80 ps.
+   * - S1
+     - ``core_clk_out`` is tapped within 3.3 ps (SS) of the link registers' mean (top flow t12).
+   * - A1, A3, A4, B2, B4, B5
+     - Documents and checks changed as stated; the four-state check and its bad case pass.
