@@ -1,0 +1,55 @@
+# Equivalence targets
+
+EQUIV := $(BUILD)/equiv
+EQUIV_THREADS := 6
+EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Give up on a proof after 20 minutes
+# Each level proves in under a minute, so a run this long has gone wrong.
+EQUIV_WALL := 1200
+
+# Prove another netlist in place of the flow's last one
+EQUIV_NETLIST ?=
+
+# Cells and memories, by function only
+EQUIV_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
+	$(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+	$(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+EQUIV_MACRO_LIBS := $(foreach macro,fakeram_256x64 fakeregfile_64x64 fakeram7_128x64,$(EQUIV_LIB_DIR)/$(macro).lib)
+
+# Proof of one level: $(call prove,TOP,WORK_DIR,OPTIONS)
+# The scan outputs are driven by the chains only after the stitch, so they
+# are taken off both designs; scan_en is held low by the job.
+prove = python3 tools/equiv/prove.py --top $(1) --template tools/equiv/$(1).job --work $(2) \
+	--layout $(LAYOUT) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) --remove-port scan_out $(3)
+
+# Inputs of each level
+# The partition's RTL gives the top only the ports of its black box.
+PORT_EQUIV_INPUTS = --synth $(PORT_NETLIST) --results $(PORT_RESULTS) --final $(PORT_FINAL)/acl_port.v \
+	$(addprefix --lib ,$(EQUIV_CELL_LIBS) $(EQUIV_MACRO_LIBS)) $(PORT_RTL)
+TOP_EQUIV_INPUTS = --synth $(TOP_NETLIST) --results $(TOP_RESULTS) $(if $(TOP_FINAL),--final $(TOP_FINAL)/groningen_acl.v) \
+	$(addprefix --lib ,$(EQUIV_CELL_LIBS)) --blackbox acl_port $(filter-out rtl/port/acl_port.sv,$(TOP_RTL)) rtl/port/acl_port.sv
+
+.PHONY: equiv equiv-acl_port equiv-groningen_acl equiv-check-bad
+
+equiv: equiv-acl_port equiv-groningen_acl
+
+# Partition, with the memories compared at their pins
+equiv-acl_port:
+	@$(call prove,acl_port,$(EQUIV)/acl_port,$(if $(EQUIV_NETLIST),--netlist $(EQUIV_NETLIST)) $(PORT_EQUIV_INPUTS))
+
+# Top, with the partitions and the PLL compared at their pins
+equiv-groningen_acl:
+	@$(call prove,groningen_acl,$(EQUIV)/groningen_acl,$(if $(EQUIV_NETLIST),--netlist $(EQUIV_NETLIST)) $(TOP_EQUIV_INPUTS))
+
+# The partition's netlist with one AND gate turned into an OR, which must fail
+# Only exit 1, a difference, counts as caught; a refused or undecided job does not.
+equiv-check-bad:
+	@mkdir -p $(EQUIV)/bad
+	sed '0,/^\( *\)AND2x2_ASAP7_75t_\([A-Z]*\) /s//\1OR2x2_ASAP7_75t_\2 /' $(PORT_NETLIST) > $(EQUIV)/bad/acl_port.v
+	@if cmp -s $(PORT_NETLIST) $(EQUIV)/bad/acl_port.v; then echo "equiv: no AND gate to change"; exit 1; fi
+	@echo "equiv: acl_port with one gate changed, expected to fail"
+	@$(call prove,acl_port,$(EQUIV)/bad/work,--netlist $(EQUIV)/bad/acl_port.v $(PORT_EQUIV_INPUTS)); \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equiv: the changed netlist failed, as it must"; \
+	else echo "equiv: the changed netlist gave exit $$status, not a difference"; exit 1; fi

@@ -1,0 +1,18 @@
+# Simulation targets
+
+.PHONY: banks8 four-state four-state-bad
+
+# Bench tests at NUM_BANKS = 8, in the simulator
+banks8:
+	tools/run_banks8.sh
+
+# No control output unknown after reset, four-state simulator
+four-state:
+	tools/four_state.sh
+
+# The same check on an RTL copy whose pll_lock is left unknown must fail on unknown samples
+four-state-bad:
+	@if tools/four_state.sh tests/cases/four_state/pll_lock_ungated.patch > $(BUILD)/four_state_bad.log 2>&1; then \
+		echo "four state: the check passed on the bad case"; exit 1; fi
+	@grep -q "unknown" $(BUILD)/four_state_bad.log || { tail -5 $(BUILD)/four_state_bad.log; echo "four state: the bad case failed for another reason"; exit 1; }
+	@echo "four state: the bad case failed, as it must"
