@@ -1,0 +1,247 @@
+# acl_port clock tree completion and repair
+
+source $::env(PORT_FLOW_DIR)/count.tcl
+set block [ord::get_db_block]
+
+# Find the buffer that drives a clock net, if any
+proc clock_buffer_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Find the leaf buffers of each register tree, by the net at its root
+# Gated clocks have trees of their own; an SRAM must stay on the tree of
+# the net it was taken from.
+set leaves_of [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf* [$inst getName]]} continue
+  set net [[$inst findITerm A] getNet]
+  while {[set driver [clock_buffer_driver $net]] ne ""} {
+    set net [[$driver findITerm A] getNet]
+  }
+  dict lappend leaves_of [$net getName] $inst
+}
+
+# Hang each SRAM on the register tree
+# An SRAM gets a buffer of its own at its clock pin, fed first from the
+# input net of the nearest leaf buffer of its own tree. Its 25 fF pin makes
+# that buffer slower than a leaf, and the registers that drive it often
+# hang on another branch.
+set pins_of [dict create]
+set root_of [dict create]
+set nearest_leaf [dict create]
+set buffer_of [dict create]
+foreach pin $::sram_clock_pins {
+  lassign $pin inst_name pin_name net_name
+  dict lappend pins_of $inst_name $pin_name
+  dict set root_of $inst_name $net_name
+}
+dict for {inst_name pin_names} $pins_of {
+  set inst [$block findInst $inst_name]
+  set box [[$inst findITerm [lindex $pin_names 0]] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # Find the nearest leaf buffer of the SRAM's own tree
+  set root [dict get $root_of $inst_name]
+  if {![dict exists $leaves_of $root]} {
+    error "cts: no tree was built on $root, the clock net of $inst_name"
+  }
+  set nearest ""
+  set best 1e18
+  foreach leaf [dict get $leaves_of $root] {
+    set leaf_box [$leaf getBBox]
+    set distance [expr {abs(([$leaf_box xMin] + [$leaf_box xMax]) / 2 - $x) + abs(([$leaf_box yMin] + [$leaf_box yMax]) / 2 - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  dict set nearest_leaf $inst_name [$nearest getName]
+
+  # Connect the pins to the leaf's input and put a buffer at them
+  set branch [[$nearest findITerm A] getNet]
+  set pins {}
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $branch
+    lappend pins [get_pins $inst_name/$pin_name]
+  }
+  set cell [expr {[llength $pins] > 1 ? "BUFx16f_ASAP7_75t_SL" : "BUFx12_ASAP7_75t_SL"}]
+  insert_buffer -buffer_cell $cell -load_pins $pins \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name sram_clock -net_name sram_clock
+  set buffer [[[$inst findITerm [lindex $pin_names 0]] getNet] getFirstOutput]
+  dict set buffer_of $inst_name [[$buffer getInst] getName]
+}
+puts "cts: [dict size $pins_of] SRAMs hung on the register tree"
+detailed_placement
+estimate_parasitics -placement
+
+# Find the late clock arrival at a pin
+proc late_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+# Feed a clock input from higher up the tree
+# The input moves to the net at which the predicted offset of the cells
+# behind it comes nearest the target.
+proc feed_from_above {inst pin_name offset target} {
+  set iterm [$inst findITerm $pin_name]
+  set input_arrival [late_arrival [$inst getName]/$pin_name]
+  set choice ""
+  set gap [expr {abs($offset - $target)}]
+  set driver [clock_buffer_driver [$iterm getNet]]
+  while {$driver ne ""} {
+    set predicted [expr {$offset - ($input_arrival - [late_arrival [$driver getName]/A])}]
+    if {abs($predicted - $target) >= $gap} break
+    set gap [expr {abs($predicted - $target)}]
+    set choice [[$driver findITerm A] getNet]
+    set driver [clock_buffer_driver $choice]
+  }
+  if {$choice ne ""} {
+    $iterm disconnect
+    $iterm connect $choice
+  }
+  return $choice
+}
+
+# Move each SRAM's buffer up the tree until the SRAM leads its registers
+# The SRAM inputs need 50 ps of hold at every corner. Clocking an SRAM
+# ahead of the registers around it saves hold buffers at its inputs, for
+# setup time on the paths into it; SRAM_CLOCK_LEAD sets the lead, in ps at
+# the slow corner. Each step up the tree skips one buffer, so the lead is
+# met as nearly as the tree's levels allow.
+set lead $::env(SRAM_CLOCK_LEAD)
+dict for {inst_name leaf_name} $nearest_leaf {
+  set buffer [$block findInst [dict get $buffer_of $inst_name]]
+  set pin_name [lindex [dict get $pins_of $inst_name] 0]
+  set offset [expr {[late_arrival $inst_name/$pin_name] - [late_arrival $leaf_name/Y]}]
+  feed_from_above $buffer A $offset [expr {-$lead}]
+}
+
+# Read the constraints again with the tree built
+# Port delays now count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/acl_port.flow.sdc
+source $::env(PROJECT_DIR)/constraints/acl_port.derate.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the registers on the link ports
+# Their clock arrivals must stay near the mean of all registers, since the
+# port delays count from that mean. Scan ports are timed in shift mode only.
+set link_ports {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_name $port]]} {
+    lappend link_ports $port
+  }
+}
+set port_registers [dict create]
+foreach pin [get_fanout -from $link_ports -endpoints_only -flat] {
+  if {[get_property $pin direction] eq "input"} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+set link_ports {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_name $port]]} {
+    lappend link_ports $port
+  }
+}
+foreach pin [get_fanin -to $link_ports -startpoints_only -flat] {
+  if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
+    dict set port_registers [get_full_name $cell] 1
+  }
+}
+
+# Group the port registers by the clock gate above them
+# The tree builder hangs a gate at the level of a leaf and puts its own
+# buffers below it, so a gated register comes one or two buffers later than
+# a free one.
+set gated_registers [dict create]
+foreach name [dict keys $port_registers] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set net [$clock_pin getNet]
+  while {[set driver [clock_buffer_driver $net]] ne ""} {
+    set net [[$driver findITerm A] getNet]
+  }
+  set gate_output [$net getFirstOutput]
+  if {$gate_output eq "NULL"} continue
+  set gate [$gate_output getInst]
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    dict lappend gated_registers [$gate getName] $name/CLK
+  }
+}
+
+# Measure the mean clock arrival of the registers
+set total 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match ICG* $master] || [string match fake* $master]} continue
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+set mean_arrival [expr {$total / $count}]
+
+# Move each gate up the tree until its port registers meet the mean
+set reports $::env(REPORTS_DIR)
+set report [open $reports/4_port_gates.txt w]
+puts $report "Clock gate, port registers, their mean offset from all registers before and after (ps), net feeding the gate"
+dict for {gate_name pins} $gated_registers {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [late_arrival $pin]}]
+  }
+  set offset [expr {$total / [llength $pins] - $mean_arrival}]
+  set choice [feed_from_above [$block findInst $gate_name] CLK $offset 0.0]
+  estimate_parasitics -placement
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [late_arrival $pin]}]
+  }
+  set moved [expr {$choice eq "" ? "unchanged" : [$choice getName]}]
+  puts $report [format "%-40s %4d %6.1f %6.1f  %s" $gate_name [llength $pins] $offset [expr {$total / [llength $pins] - $mean_arrival}] $moved]
+}
+close $report
+
+# Report the tree before repair
+report_clock_latency -digits 1 > $reports/4_clock_latency.txt
+report_clock_skew -digits 1 >> $reports/4_clock_latency.txt
+report_worst_slack -max -digits 1 > $reports/4_slack_before_repair.txt
+report_worst_slack -min -digits 1 >> $reports/4_slack_before_repair.txt
+report_tns -digits 1 >> $reports/4_slack_before_repair.txt
+
+# Repair setup and hold at both corners, hold on the estimate's margin
+set ::env(HOLD_SLACK_MARGIN) $::env(ESTIMATE_HOLD_MARGIN)
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# Report timing and cells after repair
+estimate_parasitics -placement
+report_stage_timing $reports 4
+report_clock_latency -digits 1 >> $reports/4_clock_latency.txt
+report_clock_skew -digits 1 >> $reports/4_clock_latency.txt
+count_cells $reports/4_cells.txt "after the clock tree and its repair"
+
+# Compare each SRAM's clock with the nearest leaf of the register tree
+# A positive offset means the SRAM is clocked later than the registers
+# around it, which costs hold buffers at its inputs.
+set report [open $reports/4_sram_clocks.txt w]
+puts $report "SRAM clock pin, arrival at the slow corner, offset to the nearest leaf buffer's output (ps)"
+dict for {inst_name leaf_name} $nearest_leaf {
+  set leaf_arrival [late_arrival $leaf_name/Y]
+  foreach pin_name [dict get $pins_of $inst_name] {
+    set arrival [late_arrival $inst_name/$pin_name]
+    puts $report [format "%-60s %6.1f %6.1f" $inst_name/$pin_name $arrival [expr {$arrival - $leaf_arrival}]]
+  }
+}
+close $report

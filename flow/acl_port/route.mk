@@ -1,0 +1,6 @@
+# acl_port routing settings
+
+# Global route
+# The hooks set the layers and report the repaired routes.
+export PRE_GLOBAL_ROUTE_TCL = $(PORT_FLOW_DIR)/groute_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PORT_FLOW_DIR)/groute_post.tcl
