@@ -1,0 +1,6 @@
+# M8 and M9 resistance
+
+# Give the bump straps the extraction rules' resistance
+# The platform leaves M8 and M9 without one, which stops the drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
