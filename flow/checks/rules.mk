@@ -1,0 +1,52 @@
+# Sign-off and integration targets
+
+SIGNOFF_JOBS ?= 4
+LEVELS := acl_port groningen_acl
+# Steps joined by + run side by side, so no two of a group share a build folder
+CI_STEPS ?= bench-acl_port+bench-groningen_acl+port-layout \
+	banks8+four-state-both+checks-bad+early-acl_port+layout-acl_port+scan-shift-acl_port+scan-faults+equiv-acl_port \
+	top-layout \
+	early-groningen_acl+layout-groningen_acl+floorplan-check+top-check-bad+check-top-ir-bad+equiv-groningen_acl+scan-shift-groningen_acl
+
+.PHONY: ci port-layout top-layout four-state-both $(addprefix layout-,$(LEVELS)) bench $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS)) signoff $(addprefix signoff-,$(LEVELS))
+
+# Integration run: every step, then a count
+ci:
+	@flow/checks/ci.sh $(CI_STEPS)
+
+# Each level's flow to GDS, with the placed design for the early checks and the views for the top
+port-layout:
+	$(MAKE) --no-print-directory port-final
+	$(MAKE) --no-print-directory port-groute
+	$(MAKE) --no-print-directory port-abstract
+
+top-layout:
+	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-groute
+
+# The four-state check and its bad case share a folder
+four-state-both:
+	$(MAKE) --no-print-directory four-state
+	$(MAKE) --no-print-directory four-state-bad
+
+# The layout checks of sign-off on the routed design; items that signoff/pending lists leave the run open
+LAYOUT_CHECKS := placement,macros,grid,routing,slack,sdc,constrained,exceptions
+$(addprefix layout-,$(LEVELS)): layout-%:
+	signoff run signoff/$*.toml --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/$*.layout -j $(SIGNOFF_JOBS)
+
+# Lock, design, bench, coverage and mutants at one level
+bench: $(addprefix bench-,$(LEVELS))
+$(addprefix bench-,$(LEVELS)): bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.bench -j $(SIGNOFF_JOBS)
+
+# Constraints and taps on the placed design
+early-acl_port: $(BUILD)/acl_port/groute/acl_port.def
+	signoff run signoff/acl_port.toml --early $< --out $(BUILD)/signoff/acl_port.early -j $(SIGNOFF_JOBS)
+
+early-groningen_acl: $(BUILD)/groningen_acl/groute/groningen_acl.def
+	signoff run signoff/groningen_acl.toml --early $< --out $(BUILD)/signoff/groningen_acl.early -j $(SIGNOFF_JOBS)
+
+# Whole sign-off, partition first
+signoff: signoff-acl_port signoff-groningen_acl
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_JOBS)
