@@ -1,0 +1,342 @@
+acl_port clock tree, routing and sign-off
+=========================================
+
+These runs took the partition from placement through the clock tree, global
+and detailed routing, a timing repair on extracted wires, filler cells, the
+GDS and the abstract, at 714 ps with setup at the slow corner and hold at
+the slow and fast corners. The targets are ``make port-cts``, ``make
+port-grt``, ``make port-route``, ``make port-final``, ``make port-abstract``
+and ``make port-picture-route``. The RTL changed between runs, so the cell
+counts below move with it as well as with the flow.
+
+.. image:: acl_port_route.png
+   :width: 320
+
+Clock tree
+----------
+
+The tree is built of SLVT buffers (BUFx4 to BUFx16f). In r12 its
+estimated latency at the clock tree stage was 258 to 274 ps with 16 ps of
+skew. At sign-off the mean clock arrival at the registers is 278 ps at the
+slow corner and 178 ps at the fast corner, against the partition's budget
+of 400 ps, with 37 ps of skew and 18 ps among the port registers.
+
+The SRAM clock pins are taken off the clock net before the tree is built,
+so the tree builder gives them no leaves of their own. Afterwards each SRAM
+gets a buffer at its clock pin (both clocks of an accumulator bank share
+one), fed from the register tree above the nearest leaf of the SRAM's own
+clock net. The buffer then steps up the tree until the SRAM is clocked
+about ``SRAM_CLOCK_LEAD`` ahead of that leaf, because every SRAM input needs
+50 ps of hold at every corner (finding R13 of the design review).
+
+Left on the tree as leaves, the SRAMs were clocked 15 to 40 ps after the
+registers that drive them. The lead was chosen on one placement, at the
+clock tree stage, with estimated wires and hold repaired with 10 ps in
+hand:
+
+.. list-table:: SRAM clock lead at the clock tree stage, one placement
+   :header-rows: 1
+
+   * - Lead asked (ps)
+     - Earliest SRAM offset (ps)
+     - Hold buffers
+     - Setup WNS (ps)
+   * - 15
+     - -25
+     - 3,401
+     - +4.6
+   * - 35
+     - -41
+     - 1,743
+     - +1.3
+   * - 45
+     - -51
+     - 1,725
+     - +14.2
+   * - 60
+     - -74
+     - 1,045
+     - +10.4
+   * - 80
+     - -98
+     - 653
+     - +22.5
+
+An earlier SRAM clock helps setup too, because the SRAM read paths, with
+240 ps of clock to output, are longer than the paths into the SRAMs. The
+flow uses 80 ps. Because the tree's levels are coarse and the estimates
+slower than the routed tree, the SRAM clock pins of r12 arrive 20 to 190 ps
+ahead of the registers' mean at the slow corner, and the SRAM inputs take
+72 hold buffers.
+
+Routing
+-------
+
+The first complete route (r1) left 14 violations, all on M4:
+
+::
+
+    Metal Spacing  gen_bank[8].u_bank.u_accumulator.u_macro  gen_bank[9].u_bank.u_accumulator.u_macro  M4
+    Metal Spacing  net gen_field[3].u_lookup._0058_  gen_field[3].u_lookup.gen_way[1].u_table.u_macro  M4
+
+Every macro blocks M4 up to its edges and has pins within 0.05 um of them,
+and stacked macros stood on adjacent grid lines, 0.03 um apart. The macro
+script now keeps two grid steps (0.096 um) between stacked macros, and
+every later route closed with no violation.
+
+Before r1 the placement's global route had 400 tracks of overflow, nearly
+all in the 1.08 um strip between the core's top edge and the die edge over
+bank columns 2 and 3. Those columns abut, so the 47 nets shared between the
+odd banks of bank channels A and B (logic that synthesis shares between
+banks) can cross only there or through the mid channel. The macro halves
+now stop 1.1 um short of the core's edges, which took the overflow to 57
+and narrowed the mid channel from 22.0 to 19.4 um. Its busiest cut now
+uses 71% of its tracks.
+
+Global route reports its overflow against the capacity left after its 25%
+layer adjustment. In every run each such gcell edge still had free
+tracks, and detailed routing closed.
+
+Scan
+----
+
+From r6 on, every flop becomes an SDFH after the floorplan, and the eight
+chains are stitched by location after global placement (the placement
+without pins is skipped, since the pins are placed with the floorplan).
+Scan added 780 um2 and raised the hold buffers from 1,345 to 3,680, most on
+the shift paths from flop to flop, which the flow times with ``scan_en``
+free.
+
+From r13 on the stitch ends each chain in an AND gate with ``scan_en``, so
+the scan outputs stay low in functional mode. Port buffers are placed
+before the chains exist, when the scan outputs are still tied, so r13 failed
+sign-off's ``port_buffers`` on all eight of them; the placement hook now
+puts a buffer on every output that a logic cell drives (r14).
+
+Estimates and the repair on extracted wires
+-------------------------------------------
+
+With scan, r6 missed the period by 12.7 ps once extracted, on the
+descriptor inputs:
+
+::
+
+    u_ingress.input_data[64]  setup -12.7 ps (slow)  desc_data[64] -> input445 (HB1xp67) -> 6 hold buffers, 235 ps
+    u_ingress.input_data[64]  hold  +38.2 ps (fast)
+
+The estimates before routing put more wire load on the clock nets than
+extraction finds (in r9, 3.6 pF against 3.0 pF in all, and 32.9 fF against
+21.6 fF on ``clknet_1_0_0_clk``), so the registers' latencies read 35 to
+50 ps longer and their offsets from one another differ. Hold was padded
+against offsets that the routed tree doesn't have, and the port paths, on
+which hold repair pads one side and the 428 ps budget bounds the other,
+lost their setup. The route step now repairs setup and hold on the
+extracted wires, with the constraints read again so that port delays count
+from the mean clock arrival of the extracted tree, and reroutes the
+changed nets (r7). The stages before it repair only hold misses of more
+than 10 ps, and the repair on extracted wires keeps 10 ps of hold and 5 ps
+of setup in hand (r8).
+
+In r9 sign-off found three pins over the 320 ps slew limit after that
+repair (``rebuffer1207/Y 0.3424 ns``), so it now repairs slew and load on
+the extracted wires first (r10). In r11 the hold repair resized 521 cells
+and left one path 2.6 ps short once the changed nets were rerouted:
+
+::
+
+    gen_field[1].u_lookup.way_address[13]  setup -2.6 ps  u_ingress.input_data[91] -> _0896_ (INVx1, 221 ps slew) -> ...
+
+The repair therefore runs twice, each round on a fresh extraction (r12);
+the second round changed 186 cells against 2,944 in the first.
+
+Static IR drop
+--------------
+
+Until r13 the sign-off ``ir`` check could not run (see below). An estimate
+with the SRAM powers of the plan (2.5, 2.0 and 1.2 mW), the other cells at
+the timer's default activity (130 mW in all) and every M5 strap as a source
+gave 1.15% on VDD and 1.68% on VSS with straps every 5.4 um, against the
+partition's 1.0%. The worst points were the ends of rows cut short beside a
+macro, which reach only the straps on their own side. With straps every
+2.7 um the same estimate gives 0.56% and 0.50% on r9 and 0.62% and 0.61% on
+r12, and sign-off found 0.65% on r13 and r14.
+
+Runs
+----
+
+.. list-table:: Figures after routing, slow corner setup, worst of both corners for hold (ps)
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - WNS
+     - Hold
+     - Hold buffers (SRAM, ports, other)
+     - Router violations
+     - Cells
+   * - r1
+     - first route, SRAMs fed from their leaf's input, macros abutting
+     - +33.1 (global route)
+     - +12.0 (global route)
+     - 1,779 (443, 387, 949)
+     - 14
+     - 35,958
+   * - r2
+     - macros 0.096 um apart, SRAMs fed two levels up, new netlist with clock gates
+     - +22.0
+     - +9.3
+     - 1,600 (264, 390, 946)
+     - 0
+     - 31,210
+   * - r5
+     - SRAM clock lead of 80 ps
+     - +18.6
+     - +13.0
+     - 1,345 (130, 592, 623)
+     - 0
+     - 31,239
+   * - r6
+     - scan swap and stitch
+     - -12.7
+     - +7.3
+     - 3,680 (273, 707, 2,700)
+     - 0
+     - 34,197
+   * - r7
+     - repair on extracted wires
+     - +0.1
+     - +13.4
+     - 4,340 (286, 707, 3,347)
+     - 0
+     - 34,857
+   * - r8
+     - hold margin of -10 ps before routing, setup margin of 5 ps
+     - +10.6
+     - +13.5
+     - 3,519 (280, 466, 2,773)
+     - 0
+     - 34,041
+   * - r9
+     - M5 straps every 2.7 um
+     - +1.9
+     - +12.0
+     - 3,288 (8, 431, 2,849)
+     - 0
+     - 33,895
+   * - r10
+     - slew and load repaired on extracted wires, new netlist
+     - +17.8
+     - +5.9
+     - 3,631 (524, 375, 2,732)
+     - 0
+     - 34,309
+   * - r11
+     - new netlist
+     - -2.6
+     - +13.3
+     - 3,155 (67, 400, 2,688)
+     - 0
+     - 33,565
+   * - r12
+     - repair on extracted wires in two rounds
+     - +8.9
+     - +13.3
+     - 3,327 (72, 404, 2,851)
+     - 0
+     - 33,737
+   * - r13
+     - new version of the scan stitch
+     - +4.6
+     - +12.6
+     - 3,100 (38, 435, 2,627)
+     - 0
+     - 33,685
+   * - r14
+     - a buffer on each scan output
+     - +7.3
+     - +13.0
+     - 3,668 (53, 606, 3,009)
+     - 0
+     - 34,358
+   * - r15
+     - the input clock gate fed one level higher
+     - +3.3
+     - +13.4
+     - 3,478 (46, 478, 2,954)
+     - 0
+     - 34,109
+
+r1's timing after routing was not measured: the extraction in its final
+script never reached the timer, which then timed the layout without wires.
+From r2 on the final script writes the SPEF and reads it for each corner.
+Cell counts leave out taps, ties and filler cells; a hold buffer counts for
+the SRAM input or port that its chain pads, else as other.
+
+In r12 the partition holds 33,737 cells (5,228 um2): 7,519 registers and
+clock gates, 605 clock buffers, 3,327 hold buffers, 2,296 repair buffers
+and 19,990 logic cells, with 7.7% SLVT. Cells, taps and macros cover 61% of
+the core. The clock tree stage put in 527 of the hold buffers and the
+repair on extracted wires the rest (2,413 and 172 in its two rounds).
+
+Sign-off
+--------
+
+On r14, the last run, the timing checks gave:
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    FAIL  clocks       9 of 10 items passed
+          fail port_skew/func/SS/core_clk: 0.039491 ns (at most 0.0357), u_ingress.input_data[97]$_DFF_P_/CLK at 0.3067, mean 0.2672; 1 of 179 port registers over
+    figures: setup_slack_ns=0.004202 hold_slack_ns=0.01274 clock_latency_ns=0.267 clock_skew_ns=0.059 clock_slew_ps=36.2
+
+``sdc``, ``constrained``, ``exceptions``, ``corners`` and ``parasitics``
+passed. The layout checks ``placement``, ``macros``, ``grid``, ``routing``,
+``power`` (330 mW, 311 mW of it in the SRAMs) and ``ir`` (0.65%, 4.5 mV,
+fed over the 195 M5 strap pins of each supply) passed, and ``antenna`` has
+nothing to judge on this kit. The early run on r14's placement passed
+``lock``, ``placement``, ``sdc``, ``constrained`` and ``exceptions``.
+
+r12 had passed every timing check (setup +9.5 ps, hold +13.1 ps, 18 ps
+among the port registers). Earlier failures, each mended in the next run:
+
+::
+
+    r7   fail setup/func/SS: -0.000815 ns, scan_in[2] to gen_field[5].u_lookup.key_stored[31]$_DFF_P_/SI
+    r9   fail slew/func/SS: 3 pins over; worst rebuffer1207/Y 0.3424 ns (at most 0.32)
+    r13  fail port_buffers: 8 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], ...
+    r10, r12  ERROR power: the workload fails on the final netlist: ERROR: scan_out is 00ffffffff in functional mode
+
+The last came from the testbench, which expects the scan outputs to stay
+low in functional mode; the stitch of r13 on gates them with ``scan_en``.
+
+Port registers
+--------------
+
+Since r13 the port registers come out late on the routed tree. On r14,
+measured midway between early and late at the slow corner against the mean
+of 267 ps:
+
+::
+
+    u_ingress.input_data  128 registers  +26.8 to +39.9 ps
+    u_ingress.desc_ready    1 register   +28.3 ps
+    u_egress.res_data      32 registers  +15.7 to +20.8 ps
+
+The input registers sit behind the clock gate ``u_ingress.u_input_gate``
+(ICGx1) and two buffer levels, whose last leaf nets are longer once routed
+than the estimate that balanced the tree (9 ps of wire at one register).
+A trial that fed each late leaf buffer from ahead of the buffer driving it,
+on the extracted tree, made them later instead: the ICGx1 then drove five
+leaf buffers and took 158.8 ps, and setup fell to -23 ps. It was dropped.
+In r15 the clock gate itself is fed from one level higher in the tree,
+which mends the miss (see the partition's sign-off record).
+
+Not run
+-------
+
+``drc`` and ``lvs`` were not run, and no whole sign-off run was made. The
+IR figures of the section above are estimates with the plan's SRAM powers;
+sign-off's own is 0.65% on r14. The SRAM figures rest on typical-only
+views and are estimates.

@@ -1,0 +1,190 @@
+groningen_acl sign-off
+======================
+
+These runs took the top through its whole sign-off on the routed partition
+of r15. Run t13 rebuilt the top on the partition's new views, which leave
+``scan_en`` free, and with the scan data untimed for setup in functional
+mode; t14 added buffers on the data inputs that port buffering had left
+bare. Each rebuild from synthesis to GDS takes about 5 minutes on 8
+threads. The commands were ``make top-layout`` and ``signoff run
+signoff/groningen_acl.toml``.
+
+t13
+---
+
+The two levels' setup budgets on a partition scan chain add to more than a
+period (320 ps at the top, 428 ps at the partition), so t12 had failed
+setup in functional mode by 528 ps on ``scan_in`` paths. With scan_en at 0
+the scan inputs reach only ignored SI pins and the outputs are held low, so
+functional mode now times hold alone on them. Slack then passed in both
+modes at every corner. The run was stopped after these results:
+
+::
+
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 28 ports meet logic with no buffer or pad between: desc2_data[0], ...
+    FAIL  crossings    1 of 2 items passed
+            fail unlisted/func: 48 crossings with no [[crossing]] entry: core_rst_n (asynchronous) to ...
+    ERROR mutants      0 of 1 items passed
+            error run: with no mutant on, run test=workload,seed=1 ... does not pass on the RTL as Yosys reads it
+    FAIL  ir           1 of 3 items passed
+            fail drop/VDD: 14.733 % (at most 2), 103 mV at u_port2 (88.62, 115.695)
+            fail drop/VSS: 12.835 % (at most 2), 89.8 mV at u_port1 (378.132, 348.975)
+
+Port buffering had skipped 28 link inputs whose net meets two pins of one
+cell; a hook after global placement now buffers every data input that is
+still bare. The crossings are the three reset ports and the PLL's lock
+(each into a two-flop reset synchronizer) and the scan data into the
+partitions, now listed with their reasons. The mutant baseline failed on
+port 0 alone, with all its results zero, while the same check passed in two
+CI runs: read without its delays, the kit's latch-based clock gate races the
+flops that it clocks, so the ``clock_gate`` wrapper is now simulated as
+written.
+
+t14
+---
+
+.. list-table:: Whole sign-off of t14
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - pass, both modes, SS, TT and FF
+   * - electrical, clocks, sdc, constrained, exceptions, corners, parasitics
+     - pass
+   * - placement, grid, macros, routing
+     - pass, no router violation
+   * - power
+     - pass
+   * - lvs
+     - pass
+   * - equiv, rtl, structure, size, gatesim
+     - pass
+   * - design, bench, coverage, mutants
+     - pass
+   * - crossings, levels, goals, rebuilt
+     - pass
+   * - ir
+     - open: VDD 14.7%, VSS 12.8% against 2.0%; VDD_PLL passes
+   * - drc
+     - fail: rule M9.W.5, 153 markers
+
+::
+
+    OPEN  ir           1 of 3 items passed, 715 s
+            fail drop/VDD: 14.733 % (at most 2), 103 mV at u_port2 (88.62, 115.695)
+            fail drop/VSS: 12.835 % (at most 2), 89.8 mV at u_port1 (378.132, 348.975)
+    FAIL  drc          3 of 4 items passed, 2305 s
+            fail rule/M9.W.5: 153 of 'Max. width of M9 : 2000nm' at (283.31, 452.36) ... stock blocks have none
+            note: 226245 markers lie in 16 rules that stock blocks break too, and are not judged
+    figures: synth_cells=13523 die_area_um2=2.168e+05 power_mw=1341.6 setup_slack_ns=0.036012 hold_slack_ns=0.007331
+    SIGNOFF FAIL groningen_acl (not signed off): 28 passed; failed: drc; open: ir
+
+The whole run took 38 minutes, most of it DRC on 442 of the die's 2,209
+windows. Setup holds by 36 ps and hold by 7.3 ps at the top. The DRC
+markers of rule M9.W.5 sit on the bump pads: each is a 16 um square on M9,
+and the deck allows M9 no wider than 2 um. The pads must be drawn as 2 um
+strips with gaps; that rebuild and its DRC run are the next step, and the
+rule stands in ``signoff/pending`` until then.
+
+The static drop is the same as on t13. The whole design draws 1.34 W, of
+which each partition takes 330 mW, and the voltage report shows each
+partition's current entering the top grid at a single node, 103 mV below
+the supply. The partition's own run, fed over its 195 M5 straps, reads
+0.65%. Whether the top's grid or the way the analysis feeds a hardened block
+causes the drop has not been settled; no fix has been tried yet.
+
+Not run: a DRC of the other 1,767 windows.
+
+t15 and t16
+-----------
+
+Run t15 rebuilt the top's upper grid. The deck allows no M8 or M9 shape
+wider than 2 um, so each 16 um bump now lands on five 2 um M9 strips 3.5 um
+apart that run the height of the die; M8 is covered with 2 um straps 1 um
+apart, and the M6 and M7 straps stand on a 5.4 um pitch in place of 10.8.
+The power sources are three points on each strip under a bump. Whole
+sign-off of t15 (``make signoff-groningen_acl``, 97 minutes with the CI run
+beside it):
+
+::
+
+    FAIL  slack        38 of 39 items passed
+            fail hold/shift/FF: -0.00146 ns (at least 0), res3_ready to u_link3.u_result_edge.read_slot$_DFF_P_/D
+    OPEN  ir           1 of 3 items passed
+            fail drop/VDD: 3.9404 % (at most 2), 27.6 mV at u_port0 (88.62, 348.975)
+            fail drop/VSS: 4.2279 % (at most 2), 29.6 mV at u_port1 (378.132, 348.975)
+    FAIL  drc          3 of 4 items passed, 4531 s
+            fail pending/rule/M9.W.5: nothing fails under the pending row groningen_acl:drc:rule/M9.W.5: remove the row
+            note: the deck ran on 442 of the die's 2209 windows; --seed draws others
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    figures: power_mw=1341.9 setup_slack_ns=0.050852 hold_slack_ns=-0.00146
+
+The M9 width markers are gone and DRC has no judged class left. The drop
+fell from 14.7% to 3.9% on VDD and from 12.8% to 4.2% on VSS. Its worst
+nodes lie on the partitions' middle row: the analysis draws each
+partition's current at the middle and the ends of its full-height M5
+supply pins, where the partition hands it to the top at every M6 crossing.
+That part stands in ``signoff/pending`` as a row of the analysis, with
+``make check-top-ir`` standing in for the top's share.
+
+The shift-mode hold miss was on a link input that the flow's repair had
+left 5.0 ps over its margin, read with one extraction for both corners;
+sign-off extracts each corner in a session of its own and read it 6.5 ps
+worse. Run t16 raises the shift-mode hold margin of the repair on routed
+wires from 5 to 12 ps and changes nothing else.
+
+The whole run's mutants check stopped with an error: the synthesizer's
+reader crashed (signal 11) under the shell's own HOME, and passed with an
+empty HOME. Run again alone with an empty HOME
+(``signoff run --only mutants``), the check's own baseline then failed on
+port 0, all results zero, the clock gate race described under t13. The
+CI's bench step, which runs the same check at this level with lock,
+design, bench and coverage, passed it on the same RTL (27 of 30 and 19 of
+20 caught). This flakiness of the mutants baseline is listed and not
+solved.
+
+t16 was checked with ``signoff run --only
+placement,routing,parasitics,slack,electrical,lvs,grid,macros --record``
+and ``--only power,ir``:
+
+::
+
+    PASS  slack        39 of 39 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    figures: cell_area_um2=3647.3 wire_length_um=5.6334e+05 setup_slack_ns=0.028882 hold_slack_ns=0.004312
+    OPEN  ir           1 of 3 items passed
+            fail drop/VDD: 3.9404 % (at most 2), 27.6 mV at u_port0 (88.62, 348.975)
+            fail drop/VSS: 4.228 % (at most 2), 29.6 mV at u_port1 (378.132, 348.975)
+    figures: power_mw=1342.1
+
+The project's own checks on t16 with the partition's run r15 (rebuilt from
+the same scripts and signed off again: SIGNOFF PASS, with r15's slack,
+power and area figures):
+
+::
+
+    check-flat: PASS, setup WNS 21.2 ps, hold WNS 3.6 ps over 4 sessions
+    check-clocks: PASS, insertion at most 485.9 ps (limit 650), skew across partitions at most 57.8 ps (limit 120) at 3 corners
+    check-budgets: PASS, every timed port group within its budget, least margin 34.3 ps at func:FF u_port0/res_data[24]
+    check-slvt: PASS, SLVT 9.2% of all 164693 cells (limit 32%)
+    check-top-ir: VDD: 1.629% (top) + 0.650% (u_port?) = 2.279% (limit 3%)
+    check-top-ir: VSS: 3.301% (23.1 mV) at hold13491 (211.3290, 464.1300), over 211565 pins (top share 2%)
+    check-top-ir: VSS: 3.301% (top) + 0.617% (u_port?) = 3.918% (limit 3%)
+
+The skew check now judges registers only; the SRAM clock pins, early on
+purpose for their hold, are reported apart. Flat skew between registers of
+different partitions is at most 57.8 ps, within 120.
+
+VDD passes in the own check; VSS does not: its worst node is a hold buffer
+at the die's north edge in the spine, so the VSS feed of the spine's top
+rows is open as well as the analysis' feed of the partitions. The own
+check's figures on the floorplan, with the partitions alone drawing
+current, were 1.24% and 1.33%.
+
+Not run on t16: DRC (t15's passed; t16 adds hold buffers only on M1 to
+M7), and the bench, equivalence, gate-level and scan checks, which the CI
+runs on every commit.

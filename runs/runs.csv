@@ -1,0 +1,37 @@
+run,level,stage,placed_wns_ps,placed_tns_ps,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,record
+p1,acl_port,global route,-586.5,-98654.5,-585.5,-184454.7,-13.2,21925,,,,acl_port_floorplan.rst
+p2,acl_port,global route,-541.8,-130228.6,-732.9,-548782.8,3.2,215628,,,,acl_port_floorplan.rst
+p3,acl_port,global route,38.3,0.0,-176.8,-3778.7,1.8,1958,,,,acl_port_floorplan.rst
+p4,acl_port,global route,31.2,0.0,-65.8,-294.3,1.2,4956,,,,acl_port_floorplan.rst
+p5,acl_port,global route,28.6,0.0,-40.6,-53.6,2.5,921,,,,acl_port_floorplan.rst
+p6,acl_port,global route,16.4,0.0,-6.9,-9.9,2.7,1060,,,,acl_port_floorplan.rst
+p7,acl_port,global route,28.1,0.0,-84.7,-207.7,2.1,1390,,4423,33423,acl_port_floorplan.rst
+t1,groningen_acl,global route,-323.9,-2443.8,-290.5,-2056.0,-39.4,1,,,,groningen_acl_floorplan.rst
+t2,groningen_acl,global route,-339.3,-3365.5,-282.8,-3217.9,-38.9,,,,,groningen_acl_floorplan.rst
+t3,groningen_acl,global route,-281.5,-2275.1,-226.8,-1914.4,-37.3,2,,,,groningen_acl_floorplan.rst
+t4,groningen_acl,global route,-3398.8,-13791.8,-3398.5,-11760.9,-38.5,15,,,,groningen_acl_floorplan.rst
+t5,groningen_acl,placement,,,,,,,,,,groningen_acl_floorplan.rst
+t6,groningen_acl,global route,-3398.1,-20598.3,-3398.1,-15911.8,-26.9,3,,,,groningen_acl_floorplan.rst
+t7,groningen_acl,global route,-3398.9,-16876.6,-3398.3,-13196.0,-52.9,0,,2834.1,19332,groningen_acl_floorplan.rst
+r1,acl_port,detailed route,,,33.1,0.0,12.0,168,14,4864,35958,acl_port_route.rst
+r2,acl_port,final,,,22.0,0.0,9.3,,0,4538,31210,acl_port_route.rst
+r5,acl_port,final,,,18.6,0.0,13.0,67,0,4534,31239,acl_port_route.rst
+r6,acl_port,final,3.1,0.0,-12.7,-235.2,7.3,1862,0,5319,34197,acl_port_route.rst
+r7,acl_port,final,3.1,0.0,0.1,0.0,13.4,1862,0,5352,34857,acl_port_route.rst
+r8,acl_port,final,3.1,0.0,10.6,0.0,13.5,,0,5259,34041,acl_port_route.rst
+r9,acl_port,final,27.8,0.0,1.9,0.0,12.0,1692,0,5236,33895,acl_port_route.rst
+r10,acl_port,final,,,17.8,0.0,5.9,,0,5270,34309,acl_port_route.rst
+r11,acl_port,final,26.0,0.0,-2.6,-2.6,13.3,1804,0,5218,33565,acl_port_route.rst
+r12,acl_port,final,26.0,0.0,8.9,0.0,13.3,1804,0,5228,33737,acl_port_route.rst
+r13,acl_port,final,14.8,0.0,4.6,0.0,12.6,2081,0,5216,33685,acl_port_route.rst
+r14,acl_port,final,25.8,0.0,7.3,0.0,13.0,2047,0,5266,34358,acl_port_route.rst
+t8,groningen_acl,final,,,-527.7,-10944.8,-55.0,4,0,3320,24231,groningen_acl_route.rst
+t9,groningen_acl,final,,,-519.0,-11076.9,-114.7,,0,3305,24298,groningen_acl_route.rst
+t10,groningen_acl,final,,,-533.2,-9075.4,-4.0,2,0,3624,26571,groningen_acl_route.rst
+t11,groningen_acl,final,,,-538.1,-9564.3,-0.3,1,0,3666,28128,groningen_acl_route.rst
+t12,groningen_acl,final,,,-539.8,-9501.1,2.1,2,0,3566,27063,groningen_acl_route.rst
+r15,acl_port,final,25.8,0.0,3.3,0.0,13.4,2047,0,5245,34109,acl_port_signoff.rst
+t13,groningen_acl,final,,,47.6,0.0,12.8,,0,,,groningen_acl_signoff.rst
+t14,groningen_acl,final,,,34.1,0.0,7.5,,0,3671,28457,groningen_acl_signoff.rst
+t15,groningen_acl,final,,,50.9,0.0,-1.5,,0,3588,,groningen_acl_signoff.rst
+t16,groningen_acl,final,,,28.9,0.0,4.3,,,3647,,groningen_acl_signoff.rst

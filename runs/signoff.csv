@@ -1,0 +1,32 @@
+name,figure,value
+acl_port,bench_latency_after_conflict_cycles,18
+acl_port,bench_latency_cycles,18
+acl_port,bench_port_mpps,700
+acl_port,cell_area_um2,5296.43
+acl_port,core_area_um2,38499.1
+acl_port,die_area_um2,39645.9
+acl_port,excepted_endpoints,0
+acl_port,exceptions,2
+acl_port,hold_slack_ns,0.013166
+acl_port,period_ns,0.714
+acl_port,power_mw,329.729
+acl_port,setup_slack_ns,0.005388
+acl_port,synth_cells,27419
+acl_port,timed_endpoints,36364
+acl_port,wire_length_um,397649
+groningen_acl,bench_latency_after_conflict_cycles,18
+groningen_acl,bench_latency_cycles,18
+groningen_acl,bench_port_mpps,700
+groningen_acl,cell_area_um2,3647.26
+groningen_acl,core_area_um2,216544
+groningen_acl,die_area_um2,216796
+groningen_acl,excepted_endpoints,118
+groningen_acl,exceptions,12
+groningen_acl,hold_slack_ns,0.004312
+groningen_acl,max_delays_ns,0.7
+groningen_acl,period_ns,10
+groningen_acl,power_mw,1341.61
+groningen_acl,setup_slack_ns,0.028882
+groningen_acl,synth_cells,13523
+groningen_acl,timed_endpoints,21170
+groningen_acl,wire_length_um,563340
