@@ -12,8 +12,12 @@ mkdir -p "$logs"
 
 # Run one step, its output into the log and the console
 # Yosys, inside the mutant check, crashed now and then while reading the
-# RTL (about one read in six, with the same script). A step that failed on
-# that crash alone runs once more, and the log keeps both attempts.
+# RTL (about one read in six, with the same script). It also, now and then,
+# read the same RTL into a smaller netlist without any message: of 20
+# reads of the top with the mutant check's own script, one lost 3,188 of
+# 24,664 cells (port 1's result path), and the check's baseline run, with
+# no mutant on, then fails. A step that failed on either alone runs once
+# more, in full, and the log keeps both attempts.
 run_step() {
   local step=$1
   local start
@@ -24,8 +28,13 @@ run_step() {
       echo "ci: step $step passed in $(( $(date +%s) - start )) s"
       return 0
     fi
-    grep -q "Yosys cannot read the RTL" "$logs/$step.log" || break
-    [ "$attempt" -eq 1 ] && echo "ci: step $step: Yosys crashed while reading the RTL, running the step once more"
+    if grep -q "Yosys cannot read the RTL" "$logs/$step.log"; then
+      [ "$attempt" -eq 1 ] && echo "ci: step $step: Yosys crashed while reading the RTL, running the step once more"
+    elif grep -q "with no mutant on, .* does not pass on the RTL as Yosys reads it" "$logs/$step.log"; then
+      [ "$attempt" -eq 1 ] && echo "ci: step $step: the mutant check's baseline failed on the RTL as Yosys read it, running the step once more"
+    else
+      break
+    fi
   done
   echo "ci: step $step FAILED in $(( $(date +%s) - start )) s"
   tail -n 25 "$logs/$step.log" | sed "s/^/ci:   $step: /"
