@@ -148,6 +148,10 @@ package acl_ref_pkg;
     bit uncertain [16][64];
     longint eligible_since [16][64];
     bit tag_unknown [16][64];
+    longint visit_from [16][64];
+    bit [31:0] last_epoch;
+    longint bit_since [32];
+    bit epoch_seen;
     bit [31:0] epoch;
     bit [31:0] scrub_interval;
     longint packet_count;
@@ -168,7 +172,11 @@ package acl_ref_pkg;
         uncertain[b][i] = 1'b0;
         eligible_since[b][i] = -1;
         tag_unknown[b][i] = 1'b0;
+        visit_from[b][i] = -1;
       end
+      foreach (bit_since[j]) bit_since[j] = 0;
+      last_epoch = 32'd0;
+      epoch_seen = 1'b0;
       epoch = 32'd0;
       scrub_interval = SCRUB_INTERVAL_RESET;
       packet_count = 0;
@@ -251,6 +259,7 @@ package acl_ref_pkg;
           age = epoch - accumulator[b][a][63:32];
           if (age[31]) begin
             if (eligible_since[b][a] < 0) eligible_since[b][a] = packet_count;
+            if (visit_from[b][a] < 0) visit_from[b][a] = packet_count;
             uncertain[b][a] = 1'b1;
             until_change = 64'h1_0000_0000 - longint'(age);
           end else begin
@@ -269,6 +278,13 @@ package acl_ref_pkg;
       bit [11:0] best_conjunction;
       bit [7:0] best_priority;
       bit [15:0] best_rule;
+
+      // Note since which packet each epoch bit has held its value
+      for (int j = 0; j < 32; j++) begin
+        if (!epoch_seen || epoch[j] != last_epoch[j]) bit_since[j] = packet_count;
+      end
+      last_epoch = epoch;
+      epoch_seen = 1'b1;
 
       lookup(word, updates);
       bank_load(word, expect_result.max_bank_updates, expect_result.excess, expect_result.update_count);
@@ -312,6 +328,7 @@ package acl_ref_pkg;
         uncertain[bank][address] = 1'b0;
         eligible_since[bank][address] = -1;
         tag_unknown[bank][address] = 1'b0;
+        visit_from[bank][address] = -1;
 
         // Check the clause mask in force
         bitmap = stored[8*lane +: 8];
@@ -334,6 +351,23 @@ package acl_ref_pkg;
       epoch = epoch + 1;
       packet_count++;
       if (packet_count >= next_scan) scan_scrub();
+    endfunction
+
+    // Predict the tag bits that every possible visit leaves alike
+    // A visit writes the epoch of a packet that reached the banks after the
+    // word became stale, with its top bit flipped. A tag bit is known when
+    // every such packet had the same value in it, and, for a word that may
+    // not have been visited yet, the old tag has that value too.
+    function void expect_visited_tag(int bank, int address, bit [1:0] part, acl_expect expect_result);
+      bit [31:0] visited;
+      bit [31:0] known;
+      visited = last_epoch ^ 32'h8000_0000;
+      for (int j = 0; j < 32; j++) begin
+        known[j] = epoch_seen && visit_from[bank][address] >= 0 && visit_from[bank][address] >= bit_since[j];
+        if (!tag_unknown[bank][address] && accumulator[bank][address][32 + j] != visited[j]) known[j] = 1'b0;
+      end
+      expect_result.data[15:0] = word_part({visited, 32'd0}, part);
+      expect_result.care[15:0] = word_part({known, 32'd0}, part);
     endfunction
 
     // Execute a partition command; returns 0 for an error
@@ -388,6 +422,7 @@ package acl_ref_pkg;
           // Allow for scrub visits whose time is not known
           if (uncertain[bank][address[7:2]]) expect_result.care[15:0] = 16'd0;
           if (tag_unknown[bank][address[7:2]] && part > 1) expect_result.care[15:0] = 16'd0;
+          if ((uncertain[bank][address[7:2]] || tag_unknown[bank][address[7:2]]) && part > 1) expect_visited_tag(bank, address[7:2], part, expect_result);
           return 1'b1;
         end
         OP_REG_WRITE: begin

@@ -971,6 +971,11 @@ package acl_tb_pkg;
       add(acc_read(stale_rules[random.range(0, stale_rules.size() - 1)].conjunction, 2'(random.range(0, 3))));
     endfunction
 
+    // Read the upper tag half of one word in every bank
+    function void add_upper_tag_reads();
+      for (int b = 0; b < NUM_BANKS; b++) add(acc_read({4'(b), 8'(random.next32())}, 2'd3));
+    endfunction
+
     // stored patterns
 
     // Keep a reference legal at this bank count

@@ -1230,6 +1230,9 @@ module groningen_acl_tb;
       for (int n = 0; n < 400 + planner[p].stale_count() + 8; n++) begin
         planner[p].add_scrub_packet(n / 64, 1'b1);
         if (n % 40 == 39) planner[p].add_stale_read();
+
+        // Check the top tag bit that visits wrote while the epoch had it set
+        if (n == 320) planner[p].add_upper_tag_reads();
       end
       planner[p].add(reg_read(REG_EPOCH, 2'd0));
       planner[p].add(reg_read(REG_EPOCH, 2'd1));
