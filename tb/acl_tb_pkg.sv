@@ -137,6 +137,15 @@ package acl_tb_pkg;
     bit [31:0] keys [NUM_FIELDS][3];
   endclass
 
+  // keys that put references at chosen positions of a packet, all in one bank
+  class acl_position_set;
+    int bank;
+    bit [11:0] low_conjunction;
+    bit [11:0] high_conjunction;
+    bit [31:0] single_keys [2 * NUM_FIELDS];
+    bit [31:0] double_keys [NUM_FIELDS];
+  endclass
+
   // conjunctions that tie or differ in one bit, in every bank
   class acl_tie_set;
     bit [11:0] conjunctions [16][9];
@@ -563,6 +572,65 @@ package acl_tb_pkg;
         if (random.chance(70)) keys[f] = set.keys[f][random.range(0, 2)];
       end
       return packet_word(keys);
+    endfunction
+
+    // every pair of reference positions in one bank
+
+    // Positions 0 to 7 set clauses of one conjunction, positions 8 to 11 of another
+    function bit [15:0] position_reference(acl_position_set set, int position);
+      return reference((position < 8) ? set.low_conjunction : set.high_conjunction, position % 8);
+    endfunction
+
+    function bit [31:0] attribute_entry(bit [11:0] conjunction);
+      return conjunction[0] ? plan.attribute[conjunction[11:8]][conjunction[7:1]][63:32] : plan.attribute[conjunction[11:8]][conjunction[7:1]][31:0];
+    endfunction
+
+    // Install a key for each position alone and for each field's two positions
+    // The two conjunctions are chosen so that an update that merged one
+    // reference of each would land on a third conjunction, which has no rule.
+    function acl_position_set add_position_set();
+      acl_position_set set;
+      set = new();
+      set.bank = random.range(0, NUM_BANKS - 1);
+      for (int attempt = 0; attempt < 1000; attempt++) begin
+        bit [11:0] merged;
+        set.low_conjunction = free_conjunction(set.bank, set.bank);
+        set.high_conjunction = free_conjunction(set.bank, set.bank);
+        merged = set.low_conjunction | set.high_conjunction;
+        if (merged != set.low_conjunction && merged != set.high_conjunction && attribute_entry(merged) == 32'd0) break;
+      end
+      for (int position = 0; position < 2 * NUM_FIELDS; position++) begin
+        bit [15:0] value;
+        value = position_reference(set, position);
+        set.single_keys[position] = install_pair(position / 2, (position % 2 == 0) ? value : 16'd0, (position % 2 == 1) ? value : 16'd0);
+      end
+      for (int f = 0; f < NUM_FIELDS; f++) set.double_keys[f] = install_pair(f, position_reference(set, 2 * f), position_reference(set, 2 * f + 1));
+      return set;
+    endfunction
+
+    // Send two positions to the bank, under masks that only both updates cover
+    // With one conjunction the mask holds both clauses. With two, each has one
+    // clause and the second has the higher priority, so the hit names it.
+    function void add_position_pair(acl_position_set set, int first, int second);
+      bit [31:0] keys [NUM_FIELDS];
+      if (second < 8) begin
+        set_attribute(set.low_conjunction, 8'(1 << first) | 8'(1 << second), 8'd100, 16'(16'h5000 + 16 * first + second));
+        set_attribute(set.high_conjunction, 8'd0, 8'd0, 16'd0);
+      end else if (first >= 8) begin
+        set_attribute(set.low_conjunction, 8'd0, 8'd0, 16'd0);
+        set_attribute(set.high_conjunction, 8'(1 << (first - 8)) | 8'(1 << (second - 8)), 8'd100, 16'(16'h6000 + 16 * first + second));
+      end else begin
+        set_attribute(set.low_conjunction, 8'(1 << first), 8'd100, 16'(16'h7000 + 16 * first + second));
+        set_attribute(set.high_conjunction, 8'(1 << (second - 8)), 8'd200, 16'(16'h8000 + 16 * first + second));
+      end
+      fresh_keys(keys);
+      if (first / 2 == second / 2) begin
+        keys[first / 2] = set.double_keys[first / 2];
+      end else begin
+        keys[first / 2] = set.single_keys[first];
+        keys[second / 2] = set.single_keys[second];
+      end
+      add(packet_word(keys));
     endfunction
 
     // configuration cases

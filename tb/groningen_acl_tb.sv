@@ -1083,6 +1083,20 @@ module groningen_acl_tb;
   // back-to-back updates to one entry and one accumulator word
 
   task automatic test_back_to_back();
+    $display("[%0t] back-to-back: every pair of reference positions in one bank, alone in it", $realtime);
+    for (int p = 0; p < 4; p++) begin
+      acl_position_set position_set;
+      position_set = planner[p].add_position_set();
+      gap_percent[p] = 0;
+      for (int second = 1; second < 2 * NUM_FIELDS; second++) begin
+        for (int first = 0; first < second; first++) planner[p].add_position_pair(position_set, first, second);
+      end
+      planner[p].set_attribute(position_set.low_conjunction, 8'd0, 8'd0, 16'd0);
+      planner[p].set_attribute(position_set.high_conjunction, 8'd0, 8'd0, 16'd0);
+    end
+    send_all_planned();
+    drain();
+
     $display("[%0t] back-to-back: rules packed into two accumulator words per port", $realtime);
     for (int p = 0; p < 4; p++) begin
       acl_packed_set packed_set;
