@@ -83,6 +83,21 @@ set ring_x2 [expr {$pll_x2 + $ring_width}]
 set ring_y2 [expr {$pll_y2 + $ring_width}]
 create_blockage -region [list $ring_x1 $ring_y1 $ring_x2 $ring_y2]
 
+# Keep cells out of the two rows at the north and south edges
+# The link pins stand on M5 across those edges, 0.48 um into the core, and
+# the grid builder leaves out the M2 to M5 vias of the outer two rails
+# beside them. Cells in those rows drew their current along the M1 and M2
+# rails, and were the worst drop of both rails at the top level (22 mV on
+# VSS). The tap step cuts the rows under the blockages.
+set core [$block getCoreArea]
+set edge_rows_height [expr {2 * $row_height}]
+set core_x1 [expr {[$core xMin] / double($dbu)}]
+set core_y1 [expr {[$core yMin] / double($dbu)}]
+set core_x2 [expr {[$core xMax] / double($dbu)}]
+set core_y2 [expr {[$core yMax] / double($dbu)}]
+create_blockage -region [list $core_x1 $core_y1 $core_x2 [expr {$core_y1 + $edge_rows_height}]]
+create_blockage -region [list $core_x1 [expr {$core_y2 - $edge_rows_height}] $core_x2 $core_y2]
+
 # Find the access corridor of each PLL pin side and layer
 set corridors {}
 foreach iterm [$pll getITerms] {

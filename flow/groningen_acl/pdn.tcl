@@ -29,12 +29,16 @@ set die_y2 [expr {[$die yMax] / double($dbu)}]
 
 # Anchor the bump array on the PLL
 # VSS bumps stand 10 um west of the PLL centre and VDD bumps 10 um east, each
-# net on a 40 um pitch, so the PLL's own bump column fits between them.
+# net on a 40 um pitch, so the PLL's own bump column fits between them. Both
+# nets share their rows, 20 um off the PLL centre: on a die about 465 um
+# high that gives each net twelve rows, the outer ones 12 um from the core's
+# edges. With the rows staggered by 20 um, one net had eleven rows, 32 um
+# from the edges, and its drop at the die's north edge was twice the other's.
 set bump_pitch 40.0
 set bump_size 16.0
 set vss_x [expr {fmod($centre_x - 10.0 - $die_x1, $bump_pitch)}]
 set vdd_x [expr {fmod($centre_x + 10.0 - $die_x1, $bump_pitch)}]
-set vss_y [expr {fmod($centre_y - $die_y1, $bump_pitch)}]
+set vss_y [expr {fmod($centre_y + 20.0 - $die_y1, $bump_pitch)}]
 set vdd_y [expr {fmod($centre_y + 20.0 - $die_y1, $bump_pitch)}]
 
 # Slot the pads
