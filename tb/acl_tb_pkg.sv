@@ -1231,6 +1231,30 @@ package acl_tb_pkg;
       end
     endfunction
 
+    // Make one bank's tied pairs decide the result
+    // Packets that reach a bank pair always find a candidate in the lower
+    // bank, which wins a tie across banks by its lower conjunction ID, so the
+    // chosen bank gets the higher priority and its partner the lower one.
+    function void add_tie_bank_packets(acl_tie_set set, int bank);
+      int pair;
+      int f;
+      pair = bank / 2;
+      f = 2 * (pair % 3);
+      for (int i = 0; i < 9; i++) begin
+        set_attribute(set.conjunctions[bank][i], 8'h01, 8'd201, {4'hd, set.conjunctions[bank][i]});
+        set_attribute(set.conjunctions[bank ^ 1][i], 8'h01, 8'd200, {4'hd, set.conjunctions[bank ^ 1][i]});
+      end
+      for (int k = 0; k < 8; k++) begin
+        for (int order = 0; order < 2; order++) begin
+          bit [31:0] keys [NUM_FIELDS];
+          fresh_keys(keys);
+          keys[f] = set.keys[pair][order ? k + 1 : 0][0];
+          keys[f + 1] = set.keys[pair][order ? 0 : k + 1][1];
+          add(packet_word(keys));
+        end
+      end
+    endfunction
+
     // scrub visits in every word
 
     // Keys that set one clause in each word but a reserved one per bank, and keys that keep banks busy

@@ -1587,6 +1587,13 @@ module groningen_acl_tb;
       send_all_planned();
       drain();
     end
+
+    $display("[%0t] ties: each bank's tied pairs in turn, its priority above the rest", $realtime);
+    for (int p = 0; p < 4; p++) begin
+      for (int b = 0; b < NUM_BANKS; b++) planner[p].add_tie_bank_packets(tie_sets[p], b);
+    end
+    send_all_planned();
+    drain();
   endtask
 
   // scrub: stale words in every bank, busy banks, and the wrap back to their tags
