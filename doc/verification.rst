@@ -16,7 +16,9 @@ order, for any stream of descriptors and commands. It keeps the field,
 attribute and accumulator tables, both kinds of registers and the ordering
 rules of the specification. Where a value depends on when a scrub visit
 happened, which the ports do not show, the model marks those bits of an
-``ACC_READ`` as unknown and the bench does not compare them.
+``ACC_READ`` as unknown and the bench does not compare them. A tag bit stays
+known when every visit that can have happened writes it alike, because every
+packet since the word became stale had the same value in that bit.
 
 Bench runs
 ----------
@@ -31,11 +33,11 @@ Bench runs
    * - ``conflicts``
      - Three to twelve references in one bank followed by packets at full rate, and one bank kept busy while forced scrubs happen (R5, R7, S3)
    * - ``back_to_back``
-     - Updates to one entry and one accumulator word, within a packet and across packets, in every bank pair
+     - Each of the 66 pairs of reference positions as the only two updates in one bank; updates to one entry and one accumulator word, within a packet and across packets, in every bank pair
    * - ``config``
      - Field value 0 in every field and way (R3), rewrites (R2), rule changes in both orders (R4), error commands and missing banks (R9), read-back of every part of every table, register writes around idle gaps, top registers
    * - ``epoch``
-     - Epoch preset near the wrap with old words in place, epochs with high bits set, accumulator read-back (R8)
+     - Epoch preset near the wrap with old words in place, epochs with high bits set, accumulator read-back, the upper tag half of a word in every bank after scrub visits (R8)
    * - ``resets``
      - Ten core resets, five reference resets and DMA resets in mid-traffic at phases from 5 ps to 713 ps after an edge and widths from 20 ps to 20 ns, each followed by a word in the first open cycle; two divider changes with the links idle across them (R6, S2, S4, B1, B3)
    * - ``back_pressure``
@@ -43,7 +45,7 @@ Bench runs
    * - ``dma``
      - The DMA bus: streams, gaps, walking ones, the data held while valid is low
    * - ``ties``
-     - Equal priorities and priorities one bit apart, conjunction IDs that differ in each bit, in every bank pair
+     - Equal priorities and priorities one bit apart, conjunction IDs that differ in each bit, in every bank pair, then each bank raised above the rest in turn so that its own tie-break decides the result
    * - ``scrub``
      - Stale bitmaps planted in every word of every bank before the epoch wraps, with banks kept busy so visits are forced
    * - ``scrub_latency``
@@ -57,30 +59,61 @@ Coverage and mutants
 --------------------
 
 Figures of the sign-off bench runs of the integration run at commit time are
-kept in ``runs/``. On the runs made while this document was written, line and
-branch coverage passed at both levels, and the mutant check caught 29 of 30
-mutants over all modules and 17 of 20 in control logic at the partition, and
-28 of 30 and 20 of 20 at the top.
-
-The survivors and why no short test reaches them:
+kept in ``runs/``. The figures below come from the last runs of the bench,
+coverage and mutant checks made for this document, one at each level
+(``signoff run CONFIG --only lock,design,bench,coverage,mutants``), with the
+eleven runs above.
 
 .. list-table::
    :header-rows: 1
 
-   * - Survivor
+   * - Check
+     - Partition (``acl_port``)
+     - Top (``groningen_acl``)
+   * - Bench
+     - 11 runs pass, 6.2 s together
+     - 11 runs pass, 5.3 s together
+   * - Bench figures
+     - ``port_mpps`` 700, ``latency_cycles`` 18, ``latency_after_conflict_cycles`` 18
+     - the same
+   * - Line and branch coverage
+     - pass
+     - pass
+   * - Mutants over all modules
+     - 29 of 30 caught, 1 set aside as a change of RAM pins while idle
+     - 28 of 30 caught, 1 set aside as a change of RAM pins while idle
+   * - Mutants in control logic
+     - 18 of 20 caught
+     - 19 of 20 caught, 1 proved equivalent
+
+The survivors of those runs follow. Each was traced through the RTL to the
+ports, and none changes what the ports show in a way that the specification
+fixes, so no test is claimed for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Survivor
      - Reason
-   * - ``accum_bank``: ``merge_epoch[31]`` stuck at 0 in a scrub's write data
-     - It changes only the tag that a scrub writes into a word with empty bitmaps. The model cannot know the epoch at the visit, so it does not compare that tag.
-   * - ``accum_bank``: ``acc_read_enable`` stuck at 1
-     - It adds register-file reads whose data is never used.
-   * - ``accum_bank``: ``unit_reset`` stuck at 0
-     - The scrub pointer and pending flags keep their values through a reset. The specification does not say where visits start after a reset, and the sweep clears every word.
-   * - ``accum_bank``: ``!init_active`` stuck at 1 in ``issue_scrub``
-     - No scrub visit can fall due during the sweep, so the term never matters.
-   * - ``groningen_acl``: ``ref_clk`` inverted into the PLL
-     - Only the phase of the reference changes, which nothing in the specification shows.
-   * - ``groningen_acl``: the port gate of link 3 never cleared asynchronously
-     - Seen before the reset phases were added to the bench; the registered stages still close the port one edge later.
+   * - Top
+     - ``reset_sync``: the first stage of the port gate of link 3 never cleared by ``core_rst_n``
+     - The gate then releases at the first core edge after ``core_rst_n`` rises instead of the second. The distributed reset keeps the link closed from the first core edge after ``core_rst_n`` falls until the fifth edge after it rises, and before that first edge the gate's second stage, which is still set at once, holds the port closed. No port changes in any cycle.
+   * - Top
+     - ``groningen_acl``: ``ref_clk`` inverted at the PLL's reference pin
+     - Only the phase of the PLL's reference changes. At the ports this moves the core clock against ``ref_clk`` and moves ``pll_lock`` by one reference cycle (in the ``resets`` run it rose at 195 ns instead of 205 ns after start-up, fell at 5515 ns instead of 5505 ns after the first divider change and rose at 6575 ns instead of 6585 ns after the second). The PLL's lock reaches ``pll_lock`` through a synchronizer, and the specification fixes neither the phase of the two clocks nor the edge at which the lock arrives, so no test can hold either to one value.
+   * - Top
+     - ``field_lookup``: ``match_valid`` stuck at 1 in one field of port 3
+     - The result registers of the lookup then load in every cycle. The ingress registers its second-stage valid from the same request valid, with the same reset, so it equals ``match_valid`` in every cycle, and the crossbar takes references and read data only with the slot valid that follows it. The extra loads are never used, and no port changes.
+   * - Partition
+     - ``field_lookup``: the enable of the way register of field 0 stuck at 1
+     - The register then also loads in cycles without a request to this field. A field read uses it in its match cycle, and the value loaded for that cycle comes from the same word, because the ingress takes words no closer than two cycles apart and its input register holds each word until the next one. No port changes.
+   * - Partition
+     - ``accum_bank``: ``acc_read_enable`` stuck at 1
+     - It adds register-file reads in cycles whose merge uses no read data (idle cycles, attribute commands and the sweep). Every operation that uses the data reads it anyway. The enable only saves power.
+   * - Partition
+     - ``accum_bank``: ``!init_active`` stuck at 1 in ``issue_scrub``
+     - A visit becomes pending only when a packet finishes. The reset that starts a sweep clears the pending flag and the scrub tick at the edge at which the sweep begins, and no word is taken until the sweep ends, so the term never matters.
 
 Known weaknesses
 ----------------
@@ -89,6 +122,9 @@ Known weaknesses
   late, so each port can take one word that is then lost (review finding B1).
   A divider change is safe when the links are idle across it, as the
   specification asks.
+* No run counts the cycles for which a port is held for a packet's excess
+  updates. The bench checks the results, and the latency of conflict-free
+  packets, including those that follow conflicts.
 * The bench checks ``pll_lock`` against its own reading of when the PLL is
   stable and the lock has passed its synchronizer (2 to 4 reference edges
   after a reference reset, 17 to 24 periods after a divider change); the
