@@ -427,8 +427,11 @@ packet that does. The second kind finds the crossbar still busy with the
 earlier packet's excess, because that excess is known only after the lookup,
 when the next link slots have already been taken.
 
-Each further update to one bank, beyond two, holds the port one more cycle.
-With no bank conflict the port takes one packet every two cycles, 700 million
+Each further update to one bank, beyond two, holds the partition's ingress
+one more cycle. The link's descriptor stations may take up that cycle: at
+the pins the port can go on taking a word every two cycles for a while, and
+the held cycles then show as ``desc<n>_ready`` low for longer at a later
+slot, once the stations are full. With no bank conflict the port takes one packet every two cycles, 700 million
 packets a second at 1.4 GHz. Commands take one slot each like packets.
 
 Resets
