@@ -222,7 +222,7 @@ Status of the covering tests
    * - R10
      - The partition floorplan places its macros in short columns around a 19.4 um mid-height channel (run record of the partition's routing); the floorplan check passes at both levels.
    * - R11
-     - Open. The partition's own drop is 0.65% (r15). On the rebuilt grid sign-off reads 3.94% on VDD and 4.23% on VSS at the top (t15); the project's drop check, which feeds each partition over its supply pins, reads 1.63% and 3.30% at the top and 2.28% and 3.92% with the partition (``make check-top-ir`` on t16). VDD passes there; VSS is open at the spine's north edge. The PLL rail reads 0.013% (t15). See the pending list.
+     - Open at sign-off, met in the project's own check. The partition's own drop is 0.65% (r15). Sign-off reads 3.94% on VDD and 4.06% on VSS at the top (t17), with each partition's current drawn at the middle and the ends of its M5 supply pins; the project's drop check, which feeds each partition over its supply pins, reads 1.24% and 1.27% at the top and 1.89% and 1.89% with the partition (``make check-top-ir`` on t17). On t16 VSS had read 3.30% in that check, at the top rows under the north link pins, where the grid had no vias onto the outer two rails; those rows are now kept free of cells and the VSS bumps share the VDD rows. The PLL rail reads 0.013% (t17). See the pending list.
    * - R12
      - Partition port delays are 428 ps; the top's link registers are clocked 27 ps before the partitions' port registers at SS and FF (top flow t14). Flat timing across both levels with each level's parasitics passes in both modes: setup +21.2 ps at SS, hold +3.6 ps at FF (``make check-flat`` on t16 and r15), and every partition port group keeps within its budget, by 34.3 ps at least (``make check-budgets`` on t16 and r15).
    * - R13

@@ -335,6 +335,10 @@ allows no M8 or M9 shape wider than 2 um, so each 16 um bump lands on five M9
 strips 3.5 um apart, which run the height of the die as the M9 grid of its
 column. The PLL's own 0.7 V rail comes from two bumps over the PLL, 30 um
 apart and off the core array, joined by their five strips, and shares VSS.
+The two rails' bumps share their rows and alternate along them every 20 um,
+so that each rail has twelve rows, the outer ones 12 um from the core's
+edges. The two rows of cells along each link edge stay empty: the link pins
+stand on M5 there and keep the grid's M2 to M5 vias off those rails.
 
 The partitions draw about 330 mW each in the sign-off workload (partition
 sign-off r15: 329.7 mW), four times the macro figures below, because the SRAM

@@ -95,6 +95,8 @@ Power grid
 ``pdn.tcl`` builds M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch) in the
 spine, the channel and the strips, M6 and M7 straps (0.544 um, 10.8 um
 pitch) over the whole die, and M8 and M9 straps (1.6 um) under the bumps.
+(From t17 on, the VSS bumps share the VDD rows and the two rows of cells at
+each link edge are blocked; see the sign-off record, t17.)
 VSS and VDD each have a 40 um pitch, 20 um apart in both axes, anchored on the
 PLL: VSS straps run 10 um west of the PLL centre and VDD straps 10 um east. A
 16 um pad on M9 at each strap crossing of its own net is a pin of that net:

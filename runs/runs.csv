@@ -35,3 +35,4 @@ t13,groningen_acl,final,,,47.6,0.0,12.8,,0,,,groningen_acl_signoff.rst
 t14,groningen_acl,final,,,34.1,0.0,7.5,,0,3671,28457,groningen_acl_signoff.rst
 t15,groningen_acl,final,,,50.9,0.0,-1.5,,0,3588,,groningen_acl_signoff.rst
 t16,groningen_acl,final,,,28.9,0.0,4.3,,,3647,,groningen_acl_signoff.rst
+t17,groningen_acl,final,,,36.8,0.0,8.0,,0,3657,,groningen_acl_signoff.rst

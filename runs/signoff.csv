@@ -17,16 +17,16 @@ acl_port,wire_length_um,397649
 groningen_acl,bench_latency_after_conflict_cycles,18
 groningen_acl,bench_latency_cycles,18
 groningen_acl,bench_port_mpps,700
-groningen_acl,cell_area_um2,3647.26
-groningen_acl,core_area_um2,216544
+groningen_acl,cell_area_um2,3657.33
+groningen_acl,core_area_um2,216041
 groningen_acl,die_area_um2,216796
 groningen_acl,excepted_endpoints,118
 groningen_acl,exceptions,12
-groningen_acl,hold_slack_ns,0.004312
+groningen_acl,hold_slack_ns,0.008036
 groningen_acl,max_delays_ns,0.7
 groningen_acl,period_ns,10
-groningen_acl,power_mw,1341.61
-groningen_acl,setup_slack_ns,0.028882
+groningen_acl,power_mw,1342.05
+groningen_acl,setup_slack_ns,0.036797
 groningen_acl,synth_cells,13523
 groningen_acl,timed_endpoints,21170
-groningen_acl,wire_length_um,563340
+groningen_acl,wire_length_um,578305
