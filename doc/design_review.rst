@@ -49,7 +49,7 @@ First review
      - A core reset in mid-traffic reaches stations and partitions through registered stages, so ``desc<n>_ready`` stays high for a few cycles of reset and words are accepted and then lost; after release a station accepts a word during the partition's sweep.
      - high
      - ``desc<n>_ready`` and ``res<n>_valid`` are gated at the ports by a port gate that ``core_rst_n`` clears directly; loss of lock clears the core reset synchronizer and closes the ports at the next edge; the stations keep ready low until the partitions have finished their sweeps. The review of the reset changes (below) narrowed this fix for lock loss and for ``dma_n_valid``.
-     - Bench runs ``reset_core``, ``reset_dma`` and ``reset_ref``, each in mid-traffic with a word offered in the first cycle after the reset ends.
+     - Bench run ``resets``: core, DMA and reference resets, each in mid-traffic with a word offered in the first cycle after the reset ends.
    * - R7
      - Twelve references of one packet in one bank keep the crossbar busy for six cycles while the next two packets' lookup results arrive and overwrite the pending references.
      - high
@@ -104,7 +104,7 @@ Second review
    * - S2
      - A reset or lock dropout shorter than one cycle releases the synchronizer and opens the port gates one cycle before the last distribution stage has reset the stations, so a word is accepted and then erased.
      - The port gates stay closed from the asynchronous assertion until every distribution stage has released, and then until the partitions' sweeps are over.
-     - Bench run ``reset_core`` with a pulse shorter than one core cycle and a word offered in every cycle.
+     - Bench run ``resets``: core resets as short as 20 ps at phases across the period, each followed by a word in the first open cycle.
    * - S3
      - With every packet giving one bank three updates, the bank is never idle, so every scrub visit is forced; each leaves one update queued, and the queues and the reference buffer overflow after about 0.6 s.
      - Each forced scrub holds the ingress one cycle, and the ingress also holds whenever the reference buffer or the result queue lacks room for the words in flight.
@@ -112,7 +112,7 @@ Second review
    * - S4
      - The plan did not say what ``ref_rst_n`` alone does to the divider register; clearing it would move the core clock under live traffic.
      - The divider register has no reset and always samples ``pll_div``; ``ref_rst_n`` alone affects only ``pll_lock``.
-     - Bench run ``reset_ref`` checks that core traffic continues and ``pll_lock`` recovers.
+     - Bench run ``resets``: reference resets alone in mid-traffic; core traffic continues and ``pll_lock`` recovers.
    * - S5
      - With the NIC holding valid high, both descriptor stations fill with two words each, so each word spends three cycles in a station and the latency reaches 24 cycles.
      - ``desc<n>_ready`` is paced to the partition's two-cycle acceptance and stays low while an earlier word waits in a station.
