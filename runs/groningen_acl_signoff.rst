@@ -265,5 +265,14 @@ partitions' middle rows and the columns at the die's east (VSS) and west
 is at least 1.3 ps (shift mode, SS), less than on t16 (3.6 ps) and still
 met; the shift hold repair's 12 ps margin is on the top's own paths.
 
+To see whether the two analyses read different layouts, the own check's
+analysis was also run by hand on a database read from the final DEF and the
+LEFs, as sign-off reads them (VDD only): 1.106% (7.7 mV) at u_port0 (88.62,
+348.975), the same node that sign-off reports at 27.6 mV. Both give the
+partitions the same 329.7 mW and the same 1,950 feed points, and their
+layer resistances are equal; the difference lies in how the analysis that
+sign-off runs, an older build, joins a hardened block's current to the
+grid. This run is not part of the repository's checks.
+
 Not run on t17: ``make check-ir`` (it adds sign-off's two figures, which
 fail as listed), a DRC of the other 1,767 windows.
