@@ -342,10 +342,8 @@ package acl_tb_pkg;
     function bit [11:0] free_conjunction(int lowest_bank, int highest_bank);
       bit [11:0] conjunction;
       for (int attempt = 0; attempt < 1000; attempt++) begin
-        bit [31:0] entry;
         conjunction = {4'(random.range(lowest_bank, highest_bank)), 8'(random.next32())};
-        entry = conjunction[0] ? plan.attribute[conjunction[11:8]][conjunction[7:1]][63:32] : plan.attribute[conjunction[11:8]][conjunction[7:1]][31:0];
-        if (entry == 32'd0) return conjunction;
+        if (attribute_entry(conjunction) == 32'd0) return conjunction;
       end
       return conjunction;
     endfunction
