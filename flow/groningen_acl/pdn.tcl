@@ -38,8 +38,7 @@ set bump_pitch 40.0
 set bump_size 16.0
 set vss_x [expr {fmod($centre_x - 10.0 - $die_x1, $bump_pitch)}]
 set vdd_x [expr {fmod($centre_x + 10.0 - $die_x1, $bump_pitch)}]
-set vss_y [expr {fmod($centre_y + 20.0 - $die_y1, $bump_pitch)}]
-set vdd_y [expr {fmod($centre_y + 20.0 - $die_y1, $bump_pitch)}]
+set bump_row_y [expr {fmod($centre_y + 20.0 - $die_y1, $bump_pitch)}]
 
 # Slot the pads
 # The deck allows M8 and M9 no wider than 2 um, so each bump lands on five
@@ -149,10 +148,10 @@ proc add_bump {net x y size offsets width} {
 
 # Lay the core bumps, leaving out those near the PLL bump column
 set counts [dict create VDD 0 VSS 0]
-foreach net_name {VDD VSS} first_x [list $vdd_x $vss_x] first_y [list $vdd_y $vss_y] {
+foreach net_name {VDD VSS} first_x [list $vdd_x $vss_x] {
   set net [$block findNet $net_name]
   for {set x [expr {$die_x1 + $first_x}]} {$x + $half <= $die_x2} {set x [expr {$x + $bump_pitch}]} {
-    for {set y [expr {$die_y1 + $first_y}]} {$y + $half <= $die_y2} {set y [expr {$y + $bump_pitch}]} {
+    for {set y [expr {$die_y1 + $bump_row_y}]} {$y + $half <= $die_y2} {set y [expr {$y + $bump_pitch}]} {
       if {$x - $half < $die_x1 || $y - $half < $core_y1 || $y + $half > $core_y2} {
         continue
       }
