@@ -28,3 +28,8 @@ name = "test_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline, fixed at RTL freeze: 177.984 x 222.75 um
+[[goal]]
+figure = "die_area_um2"
+max = 39650

@@ -115,3 +115,8 @@ min = 700
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# outline, fixed at RTL freeze: 466.56 x 464.67 um
+[[goal]]
+figure = "die_area_um2"
+max = 216800
