@@ -41,25 +41,60 @@ run_step() {
   return 1
 }
 
-# Run each group in turn; the steps of a group (joined by +) run side by side
-for group in "$@"; do
-  echo "ci: group $group"
-  pids=()
-  steps=()
-  for step in ${group//+/ }; do
-    run_step "$step" &
-    pids+=($!)
-    steps+=("$step")
+# Run one lane: its groups (joined by ,) in turn, the steps of a group (joined by +) side by side
+# A lane writes the name of each failed step into its own file.
+run_lane() {
+  local lane=$1
+  local record=$2
+  local group
+  local step
+  local index
+  local pids
+  local steps
+  for group in ${lane//,/ }; do
+    echo "ci: group $group"
+    pids=()
+    steps=()
+    for step in ${group//+/ }; do
+      run_step "$step" &
+      pids+=($!)
+      steps+=("$step")
+    done
+    for index in "${!pids[@]}"; do
+      if wait "${pids[$index]}"; then
+        echo "passed ${steps[$index]}" >> "$record"
+      else
+        echo "failed ${steps[$index]}" >> "$record"
+      fi
+    done
   done
-  for index in "${!pids[@]}"; do
-    if wait "${pids[$index]}"; then
-      passed=$((passed + 1))
-    else
-      failed=$((failed + 1))
-      failures+=("${steps[$index]}")
-    fi
-  done
+}
+
+# Run the lanes side by side
+lane_pids=()
+lane_number=0
+for lane in "$@"; do
+  lane_number=$((lane_number + 1))
+  run_lane "$lane" "$logs/lane$lane_number.steps" &
+  lane_pids+=($!)
 done
+for pid in "${lane_pids[@]}"; do
+  wait "$pid"
+done
+
+# Count the steps of every lane
+for lane_number in $(seq 1 "$#"); do
+  record="$logs/lane$lane_number.steps"
+  [ -f "$record" ] || { echo "ci: lane $lane_number left no record"; failed=$((failed + 1)); continue; }
+  passed=$((passed + $(grep -c '^passed ' "$record")))
+  failed=$((failed + $(grep -c '^failed ' "$record")))
+  failures+=($(sed -n 's/^failed //p' "$record"))
+done
+expected=$(printf '%s\n' "$@" | tr ',+' '\n\n' | grep -c .)
+if [ $((passed + failed)) -ne "$expected" ]; then
+  echo "ci: $expected steps named, $((passed + failed)) recorded"
+  failed=$((failed + 1))
+fi
 
 # Report
 [ "$failed" -eq 0 ] || echo "ci: failed steps: ${failures[*]}"
