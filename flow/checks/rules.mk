@@ -2,17 +2,18 @@
 
 SIGNOFF_JOBS ?= 4
 LEVELS := acl_port groningen_acl
-# Steps joined by + run side by side, so no two of a group share a build folder
-CI_STEPS ?= bench-acl_port+bench-groningen_acl+port-layout \
-	banks8+four-state-both+checks-bad+early-acl_port+layout-acl_port+scan-shift-acl_port+scan-faults+equiv-acl_port \
-	top-layout \
-	early-groningen_acl+layout-groningen_acl+floorplan-check+top-check-bad+check-top-ir-bad+equiv-groningen_acl+scan-shift-groningen_acl
+# Lanes run side by side: in a lane, groups joined by , run in turn and the steps of a group (joined by +) side by side
+# No two steps of a group share a build folder. The layout lane is the
+# longest, so each partition check runs beside the top's layout.
+CI_LANES ?= bench-groningen_acl \
+	bench-acl_port,banks8+four-state-both+checks-bad \
+	port-layout,early-acl_port+layout-acl_port+scan-shift-acl_port+scan-faults+equiv-acl_port+top-layout,early-groningen_acl+layout-groningen_acl+floorplan-check+top-check-bad+check-top-ir-bad+equiv-groningen_acl+scan-shift-groningen_acl
 
 .PHONY: ci port-layout top-layout four-state-both $(addprefix layout-,$(LEVELS)) bench $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS)) signoff $(addprefix signoff-,$(LEVELS))
 
 # Integration run: every step, then a count
 ci:
-	@flow/checks/ci.sh $(CI_STEPS)
+	@flow/checks/ci.sh $(CI_LANES)
 
 # Each level's flow to GDS, with the placed design for the early checks and the views for the top
 port-layout:
@@ -46,7 +47,10 @@ early-acl_port: $(BUILD)/acl_port/groute/acl_port.def
 early-groningen_acl: $(BUILD)/groningen_acl/groute/groningen_acl.def
 	signoff run signoff/groningen_acl.toml --early $< --out $(BUILD)/signoff/groningen_acl.early -j $(SIGNOFF_JOBS)
 
-# Whole sign-off, partition first
-signoff: signoff-acl_port signoff-groningen_acl
+# Whole sign-off from the sources: both levels to GDS, sign-off of each, scan, four-state and the own checks
+signoff:
+	@flow/checks/signoff.sh
+
+# Sign-off of one level as it stands under build/
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_JOBS)
