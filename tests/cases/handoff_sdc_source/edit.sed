@@ -1,0 +1,4 @@
+# Constraints that source a file
+
+$a\
+source /opt/signoff/sdc.tcl
