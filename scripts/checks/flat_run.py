@@ -80,6 +80,24 @@ sessions = arguments.sessions.split()
 with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
     results = list(pool.map(run, sessions))
 
+# Gather the sessions' reports into one flat timing report
+report_file = out / "flat_timing.rpt"
+with open(report_file, "w") as report:
+    report.write(f"Flat timing of {arguments.top} with {arguments.partition} as {', '.join(arguments.instances.split())}\n")
+    report.write(f"top netlist {arguments.top_netlist}\npartition netlist {arguments.partition_netlist}\n")
+    report.write(f"top parasitics {arguments.top_spef}\npartition parasitics {arguments.partition_spef}\n")
+    report.write(f"constraints {arguments.sdc}\n")
+    for session, status in results:
+        report.write(f"\n\n######## {session}: {status}\n\n")
+        folder = out / session.replace(":", "_")
+        for part in ("summary.txt", "timing_report.txt", "boundary_paths.txt"):
+            path = folder / part
+            if status == "complete" and path.exists():
+                report.write(path.read_text())
+            else:
+                report.write(f"{part} is missing\n")
+print(f"flat: full report in {report_file}")
+
 # Record each session's status for the checks
 with open(status_file, "w") as stream:
     for session, status in results:

@@ -260,6 +260,42 @@ foreach {side min_max} {setup max hold min} {
   report_checks -path_delay $min_max -through $boundary -format full_clock_expanded -digits 1 >> $out/boundary_paths.txt
 }
 
+# Write the full timing report
+# The checks read none of it, since it serves the hand-off.
+puts "flat: full timing report"
+set report_file $out/timing_report.txt
+set channel [open $report_file w]
+puts $channel "Flat timing of $top with $partition as [join $instances {, }], $mode mode at $corner"
+puts $channel "top netlist $env(FLAT_TOP_NETLIST)"
+puts $channel "top parasitics $env(FLAT_TOP_SPEF)"
+puts $channel "partition netlist $env(FLAT_PARTITION_NETLIST)"
+puts $channel "partition parasitics $env(FLAT_PARTITION_SPEF)"
+puts $channel "constraints $env(FLAT_SDC)"
+puts $channel "leaf cells $leaf_count, timed endpoints $endpoints"
+puts $channel ""
+close $channel
+report_clock_properties >> $report_file
+foreach {side min_max} {setup max hold min} {
+  set channel [open $report_file a]
+  puts $channel "\n== $side, worst and total negative slack"
+  close $channel
+  report_worst_slack -$min_max -digits 1 >> $report_file
+  report_tns -$min_max -digits 1 >> $report_file
+  set channel [open $report_file a]
+  puts $channel "\n== $side, worst 100 endpoints of each path group"
+  close $channel
+  report_checks -path_delay $min_max -group_path_count 100 -format end -digits 1 >> $report_file
+  set channel [open $report_file a]
+  puts $channel "\n== $side, worst 10 paths of each path group"
+  close $channel
+  report_checks -path_delay $min_max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 >> $report_file
+}
+set channel [open $report_file a]
+puts $channel "\n== slew, capacitance, fanout and pulse width violators"
+close $channel
+report_check_types -max_slew -max_capacitance -max_fanout -min_pulse_width -min_period -violators -digits 1 >> $report_file
+
 # Mark the session complete
 set channel [open $out/done.txt w]
 puts $channel "complete"
