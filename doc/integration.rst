@@ -1,0 +1,667 @@
+Integration notes
+=================
+
+groningen-acl is a hard macro of 466.56 x 464.67 um on ASAP7 that classifies
+the packet descriptors of four 400GbE ports at 1.4 GHz. It holds four copies
+of the hardened partition ``acl_port`` (177.984 x 222.75 um each), a PLL
+black box in the middle of a vertical spine, and a 576-bit DMA pipeline that
+passes through the die from south to north. These notes tell you what you
+need to place it in the chip: its outline and pins, supplies, clocks, resets,
+scan, the budgets of the partition, and what is still open.
+
+Every figure names the run it comes from. The top run is t17 and the
+partition run is r15. The partition is signed off (r15, SIGNOFF PASS). The
+top is not. Its whole sign-off of t17 ends in SIGNOFF FAIL, with the static
+drop of both core rails open and the mutant check stopped on its baseline
+(see Known weaknesses). Timing, power and drop figures that pass through an
+SRAM or the PLL rest on typical-only or estimated views and are estimates.
+
+Outline and placement
+---------------------
+
+The die is 466.56 x 464.67 um (t17 DEF). Two partitions stand on each side
+of a spine of 110.592 um. The pairs are 10.53 um apart, and a 4.32 um strip
+runs along the north and south edges. Coordinates below are in um from the
+die's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Origin
+     - Orientation
+     - Pins face
+   * - ``u_port0``
+     - ``acl_port``
+     - (0, 237.6)
+     - R0
+     - east, at x = 177.984
+   * - ``u_port1``
+     - ``acl_port``
+     - (288.576, 237.6)
+     - MY
+     - west, at x = 288.576
+   * - ``u_port2``
+     - ``acl_port``
+     - (0, 4.32)
+     - R0
+     - east, at x = 177.984
+   * - ``u_port3``
+     - ``acl_port``
+     - (288.576, 4.32)
+     - MY
+     - west, at x = 288.576
+   * - ``u_pll``
+     - ``acl_pll``
+     - (213.312, 207.36)
+     - R0
+     - north (M5) and east (M6)
+
+The top's own cells stand only in the spine, the channel between the pairs
+and the edge strips. The top routes signals on M1 to M7, the partitions on M1
+to M5, and M8 and M9 carry only power. Top wires cross the partitions on M6
+and M7. Take M1 to M9 as used over the whole die apart from the pins, because
+no abstract or timing view of the whole macro is written yet (see Known
+weaknesses).
+
+Pins
+----
+
+Every signal pin of the macro is an M5 shape of 0.024 x 0.48 um at the north
+or south edge of the die, on the M5 track grid. The positions below are the
+pins' x coordinates in the t17 DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - x (um)
+     - Pitch (um)
+   * - ``desc0_data``, ``res0_data``
+     - north
+     - 137.916 to 168.444
+     - 0.192
+   * - ``desc2_data``, ``res2_data``
+     - north
+     - 103.212 to 133.740
+     - 0.192
+   * - handshakes of links 0 and 2 (``desc<n>_valid``, ``desc<n>_ready``, ``res<n>_valid``, ``res<n>_ready``)
+     - north
+     - 172.620 to 173.964
+     - 0.192
+   * - handshakes of links 1 and 3
+     - north
+     - 292.572 to 293.916
+     - 0.192
+   * - ``desc1_data``, ``res1_data``
+     - north
+     - 298.092 to 328.620
+     - 0.192
+   * - ``desc3_data``, ``res3_data``
+     - north
+     - 332.844 to 363.372
+     - 0.192
+   * - ``core_clk_out``, ``ref_clk``, ``pll_div[11:0]``, ``pll_lock``, ``ref_rst_n``, ``core_rst_n``
+     - north
+     - 231.660 to 234.732
+     - 0.192
+   * - ``dma_n_data[575:0]``, ``dma_n_valid``
+     - north
+     - 186.300 to 280.380
+     - 0.144
+   * - ``dma_s_data[575:0]``, ``dma_s_valid``
+     - south
+     - 186.300 to 280.380, each bit at the x of its north bit
+     - 0.144
+   * - ``dma_rst_n``, ``dma_clk``, ``test_clk``, ``test_mode``, ``scan_en``
+     - south
+     - 232.812 to 233.580
+     - 0.192
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - south
+     - 180.300 to 184.044
+     - 0.096
+   * - ``scan_in[39:20]``, ``scan_out[39:20]``
+     - south
+     - 282.540 to 286.284
+     - 0.096
+
+The handshake pins of each pair of links sit next to the spine, and
+``dma_n_valid`` and ``dma_s_valid`` sit at x = 238.908, next to the die
+centre. That gives the pins with the least time the shortest wires inside.
+
+Inside the block, each partition has its pins on M4 on its spine-side edge,
+between 103.1 and 138.0 um above its origin (``clk`` at 111.36 um), and its
+supply pins are 195 full-height M5 straps for each of VDD and VSS (r15
+abstract). You need none of them, since the top joins them, but they explain
+the drop figures below.
+
+Supplies and bumps
+------------------
+
+The macro has three supplies: VDD and VSS for the core at 0.7 V, and
+``VDD_PLL``, the PLL's own 0.7 V analog rail, which shares VSS. The bumps are
+16 um pads on M9, each drawn as five 2 um strips 3.5 um apart, because the
+kit allows no M8 or M9 shape wider than 2 um. They are pins of their nets in
+the DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps (t17)
+     - Bump centres (um)
+   * - VDD
+     - 130
+     - columns at x = 43.312 + 40k (k = 0 to 10), rows at y = 12.36 + 40j (j = 0 to 11)
+   * - VSS
+     - 130
+     - columns at x = 23.312 + 40k (k = 0 to 10), the same rows
+   * - ``VDD_PLL``
+     - 2
+     - (233.312, 217.36) and (233.312, 247.36), over the PLL
+
+Each core rail thus has its own 40 um pitch, and the two rails alternate
+every 20 um along each row. Of the 132 sites of each rail, the two that fall
+on the PLL's bump column are left out. Each M9 strip of a bump column runs
+the height of the core. Below M9 the top grid has 2 um M8 straps 1 um apart,
+M6 and M7 straps of 0.544 um on a 5.4 um pitch, M5 straps in the spine, the
+channel and the edge strips, and M1 and M2 rails. The two rows of cells along
+the north and south edges are kept empty, because the link pins stand on M5
+there and the grid leaves out its M2 to M5 vias beside them.
+
+.. list-table:: Power in the sign-off workload, TT
+   :header-rows: 1
+
+   * - Part
+     - Power
+     - Run
+   * - Whole macro
+     - 1,342.0 mW
+     - top sign-off, t17
+   * - Each partition
+     - 329.7 mW, of which 310.9 mW in its SRAMs
+     - partition sign-off, r15
+   * - PLL
+     - 2.8 mW (4 mA at 0.7 V), as stated for its rail
+     - top limits
+   * - Top cells
+     - 20.3 mW, the whole less four partitions and the PLL
+     - derived
+
+The SRAM power is that of their typical-only views, so the partition and
+macro figures are estimates.
+
+PLL
+---
+
+The PLL is a 40 x 50 um black box at the die centre, centred at
+(233.312, 232.36). It blocks M1 to M7 over its box. A ring of 10 um around it,
+from (203.312, 197.36) to (263.312, 267.36), holds no cells and no signal
+wires but the PLL's own. Placement is blocked over the ring, and M1 to M7 are
+obstructed there except a corridor, 1 um wider than the pins on each side, in
+front of the north pins on M5 (``ref_clk``, ``div``, ``lock``) and in front
+of ``clk_out`` on M6 at the east edge. The root clock multiplexer stands just
+east of the ring, level with ``clk_out``.
+
+The PLL's supply pins are twelve M8 stripes across the box, ``VDDA`` and
+``VSS`` alternating on a 4 um pitch. ``VDD_PLL`` reaches the ``VDDA``
+stripes from its two bumps through five M9 strips that join them, and the
+core's M8 straps stop 1 um short of the box. Sign-off reads a drop of
+0.013% (0.09 mV) on ``VDD_PLL`` against 2.0% (t17).
+
+At its pins the PLL asks for at most 30 ps of transition on ``ref_clk``, at
+most 10 fF on ``clk_out``, and 150 ps of setup and 100 ps of hold of
+``div[11:0]`` to ``ref_clk`` (see PLL and memory views). The top meets them:
+sign-off's electrical and slack checks pass on t17. ``pll_div`` = 14 gives
+1.4 GHz from a 100 MHz reference.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup, hold uncertainty
+     - Domain
+   * - ``core_clk``
+     - PLL output ``u_pll/clk_out``
+     - 714 ps
+     - 21.4 ps, 8 ps
+     - partitions, link stations, decoders
+   * - ``dma_clk``
+     - port ``dma_clk``
+     - 833 ps
+     - 25 ps, 8 ps
+     - DMA stations
+   * - ``ref_clk``
+     - port ``ref_clk``
+     - 10 ns
+     - 300 ps, 8 ps
+     - PLL reference, divider register, ``pll_lock``
+   * - ``test_clk``
+     - port ``test_clk``
+     - 10 ns
+     - 300 ps, 8 ps
+     - every register, in shift mode only
+   * - ``core_clk_out``
+     - port, ``core_clk`` forwarded
+     - 714 ps
+     -
+     - output, to time the links against
+
+The three functional clocks are mutually asynchronous. Every crossing is a
+two-flop synchronizer.
+
+Timing the links
+~~~~~~~~~~~~~~~~
+
+The link budgets count from the mean clock arrival of ``core_clk`` at the
+top's registers, which sign-off puts at 423.3 ps after the PLL pin at SS
+(t17). ``core_clk_out`` is tapped from the tree so that its edge at the pin
+matches the link registers, 1.9 ps before their mean at SS and 2.8 ps before
+it at FF (t17, clock report of the top flow). Time the links against the
+rising edge of ``core_clk_out`` at the pin, as follows.
+
+* Drive ``desc<n>_valid``, ``desc<n>_data`` and ``res<n>_ready`` so that
+  they arrive within 320 ps after that edge and do not change before it.
+* ``desc<n>_ready``, ``res<n>_valid`` and ``res<n>_data`` change no earlier
+  than that edge and are stable 714 - 320 = 394 ps after it, for you to take
+  at the next edge.
+
+The DMA bus is timed the same way on ``dma_clk`` with 420 ps each way, and
+``pll_div`` and ``pll_lock`` on ``ref_clk`` with 4 ns each way. Each of these
+clocks enters at its own port, so your side counts from the clock at that
+port plus the macro's insertion delay of that clock, which is 365.1 ps for
+``dma_clk`` and 131.1 ps for ``ref_clk`` at SS as mean arrival at the
+registers (t17 sign-off).
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Core clock from the PLL pin, flat on t17 with r15 (``make check-clocks``)
+   :header-rows: 1
+
+   * - Corner
+     - Latest register
+     - Skew across partitions
+     - Partition register means, late
+   * - SS
+     - 460.5 ps
+     - 57.9 ps
+     - 422.4 to 426.4 ps
+   * - TT
+     - 359.5 ps
+     - 51.0 ps
+     - 326.6 to 330.7 ps
+   * - FF
+     - 306.1 ps
+     - 50.1 ps
+     - 275.1 to 279.3 ps
+
+The limits are 650 ps of insertion and 120 ps of skew across partitions. The
+plan shares the insertion as about 150 ps in the top's tree and at most 400 ps
+in each partition's. On t17 the top's tree reaches the partitions' ``clk``
+pins at 134.0 to 138.7 ps at SS (clock report of the top flow), and the
+partition's tree adds 267.4 ps to its mean register arrival (r15 sign-off,
+midway between early and late).
+
+Resets
+------
+
+Each clock domain has its own active-low reset port. Each is asserted at once
+and released through a synchronizer, and you can assert any of them alone.
+The Interface specification, section Resets, gives the exact edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does alone
+   * - ``core_rst_n``
+     - Every ``desc<n>_ready`` and ``res<n>_valid`` falls at once. Words in flight and their results are lost, the top registers return to their reset values, and each partition clears its tables in a 256-cycle sweep after the reset ends. The links stay closed until the sweep is over. The DMA bus and ``pll_lock`` go on.
+   * - loss of PLL lock
+     - As ``core_rst_n``, but the links close at the first ``core_clk`` edge after the loss, so a word taken at that edge is lost. Hold every ``desc<n>_valid`` low from before you change ``pll_div`` until the links reopen.
+   * - ``dma_rst_n``
+     - The bus takes no word from the first ``dma_clk`` edge after the fall. Words already taken still leave, three edges after they were taken, and ``dma_n_valid`` is low from the fourth edge. The bus takes words again from the third edge after the rise. The core and reference domains go on.
+   * - ``ref_rst_n``
+     - ``pll_lock`` falls at the first ``ref_clk`` edge and rises again once the lock has passed its synchronizer after the reset. The divider register keeps sampling ``pll_div``, so the core clock runs on.
+
+No port takes a word while the logic behind it is in reset, and a word
+offered in the first open cycle after a reset is taken normally.
+
+Scan
+----
+
+The macro has full scan on 40 chains, ``scan_in[k]`` to ``scan_out[k]``, all
+on the south edge. For shift, hold ``test_mode`` and ``scan_en`` at 1, hold
+``core_rst_n``, ``dma_rst_n`` and ``ref_rst_n`` at 1, and clock ``test_clk``
+at up to 100 MHz. Every clock root then takes ``test_clk``, and the reset
+synchronizers are bypassed. In functional mode hold ``test_mode`` and
+``scan_en`` at 0, and ``scan_out`` then stays 0. Each chain stays in one
+clock domain and needs no lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Built in
+     - Domain
+     - Flops per chain
+     - Run
+   * - 0 to 7, 8 to 15, 16 to 23, 24 to 31
+     - ``u_port0`` to ``u_port3``, 8 chains each
+     - ``core_clk``
+     - 935, except bit 3 of each partition with 936
+     - r15
+   * - 32 to 35
+     - top
+     - ``core_clk``
+     - 724, 725, 724, 724
+     - t17
+   * - 36 to 38
+     - top
+     - ``dma_clk``
+     - 578, 577, 578
+     - t17
+   * - 39
+     - top
+     - ``ref_clk``
+     - 15
+     - t17
+
+Every scan flop has only an inverted output, so a bit comes back inverted
+after a chain of odd length. The Scan document gives the chains' build and
+their check.
+
+Port drivers and loads
+----------------------
+
+Every port of the macro was timed with a ``BUFx2_ASAP7_75t_R`` driving each
+input and a 10 fF load on each output, and every partition port the same way
+at the partition's own sign-off. If your drivers are weaker or your loads
+larger, the port budgets above shrink by the difference. The port budgets
+are, from the mean register clock arrival of the port's clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+   * - links (``desc<n>_*``, ``res<n>_*``)
+     - ``core_clk``
+     - 320 ps, 0
+     - 320 ps, 0
+   * - DMA bus
+     - ``dma_clk``
+     - 420 ps, 0
+     - 420 ps, 0
+   * - ``pll_div``, ``pll_lock``
+     - ``ref_clk``
+     - 4 ns, 0
+     - 4 ns, 0
+   * - ``scan_in``, ``scan_out`` in shift mode
+     - ``test_clk``
+     - 3 ns, 0
+     - 3 ns, 0
+   * - every other data port in shift mode
+     - ``test_clk``
+     - 3 ns, 0
+     - 3 ns, 0
+   * - ``core_rst_n``, ``dma_rst_n``, ``ref_rst_n``
+     - asynchronous
+     - bounded to 700 ps, not timed
+     -
+
+In functional mode the scan ports are timed for hold alone, on the clock of
+their chain.
+
+Partition budgets
+-----------------
+
+Each partition was built and signed off to port budgets of 60% of the period
+(428 ps) on its registered inputs and outputs and 50% (357 ps) on
+``res_ready``, which drives its result advance directly. The budgets count
+from the mean clock arrival at the partition's registers. ``make
+check-budgets`` measures what the top takes of each budget in the flat timing
+of t17 with r15: setup at SS, hold at SS and FF.
+
+.. list-table:: Functional mode (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Max budget
+     - Top takes
+     - Margin
+     - Min budget
+     - Top takes
+     - Margin
+   * - ``rst``
+     - 428
+     - 363.9
+     - 64.1
+     - 0
+     - 91.8
+     - 91.8
+   * - ``desc_valid``
+     - 428
+     - 365.2
+     - 62.8
+     - 0
+     - 97.3
+     - 97.3
+   * - ``desc_data``
+     - 428
+     - 387.0
+     - 41.0
+     - 0
+     - 61.5
+     - 61.5
+   * - ``scan_in``
+     - 428
+     - untimed
+     -
+     - 0
+     - 57.4
+     - 57.4
+   * - ``res_ready``
+     - 357
+     - 298.1
+     - 58.9
+     - 0
+     - 101.8
+     - 101.8
+   * - ``desc_ready``
+     - 428
+     - 398.6
+     - 29.4
+     - 0
+     - 18.9
+     - 18.9
+   * - ``res_valid``
+     - 428
+     - 359.7
+     - 68.3
+     - 0
+     - 83.7
+     - 83.7
+   * - ``res_data``
+     - 428
+     - 385.8
+     - 42.2
+     - 0
+     - 32.4
+     - 32.4
+   * - ``scan_out``
+     - 428
+     - untimed
+     -
+     - 0
+     - untimed
+     -
+
+The least margin is 18.9 ps, on the hold side of ``desc_ready`` at SS
+(``u_port1``). The scan data goes untimed for setup in this mode, because
+every scan flop ignores its scan input while ``scan_en`` is low and each
+chain ends on a gate with ``scan_en``. In shift mode the budgets are 6 ns in
+and out and 5 ns on ``res_ready`` against the 10 ns ``test_clk``. The budget
+check does not measure shift mode. The flat worst slack through the partition
+pins there is 5,843.5 ps for setup and 105.5 ps for hold at SS (t17).
+
+.. list-table:: Other partition budgets
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Measured
+     - Run
+   * - Clock tree inside the partition
+     - at most 400 ps
+     - 267.4 ps mean register arrival from ``clk``, SS
+     - r15 sign-off
+   * - Port register skew
+     - within 35.7 ps of the mean
+     - 28.0 ps
+     - r15 sign-off
+   * - Power
+     - none stated
+     - 329.7 mW (TT, sign-off workload, estimate)
+     - r15 sign-off
+   * - Static drop, pins to cells
+     - 1.0% of each core rail
+     - VDD 0.65%, VSS 0.62%
+     - r15 sign-off
+   * - Static drop, bumps to partition pins
+     - 2.0% of each core rail (top share)
+     - see Known weaknesses
+     - t17
+
+``constraints/budgets/acl_port.sdc`` gives all of these as constraints of the
+partition written from the top's context, with each group's use and margin
+on t17 as comments. It is generated by ``make budget-sdc`` from the flat
+sessions and the partition's sign-off report, so regenerate it whenever
+either changes. Its port delays count from one register of the partition,
+``u_select.group_priority[24]``, which the flat timing of t17 clocks within
+0.9 ps of the partition's mean register arrival in all four copies at SS, TT
+and FF. Read it in a timing session on the partition's netlist, and set
+``budget_mode`` first for shift mode:
+
+::
+
+   set ::budget_mode shift   ;# leave out for func
+   read_sdc constraints/budgets/acl_port.sdc
+
+Read so on the r15 netlist and parasitics, it gave the partition's sign-off
+slack back within 0.3 ps, with no unconstrained endpoint:
+
+.. list-table:: Partition r15 timed with the budget SDC (ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+     - Sign-off r15
+   * - func, SS
+     - +5.1
+     - +33.2
+     - +5.4, +33.2
+   * - func, FF
+     - +127.7
+     - +13.2
+     - +127.9, +13.2
+   * - shift, SS
+     - +3,440.5
+     - +33.2
+     - +3,440.8, +33.2
+   * - shift, FF
+     - +3,544.6
+     - +13.2
+     - +3,544.4, +13.2
+
+Note that in shift mode the kit's clock gate view passes no clock while its
+test enable is held at 1, so a plain timing session leaves every register
+behind a clock gate untimed (7,525 unconstrained endpoints on r15). The
+sessions above used a run-time copy of the kit's sequential views without the
+``when`` condition on the gate's clock-to-output fall arc, as sign-off does.
+
+Flat timing
+-----------
+
+``make check-flat`` times the whole macro flat, with the top's netlist and
+parasitics and the four partitions' netlists and parasitics, in both modes.
+On t17 with r15 it passes with setup slack of at least 21.2 ps (func, SS) and
+hold slack of at least 1.3 ps (shift, SS). The worst paths across the
+partition edge are given in the run record Flat timing of t17 with r15, and
+the full report is written to ``build/checks/flat/flat_timing.rpt``.
+
+Known weaknesses and open items
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Source
+   * - Static drop of the top, sign-off's analysis (open, listed as a fault of the analysis)
+     - VDD 3.94%, VSS 4.06%, against the top's 2.0% share, at the partitions' middle row
+     - t17
+   * - Static drop of the top, the project's own analysis, which feeds each partition over its supply pins
+     - VDD 1.24% and VSS 1.27%, and 1.89% on each rail with the partition's share, against 3%
+     - ``make check-top-ir``, t17 with r15
+   * - Sum of both levels' drop on sign-off's figures (open)
+     - VDD 0.65% + 3.94%, VSS 0.62% + 4.06%, against 3%
+     - r15 and t17
+   * - Mutant check at the top stopped on its baseline, because the check's own reader left out one port's result path (21,476 cells for 24,664, about 1 read in 20)
+     - 28 of 30 and 19 of 20 caught when run again alone
+     - t17
+   * - A loss of lock under traffic closes the links one core edge late
+     - one word lost on each port that offers one at that edge
+     - Interface specification, section Resets
+   * - No bench run counts the cycles for which a port is held for a packet's updates beyond two in one bank
+     - a lost hold would change timing only
+     - bench
+   * - Mutant survivors with no test that reaches them
+     - three at the top, three in the partition
+     - Verification, section Coverage and mutants
+   * - Thin timing margins
+     - partition setup +5.4 ps at SS (r15), flat hold +1.3 ps (shift, SS), least budget margin 18.9 ps
+     - r15, t17
+   * - SRAM and PLL views are typical only or estimated
+     - every timing, power and drop figure through them is an estimate
+     - all runs
+   * - No LEF abstract or timing view of the whole macro is built, since the top flow ends in DEF, GDS, netlist and SPEF
+     - none
+     - t17
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - Whole sign-off of the partition, r15
+     - SIGNOFF PASS. DRC ran on 83 of the die's 414 windows, with no marker outside the rules that stock blocks break too
+   * - Whole sign-off of the top, t17
+     - SIGNOFF FAIL. 28 checks pass, among them slack, clocks, electrical, LVS, routing, equivalence and levels. The mutant check stopped on its baseline and the drop is open. DRC passed on 442 of the die's 2,209 windows
+   * - ``make check-flat``, ``check-clocks``, ``check-budgets``, ``check-slvt``, ``check-utilization``, ``check-top-ir`` on t17 with r15
+     - all pass (run record groningen_acl sign-off, section t17), and ``check-flat`` gave the same figures when run again for this hand-off
+   * - ``make budget-sdc`` and a timing session on r15 with its output
+     - see Partition budgets
+
+These were not run on these layouts: a DRC of the other 1,767 windows of the
+top and 331 of the partition, ``make check-ir`` (it adds sign-off's two drop figures,
+which fail as listed), and flat timing of shift mode at TT. The scan shift
+simulation through every chain is part of the integration run in CI, and no
+record of it on t17 and r15 is kept with these notes. Equivalence passed in
+both levels' sign-off. LVS traced the metal to the pins with
+the SRAMs and the PLL as black boxes, since the kit has no LVS deck.
