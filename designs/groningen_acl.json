@@ -88,7 +88,8 @@
       "+test=dma +seed=8",
       "+test=ties +seed=9",
       "+test=scrub +seed=10",
-      "+test=scrub_latency +seed=11"
+      "+test=scrub_latency +seed=11",
+      "+test=excess_hold +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -157,6 +157,9 @@ package acl_tb_pkg;
 
   typedef bit [31:0] key_row_t [NUM_FIELDS];
 
+  // second bank of a key with one reference
+  localparam int NO_BANK = 3;
+
   // one word of every bank under an old tag, and the keys that set it
   class acl_plant_set;
     int word_bank [$];
@@ -166,6 +169,15 @@ package acl_tb_pkg;
     key_row_t probe_keys [$];
     int reserved_address [16];
     bit [31:0] busy_keys [16][NUM_FIELDS];
+  endclass
+
+  // keys that give three chosen banks any number of a packet's updates
+  // The key of bank pair (x, y) holds one reference to each of the set's banks
+  // x and y, and the key of (x, NO_BANK) holds one reference alone.
+  class acl_excess_set;
+    int banks [3];
+    bit [11:0] conjunctions [3][2];
+    bit [31:0] keys [NUM_FIELDS][3][4];
   endclass
 
   // Builds a port's word stream and keeps a copy of the tables it leaves
@@ -1371,6 +1383,92 @@ package acl_tb_pkg;
         if (in_bank == 2 && elsewhere <= 1) return word;
       end
       return word;
+    endfunction
+
+    // held cycles of excess updates
+
+    // Three banks, two conjunctions in one word of each, and a key for every bank pair in every field
+    function acl_excess_set add_excess_set();
+      acl_excess_set set;
+      set = new();
+      set.banks[0] = random.range(0, NUM_BANKS - 1);
+      set.banks[1] = (set.banks[0] + random.range(1, NUM_BANKS - 1)) % NUM_BANKS;
+      do set.banks[2] = random.range(0, NUM_BANKS - 1); while (set.banks[2] == set.banks[0] || set.banks[2] == set.banks[1]);
+      for (int x = 0; x < 3; x++) begin
+        for (int attempt = 0; attempt < 100; attempt++) begin
+          set.conjunctions[x][0] = free_conjunction(set.banks[x], set.banks[x]) & 12'hffe;
+          set.conjunctions[x][1] = set.conjunctions[x][0] | 12'h001;
+          if (attribute_entry(set.conjunctions[x][0]) == 32'd0 && attribute_entry(set.conjunctions[x][1]) == 32'd0) break;
+        end
+        for (int c = 0; c < 2; c++) begin
+          bit [7:0] mask;
+          mask = 8'(1 << random.range(0, NUM_FIELDS - 1)) | 8'(1 << random.range(0, NUM_FIELDS - 1));
+          set_attribute(set.conjunctions[x][c], mask, 8'(random.range(1, 254)), 16'(16'he000 + 16 * set.banks[x] + c));
+        end
+      end
+
+      // Take clause f of each conjunction from field f
+      for (int f = 0; f < NUM_FIELDS; f++) begin
+        for (int x = 0; x < 3; x++) begin
+          set.keys[f][x][NO_BANK] = install_pair(f, reference(set.conjunctions[x][0], f), 16'd0);
+          for (int y = x; y < 3; y++) set.keys[f][x][y] = install_pair(f, reference(set.conjunctions[x][0], f), reference(set.conjunctions[y][1], f));
+        end
+      end
+      return set;
+    endfunction
+
+    // A packet with the given number of updates in each of the set's banks, twelve at most
+    function bit [127:0] excess_packet(acl_excess_set set, int counts [3]);
+      bit [31:0] keys [NUM_FIELDS];
+      int fields [NUM_FIELDS];
+      int slots [$];
+      for (int x = 0; x < 3; x++) repeat (counts[x]) slots.push_back(x);
+      shuffled_fields(fields);
+      fresh_keys(keys);
+
+      // Pair the references in bank order, one key per field
+      for (int n = 0; 2 * n < slots.size() && n < NUM_FIELDS; n++) begin
+        int second;
+        second = (2 * n + 1 < slots.size()) ? slots[2 * n + 1] : NO_BANK;
+        keys[fields[n]] = set.keys[fields[n]][slots[2 * n]][second];
+      end
+      return packet_word(keys);
+    endfunction
+
+    // A conflict-free packet, now and then with two updates in one of the set's banks
+    function bit [127:0] filler_packet(acl_excess_set set);
+      bit [31:0] keys [NUM_FIELDS];
+      bit [127:0] word;
+      int max_updates;
+      int excess;
+      int update_count;
+      if (random.chance(30)) begin
+        int x;
+        int f;
+        x = random.range(0, 2);
+        f = random.range(0, NUM_FIELDS - 1);
+        fresh_keys(keys);
+        keys[f] = set.keys[f][x][x];
+        word = packet_word(keys);
+      end else begin
+        word = packet(60, 50, 2);
+      end
+
+      // Fall back to a packet that matches nothing
+      plan.bank_load(word, max_updates, excess, update_count);
+      if (max_updates > 2) begin
+        fresh_keys(keys);
+        word = packet_word(keys);
+      end
+      return word;
+    endfunction
+
+    // Count a packet's updates in every bank
+    function void bank_counts(bit [127:0] word, output int counts [16]);
+      bit [15:0] updates[$];
+      plan.lookup(word, updates);
+      foreach (counts[b]) counts[b] = 0;
+      foreach (updates[i]) counts[updates[i][11:8]]++;
     endfunction
   endclass
 

@@ -16,6 +16,18 @@ module groningen_acl_tb;
   localparam int STALL_CYCLES = 4000;
   localparam int HOLD_DEPTH = 16;
 
+  // excess_hold cases, and the conflict-free packets behind each
+  localparam int EXCESS_CASES = 21;
+  localparam int FOLLOWERS = 12;
+
+  // Report the first few misses of each kind in full and the rest as counts,
+  // so that the run reaches its figures
+  localparam int EXCESS_REPORTS = 3;
+
+  // Allow the two descriptor stations, of two words each, to take up eight
+  // held cycles, four two-cycle slots
+  localparam int EXCESS_LAG = 8;
+
   // result link ready patterns
   localparam int READY_HIGH = 0;
   localparam int READY_TOGGLE = 1;
@@ -180,6 +192,19 @@ module groningen_acl_tb;
   bit gate_scrub_latency = 1'b0;
   longint scrub_latency_count;
   longint scrub_latency_max;
+  bit gate_excess_hold = 1'b0;
+  longint last_excess_accept [4];
+  longint excess_due [4][$];
+  longint excess_due_distance [4][$];
+  longint excess_latency_count;
+  longint excess_latency_max;
+  longint excess_latency_misses;
+  int block_first [4][$];
+  int block_size [4][$];
+  int block_excess [4][$];
+  int block_case [4][$];
+  int held_case [$];
+  longint held_cycles [$];
 
   // statistics
   longint accepted_words [4];
@@ -266,6 +291,10 @@ module groningen_acl_tb;
     gate_scrub_latency = 1'b0;
     scrub_latency_count = 0;
     scrub_latency_max = 0;
+    gate_excess_hold = 1'b0;
+    excess_latency_count = 0;
+    excess_latency_max = 0;
+    excess_latency_misses = 0;
     period_check = 1'b0;
     lock_expected = 1'b0;
     presenting = '0;
@@ -319,6 +348,9 @@ module groningen_acl_tb;
       last_ready_low[p] = 0;
       conflict_until[p] = 0;
       open_cycle[p] = 0;
+      last_excess_accept[p] = -1000;
+      excess_due[p].delete();
+      excess_due_distance[p].delete();
       accepted_words[p] = 0;
       accepted_packets[p] = 0;
       result_count[p] = 0;
@@ -394,6 +426,16 @@ module groningen_acl_tb;
         conflict_until[port] += result.excess + 2;
       end
       if (window_open) window_accepts[port].push_back(core_cycle);
+
+      // Gate packets accepted more than six cycles after the last conflicting one
+      if (gate_excess_hold) begin
+        if (result.max_bank_updates > 2) begin
+          last_excess_accept[port] = core_cycle;
+        end else if (core_cycle - last_excess_accept[port] > 6) begin
+          excess_due[port].push_back(result.serial);
+          excess_due_distance[port].push_back(core_cycle - last_excess_accept[port]);
+        end
+      end
       if (!result.exact) inexact_count++;
     end
     expected[port].push_back(result);
@@ -430,6 +472,18 @@ module groningen_acl_tb;
       if (latency > 20) fail($sformatf("port %0d word %0d (accepted in cycle %0d): conflict-free latency %0d cycles with forced scrubs, over 20", port, result.serial, result.accept_cycle, latency));
       scrub_latency_count++;
       if (latency > scrub_latency_max) scrub_latency_max = latency;
+    end
+    if (excess_due[port].size() > 0 && excess_due[port][0] == result.serial) begin
+      longint distance;
+      void'(excess_due[port].pop_front());
+      distance = excess_due_distance[port].pop_front();
+      excess_latency_count++;
+      if (latency > excess_latency_max) excess_latency_max = latency;
+      if (latency > 20) begin
+        excess_latency_misses++;
+        if (excess_latency_misses <= EXCESS_REPORTS) fail($sformatf("port %0d word %0d (accepted in cycle %0d, %0d cycles after a conflicting packet): conflict-free latency %0d cycles, over 20",
+                                                     port, result.serial, result.accept_cycle, distance, latency));
+      end
     end
     if (result.conflict_free && measure_latency && last_ready_low[port] < result.accept_cycle - 64) begin
       if (latency > 20) fail($sformatf("port %0d word %0d: conflict-free latency %0d cycles, over 20", port, result.serial, latency));
@@ -1715,6 +1769,246 @@ module groningen_acl_tb;
     drain();
   endtask
 
+  // excess_hold: the held cycles of excess updates, counted at desc<n>_ready
+
+  // The rule, from the flow control section of the specification: the ingress
+  // takes a packet every two cycles and is held one cycle more for each update
+  // beyond two that the packet gives one bank, summed over its banks. The
+  // descriptor stations may take up held cycles and show them later, so the
+  // pins may run ahead of that count by up to EXCESS_LAG cycles. With valid
+  // held high the run checks at desc<n>_ready that:
+  //  - from an idle link, an excess packet and its twelve followers are taken
+  //    in at most 2 cycles a packet plus the excess, and at most EXCESS_LAG
+  //    cycles fewer;
+  //  - in unbroken traffic, the cycles from the first word of the first
+  //    measured block to the first word of each later block differ from
+  //    2 cycles a packet plus the excess of the blocks between by at most
+  //    EXCESS_LAG, so any steady loss or gain adds up and fails;
+  //  - every packet with at most two updates in each bank that is taken more
+  //    than six cycles after the last packet with more gives its result within
+  //    20 cycles.
+  // Each block ends in twelve conflict-free packets, so the words in flight at
+  // a block boundary all have two-cycle slots.
+
+  // Sum the updates beyond two in each bank
+  function automatic int excess_of(int counts [3]);
+    int total;
+    total = 0;
+    foreach (counts[x]) if (counts[x] > 2) total += counts[x] - 2;
+    return total;
+  endfunction
+
+  function automatic string counts_text(int counts [3]);
+    return $sformatf("%0d+%0d+%0d", counts[0], counts[1], counts[2]);
+  endfunction
+
+  // Plan one excess packet and check that the tables give it the intended bank load
+  function bit [127:0] planned_excess_packet(int port, acl_excess_set set, int counts [3]);
+    bit [127:0] word;
+    int load [16];
+    word = planner[port].excess_packet(set, counts);
+    planner[port].bank_counts(word, load);
+    for (int x = 0; x < 3; x++) begin
+      if (load[set.banks[x]] != counts[x]) fail($sformatf("port %0d: planned packet %s has %0d updates in bank %0d, not %0d", port, counts_text(counts), load[set.banks[x]], set.banks[x], counts[x]));
+    end
+    return word;
+  endfunction
+
+  task automatic test_excess_hold();
+    acl_excess_set excess_sets [4];
+    int cases [EXCESS_CASES][3];
+    longint total_held;
+    longint total_excess;
+    int gap_misses;
+    int idle_misses;
+    cases = '{'{3, 0, 0}, '{4, 0, 0}, '{5, 0, 0}, '{6, 0, 0}, '{7, 0, 0}, '{8, 0, 0}, '{9, 0, 0}, '{10, 0, 0}, '{11, 0, 0}, '{12, 0, 0},
+              '{3, 3, 0}, '{4, 3, 0}, '{4, 4, 0}, '{6, 6, 0}, '{3, 9, 0}, '{5, 2, 2},
+              '{3, 3, 3}, '{4, 4, 4}, '{5, 4, 3}, '{3, 3, 6}, '{6, 3, 3}};
+    gap_misses = 0;
+    idle_misses = 0;
+    held_case.delete();
+    held_cycles.delete();
+    install_rules(24, 2);
+    for (int p = 0; p < 4; p++) begin
+      excess_sets[p] = planner[p].add_excess_set();
+      $display("[%0t] excess_hold: port %0d loads banks %0d, %0d and %0d", $realtime, p, excess_sets[p].banks[0], excess_sets[p].banks[1], excess_sets[p].banks[2]);
+      send_planned(p);
+    end
+    drain();
+    gate_excess_hold = 1'b1;
+
+    // Send each case from an idle link with twelve conflict-free packets behind it
+    $display("[%0t] excess_hold: %0d cases from an idle link, each followed by %0d conflict-free packets", $realtime, EXCESS_CASES, FOLLOWERS);
+    for (int c = 0; c < EXCESS_CASES; c++) begin
+      string spans;
+      int excess;
+      int shortest;
+      excess = excess_of(cases[c]);
+      shortest = (excess > EXCESS_LAG) ? 2 * FOLLOWERS + excess - EXCESS_LAG : 2 * FOLLOWERS;
+      spans = "";
+      for (int p = 0; p < 4; p++) begin
+        gap_percent[p] = 0;
+        window_accepts[p].delete();
+        planner[p].add(planned_excess_packet(p, excess_sets[p], cases[c]));
+        repeat (FOLLOWERS) planner[p].add(planner[p].filler_packet(excess_sets[p]));
+      end
+      window_open = 1'b1;
+      send_all_planned();
+      drain();
+      window_open = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        longint span;
+        if (window_accepts[p].size() != FOLLOWERS + 1) begin
+          fail($sformatf("port %0d: %0d packets accepted in case %s, expected %0d", p, window_accepts[p].size(), counts_text(cases[c]), FOLLOWERS + 1));
+          continue;
+        end
+        span = window_accepts[p][FOLLOWERS] - window_accepts[p][0];
+        spans = {spans, $sformatf(" %0d", span)};
+        if (span < shortest || span > 2 * FOLLOWERS + excess) begin
+          idle_misses++;
+          if (idle_misses <= EXCESS_REPORTS) fail($sformatf("port %0d: case %s (excess %0d) from an idle link took %0d cycles for %0d packets, expected %0d to %0d",
+                         p, counts_text(cases[c]), excess, span, FOLLOWERS + 1, shortest, 2 * FOLLOWERS + excess));
+        end
+      end
+      $display("[%0t] excess_hold: idle link, updates %s in three banks, excess %0d: %0d packets in%s cycles on ports 0 to 3 (%0d to %0d allowed)",
+               $realtime, counts_text(cases[c]), excess, FOLLOWERS + 1, spans, shortest, 2 * FOLLOWERS + excess);
+    end
+    $display("excess_hold: from an idle link, %0d conflict-free packets gated so far, latency at most %0d cycles", excess_latency_count, excess_latency_max);
+    if (idle_misses > EXCESS_REPORTS) fail($sformatf("%0d cases and ports in all from an idle link out of their range", idle_misses));
+
+    // Send every case twice and six bursts in unbroken traffic
+    $display("[%0t] excess_hold: three packets of twelve updates, then every case twice and six bursts in unbroken traffic", $realtime);
+    for (int p = 0; p < 4; p++) begin
+      int order [$];
+      int first;
+      gap_percent[p] = 0;
+      window_accepts[p].delete();
+      block_first[p].delete();
+      block_size[p].delete();
+      block_excess[p].delete();
+      block_case[p].delete();
+      first = 0;
+
+      // Open with 30 held cycles, more than the stations can take up
+      for (int n = 0; n < 3; n++) planner[p].add(planned_excess_packet(p, excess_sets[p], '{12, 0, 0}));
+      repeat (FOLLOWERS) planner[p].add(planner[p].filler_packet(excess_sets[p]));
+      block_first[p].push_back(first);
+      block_size[p].push_back(3 + FOLLOWERS);
+      block_excess[p].push_back(30);
+      block_case[p].push_back(-1);
+      first += 3 + FOLLOWERS;
+
+      // Draw each case twice in random order, with six bursts of two or three cases
+      for (int round = 0; round < 2; round++) for (int c = 0; c < EXCESS_CASES; c++) order.push_back(c);
+      for (int n = order.size() - 1; n > 0; n--) begin
+        int other;
+        int held;
+        other = planner[p].random.range(0, n);
+        held = order[n];
+        order[n] = order[other];
+        order[other] = held;
+      end
+      for (int n = 0; n < 6; n++) order.insert(planner[p].random.range(0, order.size()), -planner[p].random.range(2, 3));
+
+      foreach (order[k]) begin
+        int excess;
+        int packets;
+        excess = 0;
+        packets = 0;
+        if (order[k] >= 0) begin
+          planner[p].add(planned_excess_packet(p, excess_sets[p], cases[order[k]]));
+          excess = excess_of(cases[order[k]]);
+          packets = 1;
+        end else begin
+          repeat (-order[k]) begin
+            int c;
+            c = planner[p].random.range(0, EXCESS_CASES - 1);
+            planner[p].add(planned_excess_packet(p, excess_sets[p], cases[c]));
+            excess += excess_of(cases[c]);
+            packets++;
+          end
+        end
+        repeat (FOLLOWERS) planner[p].add(planner[p].filler_packet(excess_sets[p]));
+        block_first[p].push_back(first);
+        block_size[p].push_back(packets + FOLLOWERS);
+        block_excess[p].push_back(excess);
+        block_case[p].push_back(order[k] >= 0 ? order[k] : -1);
+        first += packets + FOLLOWERS;
+      end
+
+      // Mark the end of the last block
+      repeat (FOLLOWERS) planner[p].add(planner[p].filler_packet(excess_sets[p]));
+      block_first[p].push_back(first);
+    end
+    window_open = 1'b1;
+    send_all_planned();
+    drain();
+    window_open = 1'b0;
+    gate_excess_hold = 1'b0;
+
+    // Count each block's gaps at the pins
+    total_held = 0;
+    total_excess = 0;
+    for (int p = 0; p < 4; p++) begin
+      longint drift;
+      longint absorbed;
+      longint largest_drift;
+      int blocks;
+      blocks = block_size[p].size();
+      if (window_accepts[p].size() != block_first[p][blocks] + FOLLOWERS) begin
+        fail($sformatf("port %0d: %0d packets accepted in unbroken traffic, expected %0d", p, window_accepts[p].size(), block_first[p][blocks] + FOLLOWERS));
+        continue;
+      end
+
+      // Judge the first block from an idle link
+      absorbed = 2 * block_size[p][0] + block_excess[p][0] - (window_accepts[p][block_first[p][1]] - window_accepts[p][0]);
+      $display("port %0d: stations took up %0d of the %0d held cycles of the first block", p, absorbed, block_excess[p][0]);
+      if (absorbed < 0 || absorbed > EXCESS_LAG) fail($sformatf("port %0d: the first block took %0d cycles, expected %0d to %0d",
+                                                             p, window_accepts[p][block_first[p][1]] - window_accepts[p][0],
+                                                             2 * block_size[p][0] + block_excess[p][0] - EXCESS_LAG, 2 * block_size[p][0] + block_excess[p][0]));
+
+      // Sum the rule over the later blocks and compare at every boundary
+      drift = 0;
+      largest_drift = 0;
+      for (int k = 1; k < blocks; k++) begin
+        longint span;
+        longint expected_span;
+        span = window_accepts[p][block_first[p][k + 1]] - window_accepts[p][block_first[p][k]];
+        expected_span = 2 * block_size[p][k] + block_excess[p][k];
+        drift += span - expected_span;
+        total_held += span - 2 * block_size[p][k];
+        total_excess += block_excess[p][k];
+        if (block_case[p][k] >= 0) begin
+          held_case.push_back(block_case[p][k]);
+          held_cycles.push_back(span - 2 * block_size[p][k]);
+        end else begin
+          $display("port %0d: burst of %0d excess packets, excess %0d: %0d held cycles", p, block_size[p][k] - FOLLOWERS, block_excess[p][k], span - 2 * block_size[p][k]);
+        end
+        if ((drift < 0 ? -drift : drift) > (largest_drift < 0 ? -largest_drift : largest_drift)) largest_drift = drift;
+        if (drift > EXCESS_LAG || drift < -EXCESS_LAG) begin
+          gap_misses++;
+          if (gap_misses <= EXCESS_REPORTS) fail($sformatf("port %0d: after block %0d (%0d packets, excess %0d, %0d cycles) the pins are %0d cycles off the rule, over %0d",
+                                                         p, k, block_size[p][k], block_excess[p][k], span, drift, EXCESS_LAG));
+        end
+      end
+      $display("port %0d: %0d blocks in unbroken traffic, %0d cycles off the rule at the end, %0d at most", p, blocks - 1, drift, largest_drift);
+    end
+    if (gap_misses > EXCESS_REPORTS) fail($sformatf("%0d block boundaries in all off the rule by more than %0d cycles", gap_misses, EXCESS_LAG));
+
+    // Report each case
+    for (int c = 0; c < EXCESS_CASES; c++) begin
+      string seen;
+      seen = "";
+      for (int n = 0; n < held_case.size(); n++) if (held_case[n] == c) seen = {seen, $sformatf(" %0d", held_cycles[n])};
+      $display("excess_hold: updates %s, excess %0d, slot %0d cycles: held cycles seen%s", counts_text(cases[c]), excess_of(cases[c]), 2 + excess_of(cases[c]), seen);
+    end
+    $display("excess_hold: %0d conflict-free packets behind excess packets gated, latency at most %0d cycles, %0d over 20", excess_latency_count, excess_latency_max, excess_latency_misses);
+    if (excess_latency_misses > EXCESS_REPORTS) fail($sformatf("%0d conflict-free packets in all over 20 cycles", excess_latency_misses));
+    if (total_excess == 0) fail("no excess counted in unbroken traffic");
+    else $display("FIGURE excess_hold_cycles_per_update %0.3f", real'(total_held) / real'(total_excess));
+    $display("FIGURE latency_behind_excess_cycles %0d", excess_latency_max);
+  endtask
+
   // back-pressure: result ready toggling and stalling
 
   task automatic test_back_pressure();
@@ -1792,6 +2086,7 @@ module groningen_acl_tb;
       "ties": test_ties();
       "scrub": test_scrub();
       "scrub_latency": test_scrub_latency();
+      "excess_hold": test_excess_hold();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(20);
