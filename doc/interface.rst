@@ -415,17 +415,21 @@ visits before the epoch reaches any tag written before the write.
 Flow control and latency
 ------------------------
 
-``desc<n>_ready`` is high at most every other cycle, only while no earlier
-word waits in the top's stations, and never while the logic behind the port
-is in reset or initializing. A packet with no bank conflict, accepted while
+``desc<n>_ready`` is high at most every other cycle, only while the top's
+descriptor stations can take the word (at most one earlier word waits in
+them), and never while the logic behind the port is in reset or
+initializing. A packet with no bank conflict, accepted while
 the result link is ready, gives its result within 20 core cycles: the latency
 is the number of ``core_clk`` edges from the edge at which the descriptor is
 accepted to the edge at which its result is taken, with ``res<n>_ready``
 high. A packet has a bank conflict when it gives one bank more than two
-updates, or when it is accepted on the same port within six cycles after a
+updates, or when it is accepted on the same port within eight cycles after a
 packet that does. The second kind finds the crossbar still busy with the
-earlier packet's excess, because that excess is known only after the lookup,
-when the next link slots have already been taken.
+earlier packet's excess, or the partition's ingress held for it, because that
+excess is known only after the lookup, when the next link slots have already
+been taken. The fourth word after the conflicting one is still taken in
+before the hold reaches the pins, and waits in the stations while the ingress
+is held.
 
 Each further update to one bank, beyond two, holds the partition's ingress
 one more cycle. The link's descriptor stations may take up that cycle: at

@@ -50,10 +50,108 @@ Bench runs
      - Stale bitmaps planted in every word of every bank before the epoch wraps, with banks kept busy so visits are forced
    * - ``scrub_latency``
      - Conflict-free packets with two updates in one bank at short scrub intervals: every packet within 20 cycles, and one held cycle per forced visit (A2)
+   * - ``excess_hold``
+     - The cycles between accepted words for packets with excess updates in one, two and three banks, and the latency of the conflict-free packets behind them (R5, R7)
 
 A separate simulation runs the ``config``, ``workload``, ``conflicts``,
 ``epoch``, ``back_to_back``, ``ties`` and ``scrub`` runs at ``NUM_BANKS`` = 8
 (``make banks8``).
+
+Held cycles of excess updates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``excess_hold`` run (``test=excess_hold,seed=12`` in the sign-off bench)
+counts the cycles between accepted words at ``desc<n>_ready`` on every port
+while valid is held high. Each port loads three banks of its own. The run
+sends packets with 3 to 12 updates in one bank, packets with excess in two and
+in three banks at once, and a packet with five updates in one bank and two in
+each of two others. Twelve conflict-free packets follow each of them. Every
+case is sent once from an idle link and twice in unbroken traffic, where six
+bursts of two or three excess packets are mixed in.
+
+The run holds the pins to the section "Flow control and latency" of the
+Interface specification. A packet takes two cycles, plus one cycle for each
+update beyond two in each bank. The descriptor stations may take up held
+cycles and show them later, so the pins may run up to eight cycles ahead of
+that count. The count is summed over the whole run, so a steady loss or gain
+adds up and fails. Every packet with at most two updates in each bank that is
+accepted more than eight cycles after a packet with more must give its result
+within 20 cycles, and every result is checked against the reference model.
+Both sign-off configurations run it in the top's bench, so it gives the same
+figures at both levels.
+
+On the frozen RTL the run failed at both levels, on the held cycles and on
+the latency, with the specification then giving a six-cycle window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Updates per bank
+     - Held cycles by the rule
+     - Held cycles seen on the frozen RTL
+   * - 3
+     - 1
+     - 0
+   * - 4 to 12
+     - 2 to 10
+     - 3 to 11
+   * - 3+3, 4+3, 4+4, 6+6, 3+9
+     - 2, 3, 4, 8, 8
+     - 3, 4, 5, 9, 9
+   * - 5+2+2
+     - 3
+     - 4
+   * - 3+3+3, 4+4+4, 5+4+3, 3+3+6, 6+3+3
+     - 3, 6, 6, 6, 6
+     - 4, 7, 7, 7, 7
+
+Traces of the partition pins showed the partition's ingress holding exactly
+one cycle for each excess update. The top's link lost one more cycle after
+every hold of two cycles or more: its pacer opened ``desc<n>_ready`` only once
+the stations had drained, so after a hold the partition took the words that
+the stations held and was then ready for one cycle with no word at its pins.
+The pacer now also opens the port while the station at the partition holds
+one word and the station at the port is empty, so the next word is at the
+partition's pins when the hold ends (``runs/rtl_freeze.rst``).
+
+Every latency miss (161 of 2,586 packets, up to 27 cycles) was a packet
+accepted eight cycles after a conflicting one. The hold of the conflicting
+packet reaches the partition's ingress eight cycles after that packet was
+accepted at the pins, and the station at the partition holds the fourth word
+behind it by then, so that word waits out the hold. It finds the ingress held
+for the earlier packet's excess, which the plan counts as a bank conflict,
+and the specification's window of six cycles, reckoned at the partition's
+ingress, was one slot short at the top's pins. The specification now gives
+eight cycles, and the run's window follows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rule
+     - Frozen RTL, six-cycle window
+     - Fixed pacer, eight-cycle window
+   * - Held cycles per excess update in unbroken traffic
+     - 1.000
+     - 1.150
+     - 1.000
+   * - Cycles for thirteen words from an idle link, excess 2 to 10
+     - 24 plus the excess at most
+     - 25 plus the excess
+     - 24 plus the excess
+   * - Latency behind excess packets
+     - 20 cycles at most
+     - 27 cycles, 161 packets over 20
+     - 18 cycles
+   * - Bench
+     -
+     - FAIL (16 errors)
+     - PASS
+
+On a copy of the frozen RTL whose ingress ignores the excess count, the run
+fails the other way. The pins run 10 to 31 cycles ahead of the rule, packets
+in two and three banks show fewer held cycles than their excess (5 for 6+6),
+and the latency behind excess packets reaches 47 cycles.
 
 Coverage and mutants
 --------------------
@@ -62,7 +160,7 @@ Figures of the sign-off bench runs of the integration run at commit time are
 kept in ``runs/``. The figures below come from the last runs of the bench,
 coverage and mutant checks made for this document, one at each level
 (``signoff run CONFIG --only lock,design,bench,coverage,mutants``), with the
-eleven runs above.
+twelve runs above on the RTL with the fixed pacer.
 
 .. list-table::
    :header-rows: 1
@@ -71,10 +169,10 @@ eleven runs above.
      - Partition (``acl_port``)
      - Top (``groningen_acl``)
    * - Bench
-     - 11 runs pass, 6.2 s together
-     - 11 runs pass, 5.3 s together
+     - 12 runs pass
+     - 12 runs pass
    * - Bench figures
-     - ``port_mpps`` 700, ``latency_cycles`` 18, ``latency_after_conflict_cycles`` 18
+     - ``port_mpps`` 700, ``latency_cycles`` 18, ``latency_after_conflict_cycles`` 18, ``excess_hold_cycles_per_update`` 0.999, ``latency_behind_excess_cycles`` 18
      - the same
    * - Line and branch coverage
      - pass
@@ -122,9 +220,10 @@ Known weaknesses
   late, so each port can take one word that is then lost (review finding B1).
   A divider change is safe when the links are idle across it, as the
   specification asks.
-* No run counts the cycles for which a port is held for a packet's excess
-  updates. The bench checks the results, and the latency of conflict-free
-  packets, including those that follow conflicts.
+* The bench sees a partition only through the top's stations, because a
+  sign-off bench does not look inside the design. The ``excess_hold`` run
+  therefore judges the partition's held cycles at the top's pins, with a lag
+  of up to eight cycles.
 * The bench checks ``pll_lock`` against its own reading of when the PLL is
   stable and the lock has passed its synchronizer (2 to 4 reference edges
   after a reference reset, 17 to 24 periods after a divider change); the

@@ -43,3 +43,22 @@ RTL gives 27,419 synthesized and 35,293 placed cells a partition with
 ``NUM_BANKS`` at 16, the top of its accepted range, so the outline is
 smaller. Coverage is measured in CI from here on; it was 100% of lines and
 branches in the partition's r15 sign-off.
+
+Changes after freeze
+--------------------
+
+One bug fix entered the RTL after freeze, in place and not as an ECO,
+because both levels are then rebuilt from the sources and signed off again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Change
+     - Reason
+   * - ``rtl/top/desc_pacer.sv``, ``rtl/top/port_link.sv``
+     - The pacer also opens ``desc<n>_ready`` while the station at the partition holds one word and the station at the port is empty.
+     - The bench run ``excess_hold`` found that the link lost one cycle after every hold of the partition's ingress of two cycles or more (1.150 held cycles for each excess update instead of 1.000). See ``doc/verification.rst``.
+
+The partition's RTL did not change.
+

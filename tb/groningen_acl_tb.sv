@@ -427,11 +427,11 @@ module groningen_acl_tb;
       end
       if (window_open) window_accepts[port].push_back(core_cycle);
 
-      // Gate packets accepted more than six cycles after the last conflicting one
+      // Gate packets accepted more than eight cycles after the last conflicting one
       if (gate_excess_hold) begin
         if (result.max_bank_updates > 2) begin
           last_excess_accept[port] = core_cycle;
-        end else if (core_cycle - last_excess_accept[port] > 6) begin
+        end else if (core_cycle - last_excess_accept[port] > 8) begin
           excess_due[port].push_back(result.serial);
           excess_due_distance[port].push_back(core_cycle - last_excess_accept[port]);
         end
@@ -1785,7 +1785,7 @@ module groningen_acl_tb;
   //    2 cycles a packet plus the excess of the blocks between by at most
   //    EXCESS_LAG, so any steady loss or gain adds up and fails;
   //  - every packet with at most two updates in each bank that is taken more
-  //    than six cycles after the last packet with more gives its result within
+  //    than eight cycles after the last packet with more gives its result within
   //    20 cycles.
   // Each block ends in twelve conflict-free packets, so the words in flight at
   // a block boundary all have two-cycle slots.

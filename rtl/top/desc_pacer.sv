@@ -5,6 +5,7 @@ module desc_pacer (
   input  logic rst,
   input  logic station_valid,
   input  logic station_room,
+  input  logic edge_valid,
   input  logic partition_ready,
   input  logic queue_room,
   output logic ready
@@ -22,11 +23,13 @@ module desc_pacer (
     end
   end
 
-  // Check that every held word leaves now
-  // Only the station at the partition is watched: when it drains it also has room, so the station at the port empties in the same edge.
-  assign stations_drain = ~station_valid | (station_room & partition_ready);
+  // Check that the stations can take the next word
+  // Either the station at the partition drains now, and then also has room, so the station at the port empties in the
+  // same edge, or it holds one word and the port's station is empty. The second case lets the next word in while the
+  // partition is held, so that it is at the pins when the hold ends; without it the link lost a cycle after every hold.
+  assign stations_drain = ~station_valid | (station_room & partition_ready) | (station_room & ~edge_valid);
 
-  // Open every other cycle while nothing waits
+  // Open every other cycle while the stations have room
   always_ff @(posedge clk) begin
     if (rst) begin
       ready <= 1'b0;

@@ -151,6 +151,7 @@ module port_link (
     .rst             (rst),
     .station_valid   (partition_desc_valid),
     .station_room    (spine_room),
+    .edge_valid      (edge_valid),
     .partition_ready (partition_desc_ready),
     .queue_room      (queue_room),
     .ready           (pacer_ready)
