@@ -11,12 +11,13 @@ rm -rf "$logs"
 mkdir -p "$logs"
 
 # Run one step, its output into the log and the console
-# Yosys, inside the mutant check, crashed now and then while reading the
-# RTL (about one read in six, with the same script). It also, now and then,
-# read the same RTL into a smaller netlist without any message: of 20
-# reads of the top with the mutant check's own script, one lost 3,188 of
-# 24,664 cells (port 1's result path), and the check's baseline run, with
-# no mutant on, then fails. A step that failed on either alone runs once
+# Yosys, inside sign-off's checks, crashed, hung or read the top into a
+# smaller netlist now and then while its opt_clean pass ran on several
+# threads: of 100 reads with the mutant check's own script, 93 were full, one
+# lost one port's result path (21,476 of 24,664 cells) without a message, and
+# six crashed or hung. With one thread, 100 of 100 reads gave the same full
+# netlist, so the sign-off steps run with YOSYS_MAX_THREADS = 1
+# (flow/checks/rules.mk). A step that still fails on either alone runs once
 # more, in full, and the log keeps both attempts.
 run_step() {
   local step=$1

@@ -1,6 +1,13 @@
 # Sign-off and integration targets
 
 SIGNOFF_JOBS ?= 4
+
+# Run the synthesizer inside sign-off on one thread
+# Its opt_clean pass on several threads now and then dropped a memory write
+# port of the top (one port's result path) without a message, or crashed or
+# hung; on one thread 100 of 100 reads agreed. See runs/groningen_acl_signoff.rst.
+export YOSYS_MAX_THREADS := 1
+
 LEVELS := acl_port groningen_acl
 # Lanes run side by side: in a lane, groups joined by , run in turn and the steps of a group (joined by +) side by side
 # No two steps of a group share a build folder. The layout lane is the
