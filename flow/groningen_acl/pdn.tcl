@@ -86,9 +86,26 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 
-# Join the partitions' M5 straps to the top's M6 straps
-define_pdn_grid -name partition -macro -cells acl_port -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid partition -layers {M5 M6}
+# Join the partitions' M5 straps to the top's M6 straps, with two M7 straps a net over them
+# The partitions draw about 6 W/mm2, and the M7 straps between the M6
+# crossings and the M8 feeds held the largest part of the top grid's own
+# drop over them. Over a partition each net gets a second M7 strap 1.35 um
+# east of the core's. A macro grid replaces the core's M7 over its
+# instances, so it lays both sets, at the core's phase. Offsets count from
+# the instance's west edge to a strap's centre, and the mirrored partitions
+# sit at another phase of the 5.4 um pitch, so each column of partitions
+# has a grid of its own.
+foreach {side instances} {west {u_port0 u_port2} east {u_port1 u_port3}} {
+  set west_edge [expr {[[[$block findInst [lindex $instances 0]] getBBox] xMin] / double($dbu)}]
+  define_pdn_grid -name partition_$side -macro -instances $instances -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+  foreach centre {2.0 3.35} {
+    set offset [expr {fmod($centre - $west_edge + 100 * 5.4, 5.4)}]
+    add_pdn_stripe -grid partition_$side -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset $offset -nets {VDD VSS}
+  }
+  add_pdn_connect -grid partition_$side -layers {M5 M6}
+  add_pdn_connect -grid partition_$side -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid partition_$side -layers {M7 M8}
+}
 
 pdngen
 odb::dbObstruction_destroy $pll_blockage
