@@ -276,3 +276,134 @@ grid. This run is not part of the repository's checks.
 
 Not run on t17: ``make check-ir`` (it adds sign-off's two figures, which
 fail as listed), a DRC of the other 1,767 windows.
+
+t17: where sign-off's top drop lies, and a second M7 strap
+-----------------------------------------------------------
+
+Sign-off's static drop at the top stayed at 3.94% (VDD) and 4.06% (VSS) on
+t17 when run again with signoff 1.6d (``--only ir``). Its own node and
+segment files of that run (``ir/VDD.voltage.csv``, ``ir/VDD.current.csv``
+and the same for VSS) show where the partitions' current enters the top
+grid. The analysis gives each of a partition's 65 supply pins three nodes,
+at its ends and at its middle (y = 348.975 for the north partitions), and
+joins each node to the nearest M6 crossings through the pin's own 0.12 um
+M5:
+
+::
+
+    M5,88.5910,347.9030,M5,88.6200,348.9750,3.585e-03     (pin middle to the crossing 1.07 um south)
+    M5,88.5910,353.3030,M5,88.6200,348.9750,1.122e-03     (pin middle to the crossing 4.33 um north)
+    M5,88.6200,237.6120,M5,88.6200,348.9750,5.765e-09     (along the pin itself)
+    u_port0,VDD,M1,88.6200,348.9750,0.672417              (the worst node, 27.6 mV)
+
+.. list-table:: Current of u_port0 entering the top grid (VDD, t17)
+   :header-rows: 1
+
+   * - Pin nodes
+     - Segments
+     - Current
+   * - south ends, y = 237.612
+     - 65
+     - 127.9 mA (27.2%)
+   * - middles, y = 348.975
+     - 130
+     - 257.3 mA (54.6%)
+   * - north ends, y = 460.338
+     - 65
+     - 85.8 mA (18.2%)
+
+``scripts/analysis/ir_path.py`` takes these files, the layer and cut
+resistances of the analysis script (``ir/VDD.tcl``), the strap widths and
+the via arrays of the DEF, and finds the path of least drop from the worst
+node to the supply points, which is the path the current takes. Wire
+segments are exact; the analysis splits each via array into several
+segments, and the script gives each an even share of the array's cuts, so
+the via figures are estimates. The path's sum comes to 27.1 mV of the 27.6
+reported (VDD) and 26.7 of 28.4 (VSS).
+
+.. list-table:: Drop along the worst node's path, t17 and t17 with the second M7 strap
+   :header-rows: 1
+
+   * - Stage
+     - VDD t17 (mV)
+     - VDD after (mV)
+     - VSS t17 (mV)
+     - VSS after (mV)
+   * - pin middle to the nearest crossing, on the partition's M5 pin
+     - 18.9
+     - 18.5
+     - 15.8
+     - 16.8
+   * - M5 of the top, V5
+     - 1.3
+     - 1.3
+     - 0.8
+     - 0.9
+   * - M6, V6
+     - 0.4
+     - 0.2
+     - 2.9
+     - 1.3
+   * - M7
+     - 4.9
+     - 1.8
+     - 6.5
+     - 1.0
+   * - V7, M8, V8, M9 up to the bump
+     - 1.6
+     - 3.1
+     - 0.6
+     - 4.0
+   * - path sum
+     - 27.1
+     - 24.9
+     - 26.7
+     - 24.0
+
+About 70% of the drop lies in the first segment, which is not metal of the
+top grid: it is the partition's own M5 pin between the node where the
+analysis draws over half of the pin's current and the nearest M6 crossing.
+In the layout, the partition's own grid draws that current along the whole
+pin, through its M4 crossings, so no pin carries it alone. Without the
+grid's part at all, that segment still reads 18.5 mV (2.6%), above the
+top's 2% share, so no top grid that leaves the crossings where they are can
+bring this analysis under 2%. Moving an M6 strap onto the partitions'
+middle row would do it, but would shape the grid around the analysis' feed
+points, and was not done.
+
+The grid's own part was largest in the M7 straps, so the next attempt
+doubled them over the partitions (two straps a net, 1.35 um apart, with V6
+and V7 cuts to every crossing), which lowers the drop over the whole of each
+partition in both analyses. It was laid on the t17 netlist in a scratch
+build, and ``signoff run --only ir`` and ``make check-top-ir`` were run on it
+with t17's powers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Analysis
+     - t17, VDD
+     - t17, VSS
+     - second M7 strap, VDD
+     - second M7 strap, VSS
+   * - sign-off (top share, limit 2%)
+     - 3.94%
+     - 4.06%
+     - 3.63%
+     - 3.65%
+   * - ``make check-top-ir`` (top share)
+     - 1.236%
+     - 1.273%
+     - 1.173%
+     - 1.226%
+   * - ``make check-top-ir`` (both levels, limit 3%)
+     - 1.885%
+     - 1.890%
+     - 1.823%
+     - 1.843%
+
+The grid change is kept (``flow/groningen_acl/pdn.tcl``). The rows of
+``signoff/pending`` stay, with these figures, the split and the own check
+standing in. A first run of this check on the scratch build read 0.57%,
+because the scratch build had no partition sign-off report: the analysis
+then gave the partitions no power, with no note. That run is void.
