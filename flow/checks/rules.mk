@@ -11,10 +11,11 @@ export YOSYS_MAX_THREADS := 1
 LEVELS := acl_port groningen_acl
 # Lanes run side by side: in a lane, groups joined by , run in turn and the steps of a group (joined by +) side by side
 # No two steps of a group share a build folder. The layout lane is the
-# longest, so each partition check runs beside the top's layout.
+# longest: the partition's short checks run beside the top's layout, and the
+# top's scan shift, the longest step, starts as soon as the top is laid out.
 CI_LANES ?= bench-groningen_acl \
 	bench-acl_port,banks8+four-state-both+checks-bad \
-	port-layout,early-acl_port+layout-acl_port+scan-shift-acl_port+scan-faults+equiv-acl_port+top-layout,early-groningen_acl+layout-groningen_acl+floorplan-check+top-check-bad+check-top-ir-bad+equiv-groningen_acl+scan-shift-groningen_acl
+	port-layout,early-acl_port+scan-shift-acl_port+scan-faults+equiv-acl_port+top-layout,scan-shift-groningen_acl+layout-acl_port+early-groningen_acl+layout-groningen_acl+floorplan-check+top-check-bad+check-top-ir-bad+equiv-groningen_acl
 
 .PHONY: ci port-layout top-layout four-state-both $(addprefix layout-,$(LEVELS)) bench $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS)) signoff $(addprefix signoff-,$(LEVELS))
 
