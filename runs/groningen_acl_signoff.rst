@@ -407,3 +407,50 @@ The grid change is kept (``flow/groningen_acl/pdn.tcl``). The rows of
 standing in. A first run of this check on the scratch build read 0.57%,
 because the scratch build had no partition sign-off report: the analysis
 then gave the partitions no power, with no note. That run is void.
+
+The mutant check's short read
+-----------------------------
+
+The mutant check's baseline failed on t17 because Yosys, inside the check,
+now and then read the top into a smaller netlist. The check's own script
+(``mutants/read_slang.ys`` of a sign-off run) was run by hand on the same
+files, with a ``stat`` added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reads
+     - Full (24,664 cells, 12 memories)
+     - Short (21,476 cells, 10 memories)
+     - Crashed or hung
+   * - 100, default threads
+     - 93
+     - 1
+     - 6 (three aborts, two segmentation faults, one hang)
+   * - 100, ``YOSYS_MAX_THREADS=1``
+     - 100, all with the same ``stat`` and the same netlist
+     - 0
+     - 0
+
+The short netlist lacks one ``$memwr_v2`` cell, the write port of ``entry``
+in the die-edge result station of one link (``result_station.sv`` lines
+51 to 55, instance ``u_link<n>.u_result_edge``), and then every cell whose
+only load was that port: the link's decoder response queue and spine result
+station, and in that port's partition the egress, selection, tracker, all 16
+banks and their 32 macros, and 780 cells of the crossbar (3,188 cells in all).
+The port that is lost varies from read to read (port 2 on t17, ports 0, 1
+and 2 by hand). The reader's output before the first ``opt_clean`` pass was
+byte-identical in every read; ``opt_clean`` alone, run on that output, lost
+write ports in 17 of 500 runs on several threads and in none of 300 on one,
+and every crash and the hang were in that pass. No RTL construct that a
+reader could resolve in more than one way was found there: no net has
+several drivers, no name is reused across generate blocks, nothing is used
+before its declaration, there are no implicit nets, port width mismatches or
+functions with static state, and Verilator's lint (``-Wall``) and the
+reader's own warnings say nothing about these files.
+
+So the fault lies in the reader's pass on several threads, not in the RTL.
+The sign-off rules export ``YOSYS_MAX_THREADS=1``, which sign-off passes on
+to its Yosys (seen in the environment of its processes), and CI still runs
+a step once more when it fails on a crash or a short read alone. No pending
+row is listed, because nothing fails under it with one thread.
