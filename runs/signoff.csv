@@ -1,5 +1,7 @@
 name,figure,value
+acl_port,bench_excess_hold_cycles_per_update,0.999
 acl_port,bench_latency_after_conflict_cycles,18
+acl_port,bench_latency_behind_excess_cycles,18
 acl_port,bench_latency_cycles,18
 acl_port,bench_port_mpps,700
 acl_port,cell_area_um2,5296.43
@@ -14,19 +16,21 @@ acl_port,setup_slack_ns,0.005388
 acl_port,synth_cells,27419
 acl_port,timed_endpoints,36364
 acl_port,wire_length_um,397649
+groningen_acl,bench_excess_hold_cycles_per_update,0.999
 groningen_acl,bench_latency_after_conflict_cycles,18
+groningen_acl,bench_latency_behind_excess_cycles,18
 groningen_acl,bench_latency_cycles,18
 groningen_acl,bench_port_mpps,700
-groningen_acl,cell_area_um2,3657.33
+groningen_acl,cell_area_um2,3593.49
 groningen_acl,core_area_um2,216041
 groningen_acl,die_area_um2,216796
 groningen_acl,excepted_endpoints,118
 groningen_acl,exceptions,12
-groningen_acl,hold_slack_ns,0.008036
+groningen_acl,hold_slack_ns,0.011871
 groningen_acl,max_delays_ns,0.7
 groningen_acl,period_ns,10
-groningen_acl,power_mw,1342.05
-groningen_acl,setup_slack_ns,0.036797
-groningen_acl,synth_cells,13523
+groningen_acl,power_mw,1342.16
+groningen_acl,setup_slack_ns,0.026204
+groningen_acl,synth_cells,13156
 groningen_acl,timed_endpoints,21170
-groningen_acl,wire_length_um,578305
+groningen_acl,wire_length_um,573416
