@@ -44,7 +44,7 @@ First review
      - A packet with six updates in one bank builds a queue backlog, so a later conflict-free packet leaves late and breaks the 20-cycle latency.
      - medium
      - The ingress holds one cycle for each update beyond two per bank, counted after the lookup, so the excess falls on the conflicting packet.
-     - Bench run ``conflicts`` measures the latency of conflict-free packets that follow conflicting ones; goal at most 20.
+     - Bench run ``conflicts`` measures the latency of conflict-free packets that follow conflicting ones; goal at most 20. Bench run ``excess_hold`` counts the held cycles at ``desc<n>_ready`` for 3 to 12 updates in one bank and excess in two and three banks, and the latency of the conflict-free packets behind them.
    * - R6
      - A core reset in mid-traffic reaches stations and partitions through registered stages, so ``desc<n>_ready`` stays high for a few cycles of reset and words are accepted and then lost; after release a station accepts a word during the partition's sweep.
      - high
@@ -216,13 +216,13 @@ Status of the covering tests
    * - Findings
      - Status
    * - R1 to R9, S2 to S5, A2, B1, B3
-     - The bench runs named above pass at both levels in the sign-off bench (16 of 16 runs), and at ``NUM_BANKS`` = 8 for R9 (``make banks8``).
+     - The bench runs named above pass at both levels in the sign-off bench (12 of 12 runs, r16 and t18), and at ``NUM_BANKS`` = 8 for R9 (``make banks8``). For R5, ``excess_hold`` first failed on the frozen RTL, whose link lost a cycle after every hold of two cycles or more; the link's pacer was fixed (``runs/rtl_freeze.rst``).
    * - R2
      - Gate-level simulation of the final netlists passes at both levels (partition r15, top t14).
    * - R10
      - The partition floorplan places its macros in short columns around a 19.4 um mid-height channel (run record of the partition's routing); the floorplan check passes at both levels.
    * - R11
-     - Open at sign-off, met in the project's own check. The partition's own drop is 0.65% (r15). Sign-off reads 3.94% on VDD and 4.06% on VSS at the top (t17), with each partition's current drawn at the middle and the ends of its M5 supply pins; the project's drop check, which feeds each partition over its supply pins, reads 1.24% and 1.27% at the top and 1.89% and 1.89% with the partition (``make check-top-ir`` on t17). On t16 VSS had read 3.30% in that check, at the top rows under the north link pins, where the grid had no vias onto the outer two rails; those rows are now kept free of cells and the VSS bumps share the VDD rows. The PLL rail reads 0.013% (t17). See the pending list.
+     - Open at sign-off, met in the project's own check. The partition's own drop is 0.65% (r16). Sign-off reads 3.63% on VDD and 3.65% on VSS at the top (t18; 3.94% and 4.06% on t17), with each partition's current drawn at the middle and the ends of its M5 supply pins; its own segment currents put 18.5 mV of the 25.4 mV on VDD on the partition's pin between the middle node and the nearest M6 crossing. The project's drop check, which feeds each partition over its supply pins, reads 1.173% and 1.226% at the top and 1.823% and 1.843% with the partition (``make check-top-ir`` on t18). A second M7 strap a rail over the partitions came in with t18. The PLL rail reads 0.013% (t17). See the pending list.
    * - R12
      - Partition port delays are 428 ps; the top's link registers are clocked 27 ps before the partitions' port registers at SS and FF (top flow t14). Flat timing across both levels with each level's parasitics passes in both modes: setup +21.2 ps at SS, hold +3.6 ps at FF (``make check-flat`` on t16 and r15), and every partition port group keeps within its budget, by 34.3 ps at least (``make check-budgets`` on t16 and r15).
    * - R13

@@ -9,11 +9,13 @@ passes through the die from south to north. These notes tell you what you
 need to place it in the chip: its outline and pins, supplies, clocks, resets,
 scan, the budgets of the partition, and what is still open.
 
-Every figure names the run it comes from. The top run is t17 and the
-partition run is r15. The partition is signed off (r15, SIGNOFF PASS). The
-top is not. Its whole sign-off of t17 ends in SIGNOFF FAIL, with the static
-drop of both core rails open and the mutant check stopped on its baseline
-(see Known weaknesses). Timing, power and drop figures that pass through an
+Every figure names the run it comes from. Most figures below come from the
+top run t17 and the partition run r15. The release layouts, t18 and r16
+(``runs/release_1.0.rst``), differ from them in two points: the top's link
+pacer takes the next word while a partition is held, and each core rail has
+a second M7 strap over the partitions. The partition is signed off (r15 and
+r16, SIGNOFF PASS). The top is not: the static drop of both core rails is
+open (see Known weaknesses). Timing, power and drop figures that pass through an
 SRAM or the PLL rest on typical-only or estimated views and are estimates.
 
 Outline and placement
@@ -61,9 +63,10 @@ die's lower-left corner.
 The top's own cells stand only in the spine, the channel between the pairs
 and the edge strips. The top routes signals on M1 to M7, the partitions on M1
 to M5, and M8 and M9 carry only power. Top wires cross the partitions on M6
-and M7. Take M1 to M9 as used over the whole die apart from the pins, because
-no abstract or timing view of the whole macro is written yet (see Known
-weaknesses).
+and M7. ``make handoff`` writes the macro's LEF abstract and its timing views at SS,
+TT and FF, with the GDS, netlist, parasitics and resolved SDC, into
+``build/handoff/groningen_acl/`` (see Known weaknesses for what the timing
+views leave out).
 
 Pins
 ----
@@ -167,7 +170,8 @@ Each core rail thus has its own 40 um pitch, and the two rails alternate
 every 20 um along each row. Of the 132 sites of each rail, the two that fall
 on the PLL's bump column are left out. Each M9 strip of a bump column runs
 the height of the core. Below M9 the top grid has 2 um M8 straps 1 um apart,
-M6 and M7 straps of 0.544 um on a 5.4 um pitch, M5 straps in the spine, the
+M6 and M7 straps of 0.544 um on a 5.4 um pitch (from t18, two M7 straps a
+rail over each partition, 1.35 um apart), M5 straps in the spine, the
 channel and the edge strips, and M1 and M2 rails. The two rows of cells along
 the north and south edges are kept empty, because the link pins stand on M5
 there and the grid leaves out its M2 to M5 vias beside them.
@@ -619,15 +623,15 @@ Known weaknesses and open items
    * - Sum of both levels' drop on sign-off's figures (open)
      - VDD 0.65% + 3.94%, VSS 0.62% + 4.06%, against 3%
      - r15 and t17
-   * - Mutant check at the top stopped on its baseline, because the check's own reader left out one port's result path (21,476 cells for 24,664, about 1 read in 20)
-     - 28 of 30 and 19 of 20 caught when run again alone
-     - t17
+   * - Yosys, which sign-off uses to read the RTL, dropped one port's result path, crashed or hung in 7 of 100 reads when its ``opt_clean`` pass ran on several threads; the sign-off steps run it on one thread, where 100 of 100 reads agreed
+     - 28 of 30 and 19 of 20 mutants caught at the top
+     - t17, and the sign-off bench on the fixed pacer
    * - A loss of lock under traffic closes the links one core edge late
      - one word lost on each port that offers one at that edge
      - Interface specification, section Resets
-   * - No bench run counts the cycles for which a port is held for a packet's updates beyond two in one bank
-     - a lost hold would change timing only
-     - bench
+   * - The bench run ``excess_hold`` found that the frozen RTL's link lost one cycle after every hold of the partition's ingress of two cycles or more; the pacer was fixed after freeze
+     - 1.150 held cycles per excess update before, 1.000 after
+     - bench, t18
    * - Mutant survivors with no test that reaches them
      - three at the top, three in the partition
      - Verification, section Coverage and mutants
@@ -637,9 +641,9 @@ Known weaknesses and open items
    * - SRAM and PLL views are typical only or estimated
      - every timing, power and drop figure through them is an estimate
      - all runs
-   * - No LEF abstract or timing view of the whole macro is built, since the top flow ends in DEF, GDS, netlist and SPEF
-     - none
-     - t17
+   * - The macro's timing views have no arcs for the core-clock links, because ``core_clk`` starts inside the PLL, and the view writer leaves out exceptions with ``-through`` or ``-to``: time the links with the netlist, the parasitics and the func SDC
+     - only ``dma_clk`` and ``ref_clk`` arcs in the views
+     - ``make handoff``, t18
 
 What was run
 ------------
@@ -657,11 +661,15 @@ What was run
      - all pass (run record groningen_acl sign-off, section t17), and ``check-flat`` gave the same figures when run again for this hand-off
    * - ``make budget-sdc`` and a timing session on r15 with its output
      - see Partition budgets
+   * - ``make signoff`` on a clean clone, r16 and t18 (``runs/release_1.0.rst``)
+     - partition SIGNOFF PASS, also with ``--release``; the top's step was stopped by the kernel when memory ran out, and its whole run was made again alone in the same clone (see the release record); scan shift through every chain and the four-state run pass at both levels; the own checks pass but ``check-ir``, which adds sign-off's drop figures
+   * - ``make handoff`` and ``make handoff-check`` on t18 and r16
+     - 31 views read back, every check passes
 
-These were not run on these layouts: a DRC of the other 1,767 windows of the
+These were not run on t17 and r15: a DRC of the other 1,767 windows of the
 top and 331 of the partition, ``make check-ir`` (it adds sign-off's two drop figures,
 which fail as listed), and flat timing of shift mode at TT. The scan shift
-simulation through every chain is part of the integration run in CI, and no
-record of it on t17 and r15 is kept with these notes. Equivalence passed in
+simulation through every chain is part of the integration run in CI, and of
+``make signoff`` on t18 and r16. Equivalence passed in
 both levels' sign-off. LVS traced the metal to the pins with
 the SRAMs and the PLL as black boxes, since the kit has no LVS deck.

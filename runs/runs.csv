@@ -36,3 +36,5 @@ t14,groningen_acl,final,,,34.1,0.0,7.5,,0,3671,28457,groningen_acl_signoff.rst
 t15,groningen_acl,final,,,50.9,0.0,-1.5,,0,3588,,groningen_acl_signoff.rst
 t16,groningen_acl,final,,,28.9,0.0,4.3,,,3647,,groningen_acl_signoff.rst
 t17,groningen_acl,final,,,36.8,0.0,8.0,,0,3657,,groningen_acl_signoff.rst
+r16,acl_port,final,,,5.4,0.0,13.2,,0,5296,35293,release_1.0.rst
+t18,groningen_acl,final,,,26.2,0.0,11.9,,0,3593,27131,release_1.0.rst
