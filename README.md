@@ -12,54 +12,96 @@ macros.
 
 <img src="runs/groningen_acl_route.png" width="240" alt="groningen_acl after routing">
 
-The RTL is frozen (see `runs/rtl_freeze.rst`). The partition is signed off:
-its whole `signoff` run on run r15 ended in SIGNOFF PASS. **The top level is
-not signed off**: its whole run on t17 passes slack, LVS, routing and DRC,
-but sign-off reads a static IR drop of 3.9% (VDD) and 4.1% (VSS) against
-the top's 2% share, at the partitions' middle row. That figure comes from
-the way the analysis feeds a hardened partition, at the middle and the ends
-of its supply pins; the project's own drop check (`make check-top-ir`),
-which feeds each partition over its supply pins, stands in for it and
-passes both rails (1.24% and 1.27%). These items stand in `signoff/pending`
-as rows of the tool, with their figures. The same run's mutant check
-stopped on its baseline (see Known weaknesses); run again alone it passed.
+Release 1.0 is tagged `v1.0`. Its design files are those of commit
+d6384ce, on a clean clone of which `make signoff`, `make handoff` and the
+release runs were made with `build/` empty (runs r16 and t18,
+`runs/release_1.0.rst`). **The partition is signed off**: its whole
+`signoff` run ended in SIGNOFF PASS, and so did its run with `--release`.
+**The top level is not signed off.** Its step of `make signoff` was stopped
+by the kernel when memory ran out beside the release run. In that run's
+second try and in the release run, every check that finished passed but the
+drop rows below; neither had finished its DRC when this release was
+recorded, so the top has no verdict on t18. The static
+IR drop is open on both core rails: sign-off reads 3.63% on VDD and 3.65% on
+VSS against the top's 2% share. Sign-off's own segment currents show that
+about 70% of that drop lies between the node where its analysis draws over
+half of each partition pin's current and the nearest M6 crossing, on the
+partition's own M5 pin, so no top grid that leaves the crossings where they
+are can bring it under 2% (`runs/groningen_acl_signoff.rst`). The project's
+own drop check, which feeds each partition over its supply pins, stands in
+and passes (`make check-top-ir`: 1.173% and 1.226% at the top). These rows
+stand in `signoff/pending` as rows of the tool.
+
+The RTL was frozen with `runs/rtl_freeze.rst`; one bug fix entered it
+after freeze, in the top's link pacer, found by the bench run
+`excess_hold` (`doc/verification.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per port | at least 700 Mpps | 700 Mpps | sign-off bench, run `workload` |
-| Descriptor to result, no bank conflict | at most 20 cycles | 18 cycles (20 under forced scrubs) | sign-off bench, runs `workload` and `scrub_latency` |
-| Setup at SS, partition | no negative slack | +5.4 ps | partition sign-off, r15 |
-| Hold at SS and FF, partition | no negative slack | +13.2 ps | partition sign-off, r15 |
-| Setup at SS, top, both modes | no negative slack | +36.8 ps (39 of 39 slack items) | top sign-off, t17 |
-| Hold at SS and FF, top, both modes | no negative slack | +8.0 ps | top sign-off, t17 |
-| SLVT share | at most 32% | 8.7% of all cells | `make check-slvt` on the final netlists of r15 and t17 |
-| Core insertion delay from the PLL pin | at most 650 ps | 460.5 ps at SS, 306.1 ps at FF | `make check-clocks`, flat on t17 and r15 |
-| Skew across partitions | at most 120 ps | 57.9 ps between registers of different partitions at SS (SRAM clock pins, early on purpose, reported apart) | `make check-clocks`, flat on t17 and r15 |
-| Static IR drop, partition share | at most 1.0% | 0.65% | partition sign-off, r15 |
-| Static IR drop, top share | at most 2.0% | sign-off: 3.94% VDD, 4.06% VSS (**open**, rows of the analysis); own check: 1.24% VDD, 1.27% VSS | top sign-off, t17; `make check-top-ir` on t17 |
-| Static IR drop, both levels | at most 3% | own check: 1.89% VDD, 1.89% VSS (sign-off's figures add to 4.59% and 4.68%, **open** with the top's share) | `make check-top-ir` on t17 and r15 |
-| Static IR drop, PLL rail | at most 2.0% | 0.013% | top sign-off, t17 |
-| DRC and LVS, top | no class of error beyond a stock block's | both pass (DRC on 442 of 2,209 windows) | top sign-off, t17 |
-| DRC and LVS, partition | no class of error beyond a stock block's | both pass | partition sign-off, r15 |
-| Flat timing across both levels | no negative slack | setup +21.2 ps (SS), hold +1.3 ps (SS, shift), both modes | `make check-flat` on t17 and r15 |
-| Partition budgets at the partition pins | within 428 ps (357 ps for `res_ready`) | every group within, least margin 18.9 ps | `make check-budgets` on t17 and r15 |
+| Throughput per port | at least 700 Mpps | 700 Mpps | sign-off bench, run `workload`, t18 |
+| Each update beyond two in one bank | adds one cycle | 1.000 cycles per update (0.999 over the whole run, stations' lag included) | sign-off bench, run `excess_hold`, t18 |
+| Descriptor to result, no bank conflict | at most 20 cycles | 18 cycles (20 under forced scrubs, 18 behind excess packets) | sign-off bench, runs `workload`, `scrub_latency`, `excess_hold`, t18 |
+| Setup at SS, partition | no negative slack | +5.4 ps | partition sign-off, r16 |
+| Hold at SS and FF, partition | no negative slack | +13.2 ps | partition sign-off, r16 |
+| Setup at SS, top, both modes | no negative slack | +26.2 ps | top sign-off, t18 |
+| Hold at SS and FF, top, both modes | no negative slack | +11.9 ps | top sign-off, t18 |
+| SLVT share | at most 32% | 9.3% of all cells | `make check-slvt`, t18 and r16 |
+| Core insertion delay from the PLL pin | at most 650 ps | 465.7 ps at SS, 306.9 ps at FF | `make check-clocks`, flat on t18 and r16 |
+| Skew across partitions | at most 120 ps | 55.4 ps between registers of different partitions at SS (SRAM clock pins, early on purpose, reported apart) | `make check-clocks`, flat on t18 and r16 |
+| Static IR drop, partition share | at most 1.0% | 0.65% VDD, 0.62% VSS | partition sign-off, r16 |
+| Static IR drop, top share | at most 2.0% | sign-off: 3.63% VDD, 3.65% VSS (**open**, rows of the tool); own check: 1.173% VDD, 1.226% VSS | top sign-off, t18; `make check-top-ir`, t18 |
+| Static IR drop, both levels | at most 3% | own check: 1.823% VDD, 1.843% VSS (sign-off's figures, **open** with the top's share) | `make check-top-ir`, t18 and r16 |
+| Static IR drop, PLL rail | at most 2.0% | 0.013% | top sign-off, t18 (its analysis log) |
+| DRC and LVS, top | no class of error beyond a stock block's | LVS passes (t18); DRC passed on 442 of 2,209 windows on t17 and had not finished on t18 | top sign-off, t17 and t18 |
+| DRC and LVS, partition | no class of error beyond a stock block's | both pass (DRC on 83 of 414 windows) | partition sign-off, r16 |
+| Flat timing across both levels | no negative slack | setup +21.2 ps (SS), hold +2.5 ps, both modes | `make check-flat`, t18 and r16 |
+| Partition budgets at the partition pins | within 428 ps (357 ps for `res_ready`) | every group within, least margin 9.7 ps (`u_port3/res_data[23]`, func, SS) | `make check-budgets`, t18 and r16 |
+| Outline | partition at most 39,650 um2, top at most 216,800 um2 | 177.984 x 222.75 um (39,646 um2), 466.56 x 464.67 um (216,796 um2) | sign-off goals, r16 and t18 |
+
+Size, from the sign-off runs of r16 and t18 (commit d6384ce), against the
+requirements' estimates. `NUM_BANKS` is 16, the top of its accepted range
+of 8 to 16.
+
+| Size | Estimate | Placed | Synthesized |
+|---|---|---|---|
+| Cells per partition | 65,000 | 35,293 | 27,419 |
+| Cells at the top | 20,000 | 27,131 | 13,156 |
+| Cells in all (four partitions and the top) | about 280,000 | 168,303 | 122,832 |
+| Macros | 177 | 177: 44 SRAMs in each partition and the PLL | |
+
+The RTL gives fewer cells than the estimate, so the outline is smaller
+than the plan's (see `runs/rtl_freeze.rst`).
 
 Known weaknesses:
 
-- The mutant check's baseline run, in which no mutant is on, now and then
-  fails at the top: the synthesizer's reader, which the check uses, reads
-  the same RTL into a netlist that lacks one port's result path (21,476
-  cells for 24,664; 1 read in 20 with the check's own script, without any
-  message). It stopped the mutant check of t17's whole run; that check,
-  run again alone on the same files, passed (28 of 30 and 19 of 20
-  caught). The CI runs a bench step once more when it fails on that alone.
-  See `runs/groningen_acl_signoff.rst`, t17.
-- No bench run counts the cycles that a port is held for a packet's
-  updates beyond two in one bank; a lost hold would change timing only.
+- Yosys, which sign-off uses to read the RTL, now and then crashed, hung or
+  read the top into a netlist without one port's result path when its
+  `opt_clean` pass ran on several threads (7 of 100 reads). On one thread
+  100 of 100 reads agreed, so the sign-off steps run with
+  `YOSYS_MAX_THREADS=1`; CI still runs a bench step once more when it fails
+  on a crash or a short read alone. No RTL construct was found behind it
+  (`runs/groningen_acl_signoff.rst`).
+- Sign-off's drop analysis gave the partitions no power, with no note, when
+  the partition's sign-off report was missing; `make signoff` therefore
+  signs off the partition first.
 - Three mutant survivors at the top (the first stage of one port gate,
   the reference clock's phase at the PLL, one lookup's valid) and three at
   the partition have no test that reaches them; `doc/verification.rst`
   gives the reason for each.
+- The top's hand-off Liberty has no arcs for the core-clock links, because
+  `core_clk` starts inside the PLL: time the links with the netlist, the
+  parasitics and the func SDC (`doc/integration.rst`).
+- DRC ran on a sample of windows at each level: 83 of 414 at the partition
+  (r16) and 442 of 2,209 at the top (t17). The top's DRC of t18 had not
+  finished when the release was recorded.
+- The seed's second draw of mutants at the top (`--release --seed 2`, t18)
+  left three survivors that no test reaches yet: one lookup's `way_hit[1]`
+  stuck at 1 in `any_hit`, a port gate's reset stuck inactive at another
+  link's first stage, and the lock synchronizer's second stage on an
+  inverted clock (`runs/release_1.0.rst`).
+- A whole sign-off of the top needs about 12 GB. `make signoff` runs one at
+  a time, and the release run beside it made the kernel stop one.
+- Margins are thin: partition setup +5.4 ps, flat hold +2.5 ps, least budget margin 9.7 ps.
 
 ## Building
 
@@ -71,14 +113,19 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, bench, coverage and mutants at both levels, the NUM_BANKS = 8 simulation, the four-state check, both levels to GDS, the early and layout sign-off checks, the floorplan check, the scan shift through every chain and the equivalence of each level's final netlist |
+| `make ci` | The test command: lock, bench, coverage and mutants at both levels, the NUM_BANKS = 8 simulation, the four-state check, both levels to GDS, the early and layout sign-off checks, the floorplan check, the scan shift through every chain and the equivalence of each level's final netlist, in three lanes side by side (55 minutes on a clean clone of commit e20d0ee, with a whole sign-off running beside it) |
 | `make port-layout`, `make top-layout` | The partition to GDS and views, then the top to GDS |
-| `make signoff` | Whole sign-off of the partition, then the top |
+| `make signoff` | Both levels from the sources to GDS, the whole sign-off of the partition (beside the top's layout) and then of the top, the scan shift through every chain and the four-state run, and the own checks below on the signed-off layouts; one line a level and a check, and a failure unless every level says SIGNOFF PASS and every check passes (about 2 hours; results in `build/signoff_run/`) |
+| `make signoff-acl_port`, `make signoff-groningen_acl` | The whole sign-off of one level as it stands under `build/` |
 | `make checks` | The project's own checks: flat timing, clock insertion and skew, SLVT share, IR drop of both levels, the top's drop with each partition fed over its supply pins (`check-top-ir`, which stands in for sign-off's top drop, see `signoff/pending`), partition budgets, utilization |
+| `make handoff` | The hand-off views of both levels in `build/handoff/<level>/`: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session, without port drivers), final netlist, parasitics, the resolved SDC of each mode, the PLL's views and the SRAM models, with a manifest |
+| `make handoff-check` | Reads every hand-off view back in a fresh session (pins against the netlist, each Liberty's corner, FF below SS, each SDC at SS and FF); `make handoff-check-bad` must see it fail on three bad copies |
+| `make budget-sdc` | The partition's budget SDC (`constraints/budgets/acl_port.sdc`) from the top's flat timing |
 
 Each stage keeps a stamp of its inputs' content under `build/<level>/stamps/`
-and is redone only when that content changes. The partition takes about 6
-minutes from RTL to GDS on 8 threads, and the top about 5.
+and is redone only when that content changes. On a clean clone the partition
+took 9 minutes from RTL to GDS and views on 8 threads, and the top 6 (r16
+and t18).
 
 ## Layout of the repository
 
@@ -87,11 +134,12 @@ minutes from RTL to GDS on 8 threads, and the top about 5.
 | `rtl/` | The RTL: `acl_pkg.sv`, the partition in `port/`, the top in `top/`, wrappers in `lib/` |
 | `model/`, `tb/` | Reference model and self-checking testbench |
 | `views/` | PLL LEF, Liberty and model; the SRAM simulation models |
-| `constraints/` | SDC by level and mode |
-| `flow/` | Floorplan, power grid, clock, scan, routing and check scripts by level |
+| `constraints/` | SDC by level and mode, and the partition's budget SDC |
+| `flow/` | Floorplan, power grid, clock, scan, routing and check scripts by level, the hand-off views (`flow/handoff/`), CI and `make signoff` (`flow/checks/`) |
 | `scripts/checks/` | The project's own checks for targets that sign-off does not measure |
+| `scripts/budgets/`, `scripts/analysis/` | The partition budget SDC's generator; the drop path from sign-off's segment currents |
 | `tools/` | Everything that names the four tools, with their versions |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
-| `doc/` | Plan, interface specification, design review, verification, PLL views, scan |
-| `runs/` | The table of runs (`runs.csv`) and a record of each run that decided something; `signoff.csv` is written by `signoff run ... --record` (last: partition r15, top t17), and sign-off's `record` check compares later runs with it |
+| `doc/` | Plan, interface specification, design review, verification, PLL views, scan, integration notes |
+| `runs/` | The table of runs (`runs.csv`) and a record of each run that decided something; `signoff.csv` is written by `signoff run ... --record` (last: partition r16, top t18), and sign-off's `record` check compares later runs with it |
 | `tests/` | Own test cases and check harnesses |
