@@ -662,7 +662,7 @@ What was run
    * - ``make budget-sdc`` and a timing session on r15 with its output
      - see Partition budgets
    * - ``make signoff`` on a clean clone, r16 and t18 (``runs/release_1.0.rst``)
-     - partition SIGNOFF PASS, also with ``--release``; the top's step was stopped by the kernel when memory ran out, and its whole run was made again alone in the same clone (see the release record); scan shift through every chain and the four-state run pass at both levels; the own checks pass but ``check-ir``, which adds sign-off's drop figures
+     - partition SIGNOFF PASS, also with ``--release``; the top's step was stopped by the kernel when memory ran out, and its whole run was made again in the same clone, beside the release run (see the release record); scan shift through every chain and the four-state run pass at both levels; the own checks pass but ``check-ir``, which adds sign-off's drop figures
    * - ``make handoff`` and ``make handoff-check`` on t18 and r16
      - 31 views read back, every check passes
 

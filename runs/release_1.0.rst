@@ -57,8 +57,8 @@ The rest of ``make signoff`` went on: the scan shift, the four-state run and
 the own checks ran on t18, the checks reading that run's netlist,
 parasitics and power, which it had written before it stopped (the power
 file equals the release run's). ``check-ir`` failed because the stopped run
-left no drop figures. The top's whole run was then made again alone in the
-same clone, into ``build/signoff/groningen_acl.whole``:
+left no drop figures. The top's whole run was then made again in the same
+clone, beside the release run, into ``build/signoff/groningen_acl.whole``:
 
 ::
 
