@@ -11,20 +11,21 @@ from collections import defaultdict
 # resistance. It splits a via array into several segments, so each segment
 # is given an even share of the array's cuts: the via figures are estimates.
 WIDTH = {"M5": 0.12, "M6": 0.544, "M7": 0.544, "M8": 2.0, "M9": 2.0}
-CUTS = {("M5", "M6"): (16, "V5"), ("M6", "M7"): (49, "V6"), ("M7", "M8"): (182, "V7"), ("M8", "M9"): (306, "V8")}
+CUTS = {("M5", "M6"): 16, ("M6", "M7"): 49, ("M7", "M8"): 182, ("M8", "M9"): 306}
 STAGE = {("M5", "M5"): "M5", ("M5", "M6"): "V5", ("M6", "M6"): "M6", ("M6", "M7"): "V6", ("M7", "M7"): "M7",
          ("M7", "M8"): "V7", ("M8", "M8"): "M8", ("M8", "M9"): "V8", ("M9", "M9"): "M9"}
 
 
 def parse_script(path):
     text = open(path).read()
-    ohms = dict(zip(*[iter(re.search(r'set ::so::ohms \[list (.*?)\]\n', text).group(1).replace('"', '').split())] * 2))
-    volts = float(re.search(r'set ::so::volts "([0-9.]+)"', text).group(1))
+    ohms = re.search(r'set ::so::ohms \[list (.*?)\]\n', text)
+    volts = re.search(r'set ::so::volts "([0-9.]+)"', text)
     sources = [tuple(int(v) / 1000.0 for v in box) for box in
                re.findall(r'\[list "M9" \[list "(\d+)" "(\d+)" "(\d+)" "(\d+)"\]\]', text)]
-    if not ohms or not sources:
-        sys.exit("ir_path: no resistances or sources in the analysis script")
-    return {k: float(v) for k, v in ohms.items()}, volts, sources
+    if not ohms or not volts or not sources:
+        sys.exit("ir_path: no resistances, voltage or sources in the analysis script")
+    values = ohms.group(1).replace('"', '').split()
+    return {k: float(v) for k, v in zip(values[0::2], values[1::2])}, float(volts.group(1)), sources
 
 
 def main():
@@ -103,8 +104,7 @@ def main():
             resistance = ohms[fields[0]] * length / WIDTH[fields[0]]
         else:
             pair = (fields[0], fields[3])
-            cuts, layer = CUTS[pair]
-            resistance = ohms[layer] / cuts * per_pair[pair] / via_count[pair]
+            resistance = ohms[STAGE[pair]] / CUTS[pair] * per_pair[pair] / via_count[pair]
         drop = current * resistance
         stage = STAGE[(fields[0], fields[3])]
         if stage == "M5" and fields[1] != fields[4]:
