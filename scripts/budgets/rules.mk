@@ -1,8 +1,8 @@
 # Partition budget constraints from the top's context
 
 # Name the runs whose layouts the flat sessions read
-BUDGET_TOP_RUN ?= t17
-BUDGET_PARTITION_RUN ?= r15
+BUDGET_TOP_RUN ?= t18
+BUDGET_PARTITION_RUN ?= r16
 BUDGET_SDC := constraints/budgets/acl_port.sdc
 
 .PHONY: budget-sdc
