@@ -9,19 +9,22 @@ passes through the die from south to north. These notes tell you what you
 need to place it in the chip: its outline and pins, supplies, clocks, resets,
 scan, the budgets of the partition, and what is still open.
 
-Every figure names the run it comes from. Most figures below come from the
-top run t17 and the partition run r15. The release layouts, t18 and r16
-(``runs/release_1.0.rst``), differ from them in two points: the top's link
-pacer takes the next word while a partition is held, and each core rail has
-a second M7 strap over the partitions. The partition is signed off (r15 and
+Every figure names the run it comes from. The figures below come from the
+release layouts, the top run t18 and the partition run r16 (run record
+Release 1.0), wherever those runs give one. Where they give none, the
+figure of the earlier runs t17 or r15 is kept under its own run name, and
+the text says so. t18 differs from t17 in two points: the top's link pacer
+takes the next word while a partition is held, and each core rail has a
+second M7 strap over the partitions. The partition is signed off (r15 and
 r16, SIGNOFF PASS). The top is not: the static drop of both core rails is
-open (see Known weaknesses). Timing, power and drop figures that pass through an
-SRAM or the PLL rest on typical-only or estimated views and are estimates.
+open (see Known weaknesses), and no whole sign-off run of t18 has ended in
+a verdict yet. Timing, power and drop figures that pass through an SRAM or
+the PLL rest on typical-only or estimated views and are estimates.
 
 Outline and placement
 ---------------------
 
-The die is 466.56 x 464.67 um (t17 DEF). Two partitions stand on each side
+The die is 466.56 x 464.67 um (t18 DEF). Two partitions stand on each side
 of a spine of 110.592 um. The pairs are 10.53 um apart, and a 4.32 um strip
 runs along the north and south edges. Coordinates below are in um from the
 die's lower-left corner.
@@ -73,7 +76,7 @@ Pins
 
 Every signal pin of the macro is an M5 shape of 0.024 x 0.48 um at the north
 or south edge of the die, on the M5 track grid. The positions below are the
-pins' x coordinates in the t17 DEF.
+pins' x coordinates in the t18 DEF.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +140,7 @@ centre. That gives the pins with the least time the shortest wires inside.
 
 Inside the block, each partition has its pins on M4 on its spine-side edge,
 between 103.1 and 138.0 um above its origin (``clk`` at 111.36 um), and its
-supply pins are 195 full-height M5 straps for each of VDD and VSS (r15
+supply pins are 195 full-height M5 straps for each of VDD and VSS (r16
 abstract). You need none of them, since the top joins them, but they explain
 the drop figures below.
 
@@ -154,7 +157,7 @@ the DEF.
    :header-rows: 1
 
    * - Rail
-     - Bumps (t17)
+     - Bumps (t18)
      - Bump centres (um)
    * - VDD
      - 130
@@ -183,11 +186,11 @@ there and the grid leaves out its M2 to M5 vias beside them.
      - Power
      - Run
    * - Whole macro
-     - 1,342.0 mW
-     - top sign-off, t17
+     - 1,342.2 mW
+     - top sign-off, t18
    * - Each partition
-     - 329.7 mW, of which 310.9 mW in its SRAMs
-     - partition sign-off, r15
+     - 329.8 mW, of which 310.8 mW in its SRAMs
+     - partition sign-off, r16
    * - PLL
      - 2.8 mW (4 mA at 0.7 V), as stated for its rail
      - top limits
@@ -214,13 +217,14 @@ The PLL's supply pins are twelve M8 stripes across the box, ``VDDA`` and
 ``VSS`` alternating on a 4 um pitch. ``VDD_PLL`` reaches the ``VDDA``
 stripes from its two bumps through five M9 strips that join them, and the
 core's M8 straps stop 1 um short of the box. Sign-off reads a drop of
-0.013% (0.09 mV) on ``VDD_PLL`` against 2.0% (t17).
+0.013% (0.09 mV) on ``VDD_PLL`` against 2.0% (t18).
 
 At its pins the PLL asks for at most 30 ps of transition on ``ref_clk``, at
 most 10 fF on ``clk_out``, and 150 ps of setup and 100 ps of hold of
 ``div[11:0]`` to ``ref_clk`` (see PLL and memory views). The top meets them:
-sign-off's electrical and slack checks pass on t17. ``pll_div`` = 14 gives
-1.4 GHz from a 100 MHz reference.
+sign-off's electrical and slack checks pass on t18, in the top's whole run
+and in its release run. ``pll_div`` = 14 gives 1.4 GHz from a 100 MHz
+reference.
 
 Clocks
 ------
@@ -266,11 +270,12 @@ Timing the links
 ~~~~~~~~~~~~~~~~
 
 The link budgets count from the mean clock arrival of ``core_clk`` at the
-top's registers, which sign-off puts at 423.3 ps after the PLL pin at SS
-(t17). ``core_clk_out`` is tapped from the tree so that its edge at the pin
-matches the link registers, 1.9 ps before their mean at SS and 2.8 ps before
-it at FF (t17, clock report of the top flow). Time the links against the
-rising edge of ``core_clk_out`` at the pin, as follows.
+top's registers, which sign-off puts at 425.6 ps after the PLL pin at SS
+(t18, sign-off's timing session). ``core_clk_out`` is tapped from the tree
+so that its edge at the pin matches the link registers, 0.6 ps after their
+mean at SS and 1.6 ps after it at FF (t18, clock report of the top flow).
+Time the links against the rising edge of ``core_clk_out`` at the pin, as
+follows.
 
 * Drive ``desc<n>_valid``, ``desc<n>_data`` and ``res<n>_ready`` so that
   they arrive within 320 ps after that edge and do not change before it.
@@ -281,14 +286,14 @@ rising edge of ``core_clk_out`` at the pin, as follows.
 The DMA bus is timed the same way on ``dma_clk`` with 420 ps each way, and
 ``pll_div`` and ``pll_lock`` on ``ref_clk`` with 4 ns each way. Each of these
 clocks enters at its own port, so your side counts from the clock at that
-port plus the macro's insertion delay of that clock, which is 365.1 ps for
-``dma_clk`` and 131.1 ps for ``ref_clk`` at SS as mean arrival at the
-registers (t17 sign-off).
+port plus the macro's insertion delay of that clock, which is 388.6 ps for
+``dma_clk`` and 156.8 ps for ``ref_clk`` at SS as mean arrival at the
+registers (t18, sign-off's timing session).
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Core clock from the PLL pin, flat on t17 with r15 (``make check-clocks``)
+.. list-table:: Core clock from the PLL pin, flat on t18 with r16 (``make check-clocks``)
    :header-rows: 1
 
    * - Corner
@@ -296,23 +301,23 @@ Insertion and skew
      - Skew across partitions
      - Partition register means, late
    * - SS
-     - 460.5 ps
-     - 57.9 ps
-     - 422.4 to 426.4 ps
+     - 465.7 ps
+     - 55.4 ps
+     - 430.1 to 431.6 ps
    * - TT
-     - 359.5 ps
-     - 51.0 ps
-     - 326.6 to 330.7 ps
+     - 361.9 ps
+     - 48.1 ps
+     - 331.9 to 333.0 ps
    * - FF
-     - 306.1 ps
-     - 50.1 ps
-     - 275.1 to 279.3 ps
+     - 306.9 ps
+     - 46.9 ps
+     - 279.1 to 280.0 ps
 
 The limits are 650 ps of insertion and 120 ps of skew across partitions. The
 plan shares the insertion as about 150 ps in the top's tree and at most 400 ps
-in each partition's. On t17 the top's tree reaches the partitions' ``clk``
-pins at 134.0 to 138.7 ps at SS (clock report of the top flow), and the
-partition's tree adds 267.4 ps to its mean register arrival (r15 sign-off,
+in each partition's. On t18 the top's tree reaches the partitions' ``clk``
+pins at 143.7 to 145.0 ps at SS (clock report of the top flow), and the
+partition's tree adds 267.4 ps to its mean register arrival (r16 sign-off,
 midway between early and late).
 
 Resets
@@ -362,22 +367,22 @@ clock domain and needs no lockup latch.
      - ``u_port0`` to ``u_port3``, 8 chains each
      - ``core_clk``
      - 935, except bit 3 of each partition with 936
-     - r15
+     - r16
    * - 32 to 35
      - top
      - ``core_clk``
      - 724, 725, 724, 724
-     - t17
+     - t18
    * - 36 to 38
      - top
      - ``dma_clk``
      - 578, 577, 578
-     - t17
+     - t18
    * - 39
      - top
      - ``ref_clk``
      - 15
-     - t17
+     - t18
 
 Every scan flop has only an inverted output, so a bit comes back inverted
 after a chain of odd length. The Scan document gives the chains' build and
@@ -435,7 +440,7 @@ Each partition was built and signed off to port budgets of 60% of the period
 ``res_ready``, which drives its result advance directly. The budgets count
 from the mean clock arrival at the partition's registers. ``make
 check-budgets`` measures what the top takes of each budget in the flat timing
-of t17 with r15: setup at SS, hold at SS and FF.
+of t18 with r16: setup at SS, hold at SS and FF.
 
 .. list-table:: Functional mode (ps)
    :header-rows: 1
@@ -449,60 +454,60 @@ of t17 with r15: setup at SS, hold at SS and FF.
      - Margin
    * - ``rst``
      - 428
-     - 363.9
-     - 64.1
+     - 315.2
+     - 112.8
      - 0
-     - 91.8
-     - 91.8
+     - 97.4
+     - 97.4
    * - ``desc_valid``
      - 428
-     - 365.2
-     - 62.8
+     - 329.6
+     - 98.4
      - 0
-     - 97.3
-     - 97.3
+     - 73.1
+     - 73.1
    * - ``desc_data``
      - 428
-     - 387.0
-     - 41.0
+     - 359.7
+     - 68.3
      - 0
-     - 61.5
-     - 61.5
+     - 59.9
+     - 59.9
    * - ``scan_in``
      - 428
      - untimed
      -
      - 0
-     - 57.4
-     - 57.4
+     - 59.6
+     - 59.6
    * - ``res_ready``
      - 357
-     - 298.1
-     - 58.9
+     - 276.5
+     - 80.5
      - 0
-     - 101.8
-     - 101.8
+     - 96.5
+     - 96.5
    * - ``desc_ready``
      - 428
-     - 398.6
-     - 29.4
+     - 309.8
+     - 118.2
      - 0
-     - 18.9
-     - 18.9
+     - 24.6
+     - 24.6
    * - ``res_valid``
      - 428
-     - 359.7
-     - 68.3
+     - 361.9
+     - 66.1
      - 0
-     - 83.7
-     - 83.7
+     - 87.6
+     - 87.6
    * - ``res_data``
      - 428
-     - 385.8
-     - 42.2
+     - 418.3
+     - 9.7
      - 0
-     - 32.4
-     - 32.4
+     - 28.3
+     - 28.3
    * - ``scan_out``
      - 428
      - untimed
@@ -511,13 +516,16 @@ of t17 with r15: setup at SS, hold at SS and FF.
      - untimed
      -
 
-The least margin is 18.9 ps, on the hold side of ``desc_ready`` at SS
-(``u_port1``). The scan data goes untimed for setup in this mode, because
-every scan flop ignores its scan input while ``scan_en`` is low and each
-chain ends on a gate with ``scan_en``. In shift mode the budgets are 6 ns in
-and out and 5 ns on ``res_ready`` against the 10 ns ``test_clk``. The budget
-check does not measure shift mode. The flat worst slack through the partition
-pins there is 5,843.5 ps for setup and 105.5 ps for hold at SS (t17).
+The least margin is 9.7 ps, on the setup side of ``res_data`` at SS
+(``u_port3``, bit 23), and the least on the hold side is 24.6 ps, on
+``desc_ready`` at SS (``u_port1``). On t17 with r15 the least margin was
+18.9 ps, on the hold side of ``desc_ready``. The scan data goes untimed for
+setup in this mode, because every scan flop ignores its scan input while
+``scan_en`` is low and each chain ends on a gate with ``scan_en``. In shift
+mode the budgets are 6 ns in and out and 5 ns on ``res_ready`` against the
+10 ns ``test_clk``. The budget check does not measure shift mode. The flat
+worst slack through the partition pins there is 5,888.4 ps for setup and
+117.1 ps for hold at SS (t18 with r16).
 
 .. list-table:: Other partition budgets
    :header-rows: 1
@@ -529,30 +537,30 @@ pins there is 5,843.5 ps for setup and 105.5 ps for hold at SS (t17).
    * - Clock tree inside the partition
      - at most 400 ps
      - 267.4 ps mean register arrival from ``clk``, SS
-     - r15 sign-off
+     - r16 sign-off
    * - Port register skew
      - within 35.7 ps of the mean
      - 28.0 ps
-     - r15 sign-off
+     - r16 sign-off
    * - Power
      - none stated
-     - 329.7 mW (TT, sign-off workload, estimate)
-     - r15 sign-off
+     - 329.8 mW (TT, sign-off workload, estimate)
+     - r16 sign-off
    * - Static drop, pins to cells
      - 1.0% of each core rail
      - VDD 0.65%, VSS 0.62%
-     - r15 sign-off
+     - r16 sign-off
    * - Static drop, bumps to partition pins
      - 2.0% of each core rail (top share)
      - see Known weaknesses
-     - t17
+     - t18
 
 ``constraints/budgets/acl_port.sdc`` gives all of these as constraints of the
 partition written from the top's context, with each group's use and margin
-on t17 as comments. It is generated by ``make budget-sdc`` from the flat
-sessions and the partition's sign-off report, so regenerate it whenever
+on t18 with r16 as comments. It is generated by ``make budget-sdc`` from the
+flat sessions and the partition's sign-off report, so regenerate it whenever
 either changes. Its port delays count from one register of the partition,
-``u_select.group_priority[24]``, which the flat timing of t17 clocks within
+``u_select.group_priority[24]``, which the flat timing of t18 clocks within
 0.9 ps of the partition's mean register arrival in all four copies at SS, TT
 and FF. Read it in a timing session on the partition's netlist, and set
 ``budget_mode`` first for shift mode:
@@ -562,10 +570,13 @@ and FF. Read it in a timing session on the partition's netlist, and set
    set ::budget_mode shift   ;# leave out for func
    read_sdc constraints/budgets/acl_port.sdc
 
-Read so on the r15 netlist and parasitics, it gave the partition's sign-off
-slack back within 0.3 ps, with no unconstrained endpoint:
+Only the file's earlier version, written from t17 with r15, has been read
+so. On the r15 netlist and parasitics it gave the partition's sign-off slack
+back within 0.3 ps, with no unconstrained endpoint. The version written from
+t18 with r16 sets the same constraints and differs from it only in its
+comments. It has not been read back on r16.
 
-.. list-table:: Partition r15 timed with the budget SDC (ps)
+.. list-table:: Partition r15 timed with the budget SDC of t17 with r15 (ps)
    :header-rows: 1
 
    * - Mode, corner
@@ -600,10 +611,11 @@ Flat timing
 
 ``make check-flat`` times the whole macro flat, with the top's netlist and
 parasitics and the four partitions' netlists and parasitics, in both modes.
-On t17 with r15 it passes with setup slack of at least 21.2 ps (func, SS) and
-hold slack of at least 1.3 ps (shift, SS). The worst paths across the
-partition edge are given in the run record Flat timing of t17 with r15, and
-the full report is written to ``build/checks/flat/flat_timing.rpt``.
+On t18 with r16, in ``make signoff`` on the clean clone of the release, it
+passes with setup slack of at least 21.2 ps (func, SS) and hold slack of at
+least 2.5 ps (shift, SS). The worst paths across the partition edge are
+given in the run record Flat timing of t18 with r16, and the full report is
+written to ``build/checks/flat/flat_timing.rpt``.
 
 Known weaknesses and open items
 -------------------------------
@@ -615,17 +627,17 @@ Known weaknesses and open items
      - Figure
      - Source
    * - Static drop of the top, sign-off's analysis (open, listed as a fault of the analysis)
-     - VDD 3.94%, VSS 4.06%, against the top's 2.0% share, at the partitions' middle row
-     - t17
+     - VDD 3.63%, VSS 3.65%, against the top's 2.0% share, at the partitions' middle row (3.94% and 4.06% on t17)
+     - t18
    * - Static drop of the top, the project's own analysis, which feeds each partition over its supply pins
-     - VDD 1.24% and VSS 1.27%, and 1.89% on each rail with the partition's share, against 3%
-     - ``make check-top-ir``, t17 with r15
+     - VDD 1.173% and VSS 1.226%, and 1.823% and 1.843% with the partition's share, against 3%
+     - ``make check-top-ir``, t18 with r16
    * - Sum of both levels' drop on sign-off's figures (open)
-     - VDD 0.65% + 3.94%, VSS 0.62% + 4.06%, against 3%
-     - r15 and t17
+     - VDD 0.65% + 3.63%, VSS 0.62% + 3.65%, against 3%
+     - r16 and t18
    * - Yosys, which sign-off uses to read the RTL, dropped one port's result path, crashed or hung in 7 of 100 reads when its ``opt_clean`` pass ran on several threads; the sign-off steps run it on one thread, where 100 of 100 reads agreed
-     - 28 of 30 and 19 of 20 mutants caught at the top
-     - t17, and the sign-off bench on the fixed pacer
+     - 28 of 30 and 19 of 20 mutants caught at the top (t17), 27 of 30 and 20 of 20 in the draw of the release run (t18)
+     - t17, the release run on t18, and the sign-off bench on the fixed pacer
    * - A loss of lock under traffic closes the links one core edge late
      - one word lost on each port that offers one at that edge
      - Interface specification, section Resets
@@ -633,11 +645,11 @@ Known weaknesses and open items
      - 1.150 held cycles per excess update before, 1.000 after
      - bench, t18
    * - Mutant survivors with no test that reaches them
-     - three at the top, three in the partition
-     - Verification, section Coverage and mutants
+     - three at the top in the draw of the release run on t18, three in the partition (r16)
+     - run record Release 1.0, section The top, and Verification, section Coverage and mutants
    * - Thin timing margins
-     - partition setup +5.4 ps at SS (r15), flat hold +1.3 ps (shift, SS), least budget margin 18.9 ps
-     - r15, t17
+     - partition setup +5.4 ps at SS (r16), flat hold +2.5 ps (shift, SS), least budget margin 9.7 ps (``res_data``, setup, SS)
+     - r16, and t18 with r16
    * - SRAM and PLL views are typical only or estimated
      - every timing, power and drop figure through them is an estimate
      - all runs
@@ -653,23 +665,31 @@ What was run
 
    * - Run
      - Result
-   * - Whole sign-off of the partition, r15
-     - SIGNOFF PASS. DRC ran on 83 of the die's 414 windows, with no marker outside the rules that stock blocks break too
+   * - Whole sign-off of the partition, r16, in ``make signoff`` on a clean clone of the release
+     - SIGNOFF PASS with 28 checks, as on r15, and SIGNOFF PASS again with ``--release``. DRC ran on 83 of the die's 414 windows, with no marker outside the rules that stock blocks break too
+   * - Whole sign-off of the top, t18
+     - No verdict. The run in ``make signoff`` was stopped by the kernel when memory ran out, and the run made again in the same clone was stopped by hand after 53 minutes, with its DRC at 90 of 442 windows and its mutant check not yet run. Every check that it finished passed but the drop rows, which are open
+   * - Release run of the top, t18 (``--release --seed 2``)
+     - Every check that it finished passed but the drop, whose open rows fail under ``--release``. The mutant check passed with three new survivors. Its DRC had not ended when the release was recorded, so t18 has no DRC verdict yet
    * - Whole sign-off of the top, t17
      - SIGNOFF FAIL. 28 checks pass, among them slack, clocks, electrical, LVS, routing, equivalence and levels. The mutant check stopped on its baseline and the drop is open. DRC passed on 442 of the die's 2,209 windows
-   * - ``make check-flat``, ``check-clocks``, ``check-budgets``, ``check-slvt``, ``check-utilization``, ``check-top-ir`` on t17 with r15
-     - all pass (run record groningen_acl sign-off, section t17), and ``check-flat`` gave the same figures when run again for this hand-off
-   * - ``make budget-sdc`` and a timing session on r15 with its output
-     - see Partition budgets
-   * - ``make signoff`` on a clean clone, r16 and t18 (``runs/release_1.0.rst``)
-     - partition SIGNOFF PASS, also with ``--release``; the top's step was stopped by the kernel when memory ran out, and its whole run was made again in the same clone, beside the release run (see the release record); scan shift through every chain and the four-state run pass at both levels; the own checks pass but ``check-ir``, which adds sign-off's drop figures
+   * - ``make check-flat``, ``check-clocks``, ``check-budgets``, ``check-slvt``, ``check-utilization``, ``check-top-ir`` on t18 with r16, in ``make signoff``
+     - all pass (run record Release 1.0). ``check-ir``, which adds sign-off's drop figures, failed there because the stopped top run left none
+   * - ``make budget-sdc`` on t18 with r16
+     - wrote the budget SDC with the figures given in Partition budgets. A timing session of the partition with that file was run on r15 only, with its version from t17
+   * - ``make signoff`` on a clean clone, r16 and t18 (run record Release 1.0)
+     - not signed off. The partition passes, the top's step was stopped as above, scan shift through every chain and the four-state run pass at both levels, and the own checks pass but ``check-ir``
    * - ``make handoff`` and ``make handoff-check`` on t18 and r16
      - 31 views read back, every check passes
 
-These were not run on t17 and r15: a DRC of the other 1,767 windows of the
-top and 331 of the partition, ``make check-ir`` (it adds sign-off's two drop figures,
-which fail as listed), and flat timing of shift mode at TT. The scan shift
-simulation through every chain is part of the integration run in CI, and of
-``make signoff`` on t18 and r16. Equivalence passed in
-both levels' sign-off. LVS traced the metal to the pins with
-the SRAMs and the PLL as black boxes, since the kit has no LVS deck.
+These were not run on t18 and r16: a DRC of the top that ends (t17 passed
+on 442 of 2,209 windows), a DRC of the partition's other 331 windows,
+``make check-ir`` on complete t18 figures (on sign-off's figures it adds
+0.65% + 3.63% on VDD and 0.62% + 3.65% on VSS, which fail as listed), flat
+timing of shift mode at TT, a timing session of the partition with the
+budget SDC from t18 with r16, and tests for the three new mutant survivors
+at the top. The scan shift simulation through every chain is part of the
+integration run in CI, and passed in ``make signoff`` on t18 and r16.
+Equivalence passed in the partition's sign-off of r16 and in both top runs
+on t18. LVS traced the metal to the pins with the SRAMs and the PLL as
+black boxes, since the kit has no LVS deck.
