@@ -218,13 +218,13 @@ Status of the covering tests
    * - R1 to R9, S2 to S5, A2, B1, B3
      - The bench runs named above pass at both levels in the sign-off bench (12 of 12 runs, r16 and t18), and at ``NUM_BANKS`` = 8 for R9 (``make banks8``). For R5, ``excess_hold`` first failed on the frozen RTL, whose link lost a cycle after every hold of two cycles or more; the link's pacer was fixed (``runs/rtl_freeze.rst``).
    * - R2
-     - Gate-level simulation of the final netlists passes at both levels (partition r15, top t14).
+     - Gate-level simulation of the final netlists passes at both levels (partition r16, top t18 in its whole and release runs).
    * - R10
      - The partition floorplan places its macros in short columns around a 19.4 um mid-height channel (run record of the partition's routing); the floorplan check passes at both levels.
    * - R11
-     - Open at sign-off, met in the project's own check. The partition's own drop is 0.65% (r16). Sign-off reads 3.63% on VDD and 3.65% on VSS at the top (t18; 3.94% and 4.06% on t17), with each partition's current drawn at the middle and the ends of its M5 supply pins; its own segment currents put 18.5 mV of the 25.4 mV on VDD on the partition's pin between the middle node and the nearest M6 crossing. The project's drop check, which feeds each partition over its supply pins, reads 1.173% and 1.226% at the top and 1.823% and 1.843% with the partition (``make check-top-ir`` on t18). A second M7 strap a rail over the partitions came in with t18. The PLL rail reads 0.013% (t17). See the pending list.
+     - Open at sign-off, met in the project's own check. The partition's own drop is 0.65% (r16). Sign-off reads 3.63% on VDD and 3.65% on VSS at the top (t18; 3.94% and 4.06% on t17), with each partition's current drawn at the middle and the ends of its M5 supply pins; its own segment currents put 18.5 mV of the 25.4 mV on VDD on the partition's pin between the middle node and the nearest M6 crossing. The project's drop check, which feeds each partition over its supply pins, reads 1.173% and 1.226% at the top and 1.823% and 1.843% with the partition (``make check-top-ir`` on t18). A second M7 strap a rail over the partitions came in with t18. The PLL rail reads 0.013% (t18). See the pending list.
    * - R12
-     - Partition port delays are 428 ps; the top's link registers are clocked 27 ps before the partitions' port registers at SS and FF (top flow t14). Flat timing across both levels with each level's parasitics passes in both modes: setup +21.2 ps at SS, hold +3.6 ps at FF (``make check-flat`` on t16 and r15), and every partition port group keeps within its budget, by 34.3 ps at least (``make check-budgets`` on t16 and r15).
+     - Partition port delays are 428 ps; the top's link registers are clocked 27 ps before the partitions' port registers at SS and FF (top flow t14). Flat timing across both levels with each level's parasitics passes in both modes: setup +21.2 ps at SS, hold +2.5 ps in shift at SS (``make check-flat`` on t18 and r16), and every partition port group keeps within its budget, by 9.7 ps at least (``make check-budgets`` on t18 and r16).
    * - R13
      - Hold buffers by kind are in the run records: 53 at SRAM inputs in the partition (r14), with the SRAM clocks led by about 80 ps.
    * - S1

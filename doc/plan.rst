@@ -292,7 +292,7 @@ The partition is 177.984 x 222.75 um. Its core was sized for 62% from the
 synthesized area: 3,635 um2 of cells plus 10% for repair, 474 um2 for the
 scan flops, room for five hold buffers on each of about 4,300 SRAM inputs
 (1,567 um2) and 17,951 um2 of SRAM give 38,695 um2 at 62%. After routing
-it reads 60.9% (run r15). The macro columns stand 1.1 um short of the core's
+it reads 60.9% (runs r15 and r16). The macro columns stand 1.1 um short of the core's
 top and bottom edges, stacked macros 0.096 um apart, and the mid-height
 channel is 19.4 um. ``NUM_BANKS`` is 16, the top of its accepted range: the
 partition comes to 35,293 placed cells against the plan's estimate of
@@ -341,7 +341,7 @@ edges. The two rows of cells along each link edge stay empty: the link pins
 stand on M5 there and keep the grid's M2 to M5 vias off those rails.
 
 The partitions draw about 330 mW each in the sign-off workload (partition
-sign-off r15: 329.7 mW), four times the macro figures below, because the SRAM
+sign-off r16: 329.8 mW), four times the macro figures below, because the SRAM
 views' own clock power comes on top of them. Over a partition that is about
 6 W/mm2, so every M7 strap takes its current from an M8 strap every 3 um.
 
