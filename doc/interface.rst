@@ -465,7 +465,10 @@ The PLL multiplies ``ref_clk`` by ``pll_div``. It raises its lock flag a
 fixed number of reference cycles after the divider is stable, and drops it at
 once when the divider changes. The simulation model gives a 714 ps core clock
 for ``pll_div`` = 14 and locks 16 reference cycles after the divider is
-stable.
+stable. ``pll_lock`` follows the PLL's lock flag three ``ref_clk`` edges
+later, so with the simulation model it falls at the fourth ``ref_clk`` edge
+after ``pll_div`` changes and rises at the 21st edge after its last change,
+counting the first edge after a change as the first.
 
 Test mode
 ---------

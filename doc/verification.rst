@@ -35,11 +35,11 @@ Bench runs
    * - ``back_to_back``
      - Each of the 66 pairs of reference positions as the only two updates in one bank; updates to one entry and one accumulator word, within a packet and across packets, in every bank pair
    * - ``config``
-     - Field value 0 in every field and way (R3), rewrites (R2), rule changes in both orders (R4), error commands and missing banks (R9), read-back of every part of every table, register writes around idle gaps, top registers
+     - Field value 0 in every field and way (R3), rewrites (R2), three keys sharing both buckets of every field table with the looked-up one stored in neither way, rule changes in both orders (R4), error commands and missing banks (R9), read-back of every part of every table, register writes around idle gaps, top registers
    * - ``epoch``
      - Epoch preset near the wrap with old words in place, epochs with high bits set, accumulator read-back, the upper tag half of a word in every bank after scrub visits (R8)
    * - ``resets``
-     - Ten core resets, five reference resets and DMA resets in mid-traffic at phases from 5 ps to 713 ps after an edge and widths from 20 ps to 20 ns, each followed by a word in the first open cycle; two divider changes with the links idle across them (R6, S2, S4, B1, B3)
+     - Ten core resets, five reference resets and DMA resets in mid-traffic at phases from 5 ps to 713 ps after an edge and widths from 20 ps to 20 ns, each followed by a word in the first open cycle; three divider changes with the links idle across them, with the fall and rise of ``pll_lock`` checked at their exact reference edges (R6, S2, S4, B1, B3)
    * - ``back_pressure``
      - ``res<n>_ready`` toggling every cycle, random and long stalls (R1)
    * - ``dma``
@@ -185,8 +185,9 @@ twelve runs above on the RTL with the fixed pacer.
      - 19 of 20 caught, 1 proved equivalent
 
 The survivors of those runs follow. Each was traced through the RTL to the
-ports, and none changes what the ports show in a way that the specification
-fixes, so no test is claimed for them.
+ports, and none changed what the ports show in a way that the specification
+then fixed, so no test was claimed for them. One of them is caught now, as its
+row says.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +200,7 @@ fixes, so no test is claimed for them.
      - The gate then releases at the first core edge after ``core_rst_n`` rises instead of the second. The distributed reset keeps the link closed from the first core edge after ``core_rst_n`` falls until the fifth edge after it rises, and before that first edge the gate's second stage, which is still set at once, holds the port closed. No port changes in any cycle.
    * - Top
      - ``groningen_acl``: ``ref_clk`` inverted at the PLL's reference pin
-     - Only the phase of the PLL's reference changes. At the ports this moves the core clock against ``ref_clk`` and moves ``pll_lock`` by one reference cycle (in the ``resets`` run it rose at 195 ns instead of 205 ns after start-up, fell at 5515 ns instead of 5505 ns after the first divider change and rose at 6575 ns instead of 6585 ns after the second). The PLL's lock reaches ``pll_lock`` through a synchronizer, and the specification fixes neither the phase of the two clocks nor the edge at which the lock arrives, so no test can hold either to one value.
+     - Only the phase of the PLL's reference changes. At the ports this moves the core clock against ``ref_clk`` and moves ``pll_lock`` by one reference cycle (in the ``resets`` run it rose at 195 ns instead of 205 ns after start-up, fell at 5515 ns instead of 5505 ns after the first divider change and rose at 6575 ns instead of 6585 ns after the second). The specification fixes no phase of the two clocks. It now gives the edges at which ``pll_lock`` falls and rises after a divider change, and the ``resets`` run fails on this mutant, whose ``pll_lock`` rises one reference edge early after each divider change (case ``pll_reference_inverted``).
    * - Top
      - ``field_lookup``: ``match_valid`` stuck at 1 in one field of port 3
      - The result registers of the lookup then load in every cycle. The ingress registers its second-stage valid from the same request valid, with the same reset, so it equals ``match_valid`` in every cycle, and the crossbar takes references and read data only with the slot valid that follows it. The extra loads are never used, and no port changes.
@@ -213,6 +214,33 @@ fixes, so no test is claimed for them.
      - ``accum_bank``: ``!init_active`` stuck at 1 in ``issue_scrub``
      - A visit becomes pending only when a packet finishes. The reset that starts a sweep clears the pending flag and the scrub tick at the edge at which the sweep begins, and no word is taken until the sweep ends, so the term never matters.
 
+A second draw of the mutant check at the top (``--seed 2``) left three
+survivors, and two of them now fail a bench run. Each of those two, and the
+first draw's survivor above that is now caught, is kept as a patch under
+``tests/cases/mutants/`` that confines the mutation to its one instance.
+``make mutant-cases`` applies each patch to a copy of the RTL, runs the bench
+run that the patch names in the simulator, and fails if any of them passes.
+The new checks extend the ``config`` and ``resets`` runs, because the sign-off
+bench takes twelve runs at most, and both runs pass on the RTL itself. The
+figures above predate these checks, and the mutant check has not been run
+again since they were added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What changes at the ports
+     - What catches it
+   * - ``field_lookup``: ``way_hit[1]`` stuck at 1 in ``any_hit``, field 3 (protocol) of port 1
+     - A lookup that matches neither way takes the references of the way 1 entry in the key's bucket, so the packet can hit a rule that the section "Classification" of the Interface specification excludes. No run looked up a key whose way 1 bucket held another key with valid references. In the protocol field no other key can be sent into that bucket, because each of the 256 protocol values has buckets of its own.
+     - ``config``: on every port and in every field, a key is stored in way 1 of the looked-up key's bucket, then another in way 0, with the reference in either half, and the looked-up key must miss each time. The stored keys differ from it by offsets that leave both hashes unchanged. For the protocol and the 16-bit fields they use key bits above the field's width, so they can't be sent. On the mutant the run gives three hits of port 1 where the model gives misses (``field_lookup_any_hit``).
+   * - ``reset_sync``: ``RESETN`` of the first stage of the port gate of link 1 stuck at 1
+     - None at any edge, as for the first draw's survivor on link 3. The gate's output reaches the pins only through an AND with the link enable of the distributed reset, which is low from the first core edge after ``core_rst_n`` falls until the fifth edge after it rises. The mutant moves only the gate's release, from the second edge after ``core_rst_n`` rises to the first, which is never earlier than that first edge after the fall. The gate still closes the port at once through its second stage, and in test mode the gate is bypassed. A trace of the top's outputs at every core and DMA edge in the ``resets`` run, whose core resets last from 20 ps to 20 ns, is the same with and without the mutant.
+     - Nothing, since the mutant is equivalent at the pins
+   * - ``sync_2ff``: the second stage of the lock synchronizer into ``ref_clk`` clocked on the inverted clock
+     - ``pll_lock`` falls and rises one reference edge early. The specification gave no edge count, and the section "PLL" of the Interface specification now states that ``pll_lock`` follows the PLL's lock flag three ``ref_clk`` edges later, with the edges that this gives with the simulation model after a divider change.
+     - ``resets``: in all three divider changes the fall and the rise of ``pll_lock`` are checked at those exact edges. On the mutant each comes one edge early (``sync_2ff_second_clock``).
+
 Known weaknesses
 ----------------
 
@@ -224,7 +252,7 @@ Known weaknesses
   sign-off bench does not look inside the design. The ``excess_hold`` run
   therefore judges the partition's held cycles at the top's pins, with a lag
   of up to eight cycles.
-* The bench checks ``pll_lock`` against its own reading of when the PLL is
-  stable and the lock has passed its synchronizer (2 to 4 reference edges
-  after a reference reset, 17 to 24 periods after a divider change); the
-  specification gives no edge count.
+* After a reference reset the bench checks the rise of ``pll_lock`` against
+  its own reading of when the lock has passed its synchronizer (2 to 4
+  reference edges after the reset ends), because the specification gives the
+  edges of ``pll_lock`` only after a divider change.

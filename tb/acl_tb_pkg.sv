@@ -748,6 +748,89 @@ package acl_tb_pkg;
       end
     endfunction
 
+    // Draw a nonzero key offset that keeps both hashes of a key
+    // Both hashes are linear in the key apart from the constant of h1, so a key
+    // XOR an offset whose linear parts are zero lands in the same bucket of
+    // each way as the key.
+    function bit [31:0] bucket_offset();
+      for (int attempt = 0; attempt < 100; attempt++) begin
+        bit [7:0] top;
+        bit [7:0] upper;
+        bit [7:0] sum;
+        bit [7:0] target;
+        top = 8'(random.next32());
+        upper = 8'(random.next32());
+        sum = top ^ upper;
+        target = sum ^ rotate_left(upper, 2) ^ rotate_left(top, 3);
+        for (int low = 0; low < 256; low++) begin
+          bit [7:0] middle;
+          middle = 8'(low);
+          if ((middle ^ rotate_left(middle, 1)) == target && {top, upper, middle} != 24'd0) return {top, upper, middle, sum ^ middle};
+        end
+      end
+      return 32'h0000_ffff;
+    endfunction
+
+    // A key of a field whose buckets are free in both ways
+    function bit [31:0] key_with_free_buckets(int field);
+      bit [31:0] key;
+      for (int attempt = 0; attempt < 500; attempt++) begin
+        bit [63:0] first;
+        bit [63:0] second;
+        key = fresh_key(field);
+        first = plan.field_table[field][0][hash0(key)];
+        second = plan.field_table[field][1][hash1(key)];
+        if (!first[15] && !first[31] && !second[15] && !second[31]) return key;
+      end
+      return key;
+    endfunction
+
+    // Three keys in one bucket of each way, two stored and the third looked up
+    // The looked-up key must miss while other keys with valid references hold
+    // its buckets. No other protocol value shares a protocol value's buckets,
+    // so some stored keys use bits above the field's width. Those can't be
+    // sent and are only looked past.
+    function void add_bucket_cases();
+      for (int f = 0; f < NUM_FIELDS; f++) begin
+        bit [11:0] way_rules [2];
+        bit [31:0] looked_up;
+        bit [31:0] stored [2];
+        bit [7:0] index [2];
+        bit [63:0] kept [2];
+        bit sendable [2];
+        looked_up = key_with_free_buckets(f);
+        stored[0] = looked_up ^ ((f == 1 || f == 2) ? bucket_offset() : 32'h0000_ffff);
+        stored[1] = looked_up ^ bucket_offset();
+        while (stored[1] == stored[0]) stored[1] = looked_up ^ bucket_offset();
+        for (int w = 0; w < 2; w++) begin
+          index[w] = hash_way(w, looked_up);
+          kept[w] = plan.field_table[f][w][index[w]];
+          sendable[w] = field_value(f, stored[w]) == stored[w];
+          way_rules[w] = free_conjunction(0, NUM_BANKS - 1);
+          set_attribute(way_rules[w], 8'h01, 8'(240 + 10 * w), 16'hc0c0 + 16'(16 * w + f));
+        end
+
+        // Store a key in way 1 alone
+        add(field_write(f, 1, index[1], stored[1], reference(way_rules[1], 0), 16'd0));
+        add(single_field_packet(f, looked_up));
+        if (sendable[1]) add(single_field_packet(f, stored[1]));
+
+        // Store another key in way 0, then move the way 1 reference up
+        add(field_write(f, 0, index[0], stored[0], 16'd0, reference(way_rules[0], 0)));
+        add(single_field_packet(f, looked_up));
+        add(field_write(f, 1, index[1], stored[1], 16'd0, reference(way_rules[1], 0)));
+        add(single_field_packet(f, looked_up));
+        if (sendable[0]) add(single_field_packet(f, stored[0]));
+        if (sendable[1]) add(single_field_packet(f, stored[1]));
+
+        // Restore both buckets
+        add(field_write(f, 0, index[0], kept[0][63:32], kept[0][15:0], kept[0][31:16]));
+        add(field_write(f, 1, index[1], kept[1][63:32], kept[1][15:0], kept[1][31:16]));
+        add(single_field_packet(f, looked_up));
+        for (int w = 0; w < 2; w++) set_attribute(way_rules[w], 8'h00, 8'd0, 16'd0);
+      end
+    endfunction
+
     // A packet that matches clauses of a rule in three fields
     function bit [127:0] three_field_packet(bit [31:0] first, bit [31:0] second, bit [31:0] third);
       bit [31:0] keys [NUM_FIELDS];

@@ -794,14 +794,20 @@ module groningen_acl_tb;
     lock_rise_seen = -1.0;
   endfunction
 
+  // Describe a window of times, or one time
+  function string bounds_text(real first, real last);
+    if (last - first < 0.01) return $sformatf("at %0.3f ns", first);
+    return $sformatf("from %0.3f to %0.3f ns", first, last);
+  endfunction
+
   // Check one fall and one rise of pll_lock, each sampled within its bounds
   function void check_lock_watch(string what, real fall_first, real fall_last, real rise_first, real rise_last);
     lock_watch = 1'b0;
     $display("[%0t] %s: pll_lock first seen low at %0.3f ns and high again at %0.3f ns", $realtime, what, lock_fall_seen, lock_rise_seen);
     if (lock_fall_seen < 0.0) fail($sformatf("%s: pll_lock never fell", what));
-    else if (lock_fall_seen < fall_first - 0.01 || lock_fall_seen > fall_last + 0.01) fail($sformatf("%s: pll_lock first seen low at %0.3f ns, expected from %0.3f to %0.3f ns", what, lock_fall_seen, fall_first, fall_last));
+    else if (lock_fall_seen < fall_first - 0.01 || lock_fall_seen > fall_last + 0.01) fail($sformatf("%s: pll_lock first seen low at %0.3f ns, expected %s", what, lock_fall_seen, bounds_text(fall_first, fall_last)));
     if (lock_rise_seen < 0.0) fail($sformatf("%s: pll_lock did not rise again", what));
-    else if (lock_rise_seen < rise_first - 0.01 || lock_rise_seen > rise_last + 0.01) fail($sformatf("%s: pll_lock first seen high again at %0.3f ns, expected from %0.3f to %0.3f ns", what, lock_rise_seen, rise_first, rise_last));
+    else if (lock_rise_seen < rise_first - 0.01 || lock_rise_seen > rise_last + 0.01) fail($sformatf("%s: pll_lock first seen high again at %0.3f ns, expected %s", what, lock_rise_seen, bounds_text(rise_first, rise_last)));
     if (lock_changes != 2) fail($sformatf("%s: pll_lock changed %0d times, expected one fall and one rise", what, lock_changes));
   endfunction
 
@@ -1221,10 +1227,11 @@ module groningen_acl_tb;
 
     install_rules(32, 3);
 
-    $display("[%0t] config: rewritten entries and rule changes in flight", $realtime);
+    $display("[%0t] config: rewritten entries, keys sharing buckets, and rule changes in flight", $realtime);
     for (int p = 0; p < 4; p++) begin
       gap_percent[p] = 0;
       planner[p].add_rewrite_cases();
+      planner[p].add_bucket_cases();
       planner[p].add_rule_change_cases();
     end
     send_all_planned();
@@ -1474,7 +1481,10 @@ module groningen_acl_tb;
   // Change pll_div under traffic with every desc<n>_valid held low until the links reopen
   // The PLL sees the divider at the next reference edge and drops its lock there,
   // and the links close at the first core edge after it. It locks no sooner
-  // than 16 reference cycles after the divider is stable again.
+  // than 16 reference cycles after the divider is stable again. With the
+  // simulation model pll_lock falls at the fourth reference edge after the
+  // change and rises at the 21st after the last one, and this process samples
+  // each change at the edge after it.
   task automatic divider_change(int divider, int hold_cycles, bit drain_results);
     bit [127:0] first_words [4];
     real lost_time;
@@ -1524,7 +1534,7 @@ module groningen_acl_tb;
     wait_lock(10 * REF_PERIOD_NS);
     @(posedge ref_clk);
     #0.01;
-    check_lock_watch("divider change", lost_time + REF_PERIOD_NS, lost_time + 5 * REF_PERIOD_NS, restore_time + 17 * REF_PERIOD_NS, restore_time + 24 * REF_PERIOD_NS);
+    check_lock_watch("divider change", lost_time + 4 * REF_PERIOD_NS, lost_time + 4 * REF_PERIOD_NS, restore_time + 21 * REF_PERIOD_NS, restore_time + 21 * REF_PERIOD_NS);
     lock_expected = 1'b1;
     wait_links_up();
     period_check = 1'b1;
@@ -1535,6 +1545,7 @@ module groningen_acl_tb;
   // Change the divider for one reference cycle so the PLL loses lock
   task automatic test_lock_loss();
     bit [127:0] first_words [4];
+    real lost_time;
     $display("[%0t] resets: divider changed for one reference cycle", $realtime);
     reset_probe_words(first_words);
     traffic_hold = 4'b1111;
@@ -1542,8 +1553,10 @@ module groningen_acl_tb;
     #1.0;
     lock_expected = 1'b0;
     period_check = 1'b0;
+    start_lock_watch();
     pll_div = 12'd15;
     @(posedge ref_clk);
+    lost_time = $realtime;
     #1.0;
     model.reset();
     for (int p = 0; p < 4; p++) planner[p].reset();
@@ -1573,6 +1586,11 @@ module groningen_acl_tb;
     release_cycle = core_cycle;
     core_released = 1'b1;
     $display("[%0t] pll_lock back after the divider change", $realtime);
+
+    // Check the edges of pll_lock once this process has sampled the rise
+    @(posedge ref_clk);
+    #0.01;
+    check_lock_watch("divider changed for one cycle", lost_time + 4 * REF_PERIOD_NS, lost_time + 4 * REF_PERIOD_NS, lost_time + 22 * REF_PERIOD_NS, lost_time + 22 * REF_PERIOD_NS);
     lock_expected = 1'b1;
     wait_links_up();
     sweep_minimum = SWEEP_CYCLES;
