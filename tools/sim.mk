@@ -1,6 +1,6 @@
 # Simulation targets
 
-.PHONY: banks8 four-state four-state-bad
+.PHONY: banks8 four-state four-state-bad mutant-cases
 
 # Bench tests at NUM_BANKS = 8, in the simulator
 banks8:
@@ -16,3 +16,16 @@ four-state-bad:
 		echo "four state: the check passed on the bad case"; exit 1; fi
 	@grep -q "unknown" $(BUILD)/four_state_bad.log || { tail -5 $(BUILD)/four_state_bad.log; echo "four state: the bad case failed for another reason"; exit 1; }
 	@echo "four state: the bad case failed, as it must"
+
+# Each mutant case must fail the bench run that its patch names
+mutant-cases:
+	@cases=$$(ls tests/cases/mutants/*.patch 2>/dev/null); \
+	[ -n "$$cases" ] || { echo "mutant cases: no patch in tests/cases/mutants"; exit 1; }; \
+	failed=0; \
+	for case in $$cases; do \
+		run=$$(sed -n 's/^Bench run: *//p' $$case | head -n 1); \
+		if [ -z "$$run" ]; then echo "mutant cases: $$case names no bench run"; failed=1; continue; fi; \
+		tools/run_mutant_case.sh $$case $$run || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "mutant cases: FAIL"; exit 1; fi; \
+	echo "mutant cases: PASS, every mutant caught"
