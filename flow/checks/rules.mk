@@ -14,7 +14,7 @@ LEVELS := acl_port groningen_acl
 # longest: the partition's short checks run beside the top's layout, and the
 # top's scan shift, the longest step, starts as soon as the top is laid out.
 CI_LANES ?= bench-groningen_acl \
-	bench-acl_port,banks8+four-state-both+checks-bad \
+	bench-acl_port,banks8+four-state-both+checks-bad+mutant-cases \
 	port-layout,early-acl_port+scan-shift-acl_port+scan-faults+equiv-acl_port+top-layout,scan-shift-groningen_acl+layout-acl_port+early-groningen_acl+layout-groningen_acl+floorplan-check+top-check-bad+check-top-ir-bad+equiv-groningen_acl
 
 .PHONY: ci port-layout top-layout four-state-both $(addprefix layout-,$(LEVELS)) bench $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS)) signoff $(addprefix signoff-,$(LEVELS))
