@@ -52,7 +52,10 @@ for level in arguments.levels:
     if check is None:
         problems.append(f"{name}: the report has no ir check")
         continue
-    if check.get("status") not in ("pass", "fail"):
+    # Take an open check's figures too
+    # Open is a result whose failed items stand on the pending list, so its
+    # drops still go into the sum.
+    if check.get("status") not in ("pass", "fail", "open"):
         problems.append(f"{name}: the ir check did not run to a result ({check.get('status')}): "
                         + "; ".join(item.get("text", "") for item in check.get("items", []))[:300])
         continue
