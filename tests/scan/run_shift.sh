@@ -79,10 +79,13 @@ open(target, "w").write("".join(parts))
 PYTHON
 
 # Compile the netlist with the testbench
+# The scoped pass of the dataflow optimizer took 12 of the 20 minutes that
+# the top's flat netlist needed to compile, and the model shifts the same
+# without it, so it is turned off.
 echo "scan shift: compiling $chain_count chains with Verilator"
 rm -rf "$work/obj"
 verilator --binary --timing -j "$threads" --build-jobs "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-  --timescale 1ns/1ps --x-assign unique --x-initial unique --top-module "${level}_shift_tb" \
+  --timescale 1ns/1ps --x-assign unique --x-initial unique -fno-dfg-scoped --top-module "${level}_shift_tb" \
   -Mdir "$work/obj" -o shift_sim -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   "$work/cells.v" "${models[@]}" "${netlists[@]}" "$root/tests/scan/scan_shift_check.sv" "$testbench" \
   > "$work/compile.log" 2>&1 || { tail -20 "$work/compile.log"; fail "the simulation did not compile"; }
