@@ -17,8 +17,8 @@ the text says so. t18 differs from t17 in two points: the top's link pacer
 takes the next word while a partition is held, and each core rail has a
 second M7 strap over the partitions. The partition is signed off (r15 and
 r16, SIGNOFF PASS). The top is not: the static drop of both core rails is
-open (see Known weaknesses), and no whole sign-off run of t18 has ended in
-a verdict yet. Timing, power and drop figures that pass through an SRAM or
+open (see Known weaknesses), and its whole sign-off of t18 ends in SIGNOFF
+OPEN with that drop as its only open check. Timing, power and drop figures that pass through an SRAM or
 the PLL rest on typical-only or estimated views and are estimates.
 
 Outline and placement
@@ -633,11 +633,11 @@ Known weaknesses and open items
      - VDD 1.173% and VSS 1.226%, and 1.823% and 1.843% with the partition's share, against 3%
      - ``make check-top-ir``, t18 with r16
    * - Sum of both levels' drop on sign-off's figures (open)
-     - VDD 0.65% + 3.63%, VSS 0.62% + 3.65%, against 3%
-     - r16 and t18
+     - VDD 0.649% + 3.627% = 4.276%, VSS 0.617% + 3.655% = 4.272%, against 3%
+     - ``make check-ir``, r16 and t18
    * - Yosys, which sign-off uses to read the RTL, dropped one port's result path, crashed or hung in 7 of 100 reads when its ``opt_clean`` pass ran on several threads; the sign-off steps run it on one thread, where 100 of 100 reads agreed
-     - 28 of 30 and 19 of 20 mutants caught at the top (t17), 27 of 30 and 20 of 20 in the draw of the release run (t18)
-     - t17, the release run on t18, and the sign-off bench on the fixed pacer
+     - 28 of 30 and 19 of 20 mutants caught at the top in the default draw, 27 of 30 and 20 of 20 in the draw of the release run (t18)
+     - the whole run and the release run on t18
    * - A loss of lock under traffic closes the links one core edge late
      - one word lost on each port that offers one at that edge
      - Interface specification, section Resets
@@ -645,7 +645,7 @@ Known weaknesses and open items
      - 1.150 held cycles per excess update before, 1.000 after
      - bench, t18
    * - Mutant survivors with no test that reaches them
-     - three at the top in the draw of the release run on t18, three in the partition (r16)
+     - at the top, the port gate's first stage (equivalent at the pins) and a lookup's valid that loads unused registers; three in the partition (r16). The other three survivors of the top's two draws are caught by the bench since commit 3fb2bbb
      - run record Release 1.0, section The top, and Verification, section Coverage and mutants
    * - Thin timing margins
      - partition setup +5.4 ps at SS (r16), flat hold +2.5 ps (shift, SS), least budget margin 9.7 ps (``res_data``, setup, SS)
@@ -667,28 +667,26 @@ What was run
      - Result
    * - Whole sign-off of the partition, r16, in ``make signoff`` on a clean clone of the release
      - SIGNOFF PASS with 28 checks, as on r15, and SIGNOFF PASS again with ``--release``. DRC ran on 83 of the die's 414 windows, with no marker outside the rules that stock blocks break too
-   * - Whole sign-off of the top, t18
-     - No verdict. The run in ``make signoff`` was stopped by the kernel when memory ran out, and the run made again in the same clone was stopped by hand after 53 minutes, with its DRC at 90 of 442 windows and its mutant check not yet run. Every check that it finished passed but the drop rows, which are open
+   * - Whole sign-off of the top, t18, in ``make signoff`` on a clean clone of the release
+     - SIGNOFF OPEN. 29 checks pass, among them DRC on 442 of the die's 2,209 windows with no marker outside the rules that stock blocks break too, LVS, slack, mutants and levels. The drop on VDD and VSS is open, as listed
    * - Release run of the top, t18 (``--release --seed 2``)
-     - Every check that it finished passed but the drop, whose open rows fail under ``--release``. The mutant check passed with three new survivors. Its DRC had not ended when the release was recorded, so t18 has no DRC verdict yet
+     - SIGNOFF FAIL, because the open drop rows fail under ``--release``. Every other check passes, DRC on a second draw of 442 windows among them. The mutant check passed with three survivors of its own draw, two of which the bench catches since commit 3fb2bbb
    * - Whole sign-off of the top, t17
      - SIGNOFF FAIL. 28 checks pass, among them slack, clocks, electrical, LVS, routing, equivalence and levels. The mutant check stopped on its baseline and the drop is open. DRC passed on 442 of the die's 2,209 windows
    * - ``make check-flat``, ``check-clocks``, ``check-budgets``, ``check-slvt``, ``check-utilization``, ``check-top-ir`` on t18 with r16, in ``make signoff``
-     - all pass (run record Release 1.0). ``check-ir``, which adds sign-off's drop figures, failed there because the stopped top run left none
+     - all pass (run record Release 1.0). ``check-ir``, which adds sign-off's drop figures, fails on the sum: 4.276% on VDD and 4.272% on VSS against 3%
    * - ``make budget-sdc`` on t18 with r16
      - wrote the budget SDC with the figures given in Partition budgets. A timing session of the partition with that file was run on r15 only, with its version from t17
    * - ``make signoff`` on a clean clone, r16 and t18 (run record Release 1.0)
-     - not signed off. The partition passes, the top's step was stopped as above, scan shift through every chain and the four-state run pass at both levels, and the own checks pass but ``check-ir``
+     - not signed off. The partition passes, the top is open on the drop, scan shift through every chain and the four-state run pass at both levels, and the own checks pass but ``check-ir``
    * - ``make handoff`` and ``make handoff-check`` on t18 and r16
      - 31 views read back, every check passes
 
-These were not run on t18 and r16: a DRC of the top that ends (t17 passed
-on 442 of 2,209 windows), a DRC of the partition's other 331 windows,
-``make check-ir`` on complete t18 figures (on sign-off's figures it adds
-0.65% + 3.63% on VDD and 0.62% + 3.65% on VSS, which fail as listed), flat
-timing of shift mode at TT, a timing session of the partition with the
-budget SDC from t18 with r16, and tests for the three new mutant survivors
-at the top. The scan shift simulation through every chain is part of the
+These were not run on t18 and r16: DRC of the top's other windows beyond
+its two draws, a DRC of the partition's other 331 windows, flat timing of
+shift mode at TT, a timing session of the partition with the budget SDC
+from t18 with r16, and a whole sign-off with the bench changes made after
+the release. The scan shift simulation through every chain is part of the
 integration run in CI, and passed in ``make signoff`` on t18 and r16.
 Equivalence passed in the partition's sign-off of r16 and in both top runs
 on t18. LVS traced the metal to the pins with the SRAMs and the PLL as

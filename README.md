@@ -12,25 +12,23 @@ macros.
 
 <img src="runs/groningen_acl_route.png" width="240" alt="groningen_acl after routing">
 
-Release 1.0 is tagged `v1.0`. Its design files are those of commit
-d6384ce, on a clean clone of which `make signoff`, `make handoff` and the
-release runs were made with `build/` empty (runs r16 and t18,
-`runs/release_1.0.rst`). **The partition is signed off**: its whole
-`signoff` run ended in SIGNOFF PASS, and so did its run with `--release`.
-**The top level is not signed off.** Its step of `make signoff` was stopped
-by the kernel when memory ran out beside the release run. In that run's
-second try and in the release run, every check that finished passed but the
-drop rows below; neither had finished its DRC when this release was
-recorded, so the top has no verdict on t18. The static
-IR drop is open on both core rails: sign-off reads 3.63% on VDD and 3.65% on
-VSS against the top's 2% share. Sign-off's own segment currents show that
-about 70% of that drop lies between the node where its analysis draws over
-half of each partition pin's current and the nearest M6 crossing, on the
-partition's own M5 pin, so no top grid that leaves the crossings where they
-are can bring it under 2% (`runs/groningen_acl_signoff.rst`). The project's
-own drop check, which feeds each partition over its supply pins, stands in
-and passes (`make check-top-ir`: 1.173% and 1.226% at the top). These rows
-stand in `signoff/pending` as rows of the tool.
+Release 1.0 is commit 1f250fb, tagged `v1.0` (design files of d6384ce).
+On a clean clone of it, with `build/` empty, `make signoff`, `make handoff`
+and the release runs were made (runs r16 and t18, `runs/release_1.0.rst`).
+**The partition is signed off**: its whole `signoff` run ended in SIGNOFF
+PASS, and so did its run with `--release`. **The top level is not signed
+off.** Its whole run ended in SIGNOFF OPEN, with every check passed (DRC on
+442 of 2,209 windows, mutants, LVS, timing) but the static IR drop on both
+core rails: sign-off reads 3.63% on VDD and 3.65% on VSS against the top's
+2% share. Sign-off's own segment currents show that about 70% of that drop
+lies between the node where its analysis draws over half of each partition
+pin's current and the nearest M6 crossing, on the partition's own M5 pin, so
+no top grid that leaves the crossings where they are can bring it under 2%
+(`runs/groningen_acl_signoff.rst`). The project's own drop check, which
+feeds each partition over its supply pins, stands in and passes
+(`make check-top-ir`: 1.173% and 1.226% at the top). These rows stand in
+`signoff/pending` as rows of the tool, and so does the sum of both levels
+(`ir_sum`), which `make check-ir` fails on sign-off's figures.
 
 The RTL was frozen with `runs/rtl_freeze.rst`; one bug fix entered it
 after freeze, in the top's link pacer, found by the bench run
@@ -52,7 +50,7 @@ after freeze, in the top's link pacer, found by the bench run
 | Static IR drop, top share | at most 2.0% | sign-off: 3.63% VDD, 3.65% VSS (**open**, rows of the tool); own check: 1.173% VDD, 1.226% VSS | top sign-off, t18; `make check-top-ir`, t18 |
 | Static IR drop, both levels | at most 3% | own check: 1.823% VDD, 1.843% VSS (sign-off's figures, **open** with the top's share) | `make check-top-ir`, t18 and r16 |
 | Static IR drop, PLL rail | at most 2.0% | 0.013% | top sign-off, t18 (its analysis log) |
-| DRC and LVS, top | no class of error beyond a stock block's | LVS passes (t18); DRC passed on 442 of 2,209 windows on t17 and had not finished on t18 | top sign-off, t17 and t18 |
+| DRC and LVS, top | no class of error beyond a stock block's | both pass (DRC on 442 of 2,209 windows, 0 violations) | top sign-off, t18 (`make signoff`, clean clone of 1f250fb) |
 | DRC and LVS, partition | no class of error beyond a stock block's | both pass (DRC on 83 of 414 windows) | partition sign-off, r16 |
 | Flat timing across both levels | no negative slack | setup +21.2 ps (SS), hold +2.5 ps, both modes | `make check-flat`, t18 and r16 |
 | Partition budgets at the partition pins | within 428 ps (357 ps for `res_ready`) | every group within, least margin 9.7 ps (`u_port3/res_data[23]`, func, SS) | `make check-budgets`, t18 and r16 |
@@ -84,23 +82,24 @@ Known weaknesses:
 - Sign-off's drop analysis gave the partitions no power, with no note, when
   the partition's sign-off report was missing; `make signoff` therefore
   signs off the partition first.
-- Three mutant survivors at the top (the first stage of one port gate,
-  the reference clock's phase at the PLL, one lookup's valid) and three at
-  the partition have no test that reaches them; `doc/verification.rst`
-  gives the reason for each.
+- Mutant survivors at the top, six over the default draw and the second
+  (`--seed 2`), control mutants included: two are equivalent at the pins
+  (the first stage of a port gate, at two links), one loads a lookup's
+  result registers in every cycle without effect, and the other three (a lookup's `way_hit[1]` stuck at 1 in `any_hit`, the lock
+  synchronizer's second stage on an inverted clock, the PLL's reference
+  inverted) are caught by bench changes made after the release, kept as
+  patches under `tests/cases/mutants/` and run by `make mutant-cases`. The
+  partition's three survivors have no test that reaches them;
+  `doc/verification.rst` gives the reason for each.
 - The top's hand-off Liberty has no arcs for the core-clock links, because
   `core_clk` starts inside the PLL: time the links with the netlist, the
   parasitics and the func SDC (`doc/integration.rst`).
 - DRC ran on a sample of windows at each level: 83 of 414 at the partition
-  (r16) and 442 of 2,209 at the top (t17). The top's DRC of t18 had not
-  finished when the release was recorded.
-- The seed's second draw of mutants at the top (`--release --seed 2`, t18)
-  left three survivors that no test reaches yet: one lookup's `way_hit[1]`
-  stuck at 1 in `any_hit`, a port gate's reset stuck inactive at another
-  link's first stage, and the lock synchronizer's second stage on an
-  inverted clock (`runs/release_1.0.rst`).
+  (r16) and 442 of 2,209 at the top (t18, default draw), plus the release
+  run's second draw at the top (`runs/release_1.0.rst`).
 - A whole sign-off of the top needs about 12 GB. `make signoff` runs one at
-  a time, and the release run beside it made the kernel stop one.
+  a time; with two top runs, two partition runs and the scan shift side by
+  side the kernel stopped one.
 - Margins are thin: partition setup +5.4 ps, flat hold +2.5 ps, least budget margin 9.7 ps.
 
 ## Building
@@ -113,7 +112,7 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, bench, coverage and mutants at both levels, the NUM_BANKS = 8 simulation, the four-state check, both levels to GDS, the early and layout sign-off checks, the floorplan check, the scan shift through every chain and the equivalence of each level's final netlist, in three lanes side by side (55 minutes on a clean clone of commit e20d0ee, with a whole sign-off running beside it) |
+| `make ci` | The test command: lock, bench, coverage and mutants at both levels, the NUM_BANKS = 8 simulation, the four-state check, both levels to GDS, the early and layout sign-off checks, the floorplan check, the scan shift through every chain and the equivalence of each level's final netlist, the mutant cases, in three lanes side by side (35 minutes, 20 of 20 steps, on a clean clone of commit 01a7737 with the top's release run beside it) |
 | `make port-layout`, `make top-layout` | The partition to GDS and views, then the top to GDS |
 | `make signoff` | Both levels from the sources to GDS, the whole sign-off of the partition (beside the top's layout) and then of the top, the scan shift through every chain and the four-state run, and the own checks below on the signed-off layouts; one line a level and a check, and a failure unless every level says SIGNOFF PASS and every check passes (about 2 hours; results in `build/signoff_run/`) |
 | `make signoff-acl_port`, `make signoff-groningen_acl` | The whole sign-off of one level as it stands under `build/` |
