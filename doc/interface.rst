@@ -451,7 +451,7 @@ Resets
    * - ``dma_rst_n`` low
      - The bus takes no word from the first ``dma_clk`` edge after ``dma_rst_n`` falls. The words that it took before that edge are not lost, and each is seen at ``dma_n`` three edges after it was taken, as in normal operation, so the last of them is seen at the third edge after the fall. ``dma_n_valid`` is low from the fourth edge after the fall until the first word taken after the reset is seen. The bus takes words again from the third edge after ``dma_rst_n`` rises, and words offered at the first two edges are lost. From then on every word taken is seen three edges later, as in normal operation. Edges are counted from the first ``dma_clk`` edge after ``dma_rst_n`` changes. In silicon, a change less than 0.7 ns before an edge may be counted from the next edge instead. The core and reference domains are not affected.
    * - ``ref_rst_n`` low
-     - ``pll_lock`` falls at the first ``ref_clk`` edge after ``ref_rst_n`` falls, and rises again once the PLL's lock has passed its synchronizer after the reset ends. The divider register has no reset and keeps sampling ``pll_div``, so the core clock is not disturbed.
+     - ``pll_lock`` falls at the first ``ref_clk`` edge after ``ref_rst_n`` falls and stays low while ``ref_rst_n`` is low. It rises at the third ``ref_clk`` edge after ``ref_rst_n`` rises, counting the first edge after the rise as the first: two edges for the reference reset's synchronizer and one for the flag's register. A pulse that ends before the next edge counts that edge as the first after both changes, so ``pll_lock`` falls there and rises two edges later. This holds while the PLL stays locked, since ``ref_rst_n`` does not reach the PLL. Edges are counted from the first ``ref_clk`` edge after ``ref_rst_n`` changes; in silicon, a change less than 0.7 ns before an edge may be counted from the next edge instead. The divider register has no reset and keeps sampling ``pll_div``, so the core clock is not disturbed.
 
 No port accepts a word while the logic behind it is in reset, and the core
 link ports stay closed until every stage of the core reset distribution has

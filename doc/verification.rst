@@ -217,7 +217,10 @@ row says.
 A second draw of the mutant check at the top (``--seed 2``) left three
 survivors, and two of them now fail a bench run. Each of those two, and the
 first draw's survivor above that is now caught, is kept as a patch under
-``tests/cases/mutants/`` that confines the mutation to its one instance.
+``tests/cases/mutants/`` that confines the mutation to its one instance. A
+fourth patch, of the same kind but not drawn by sign-off, shows that the
+exact check of ``pll_lock`` after a reference reset fails where the earlier
+window passed (run on the bench before and after the change).
 ``make mutant-cases`` applies each patch to a copy of the RTL, runs the bench
 run that the patch names in the simulator, and fails if any of them passes.
 The new checks extend the ``config`` and ``resets`` runs, because the sign-off
@@ -233,13 +236,16 @@ again since they were added.
      - What catches it
    * - ``field_lookup``: ``way_hit[1]`` stuck at 1 in ``any_hit``, field 3 (protocol) of port 1
      - A lookup that matches neither way takes the references of the way 1 entry in the key's bucket, so the packet can hit a rule that the section "Classification" of the Interface specification excludes. No run looked up a key whose way 1 bucket held another key with valid references. In the protocol field no other key can be sent into that bucket, because each of the 256 protocol values has buckets of its own.
-     - ``config``: on every port and in every field, a key is stored in way 1 of the looked-up key's bucket, then another in way 0, with the reference in either half, and the looked-up key must miss each time. The stored keys differ from it by offsets that leave both hashes unchanged. For the protocol and the 16-bit fields they use key bits above the field's width, so they can't be sent. On the mutant the run gives three hits of port 1 where the model gives misses (``field_lookup_any_hit``).
+     - ``config``: on every port and in every field, a key is stored in way 1 of the looked-up key's bucket, then another in way 0, with the reference in either half, and the looked-up key must miss each time. Every stored key is one that a packet can carry. In the 32-bit and 16-bit fields each shares the looked-up key's bucket of the way it is stored in (a 16-bit key XOR ``{d, d}`` keeps its way 0 bucket, XOR ``{d, d rotated left by one}`` its way 1 bucket), and a packet of it is sent too. In the protocol field no two values share a bucket, so the stored keys are other protocol values written into the looked-up key's buckets. On the mutant the run with keys above the fields' widths gave three hits of port 1 where the model gives misses (``field_lookup_any_hit``); the patch is run again with the in-width keys by ``make mutant-cases``.
    * - ``reset_sync``: ``RESETN`` of the first stage of the port gate of link 1 stuck at 1
      - None at any edge, as for the first draw's survivor on link 3. The gate's output reaches the pins only through an AND with the link enable of the distributed reset, which is low from the first core edge after ``core_rst_n`` falls until the fifth edge after it rises. The mutant moves only the gate's release, from the second edge after ``core_rst_n`` rises to the first, which is never earlier than that first edge after the fall. The gate still closes the port at once through its second stage, and in test mode the gate is bypassed. A trace of the top's outputs at every core and DMA edge in the ``resets`` run, whose core resets last from 20 ps to 20 ns, is the same with and without the mutant.
      - Nothing, since the mutant is equivalent at the pins
    * - ``sync_2ff``: the second stage of the lock synchronizer into ``ref_clk`` clocked on the inverted clock
      - ``pll_lock`` falls and rises one reference edge early. The specification gave no edge count, and the section "PLL" of the Interface specification now states that ``pll_lock`` follows the PLL's lock flag three ``ref_clk`` edges later, with the edges that this gives with the simulation model after a divider change.
      - ``resets``: in all three divider changes the fall and the rise of ``pll_lock`` are checked at those exact edges. On the mutant each comes one edge early (``sync_2ff_second_clock``).
+   * - ``reset_sync``: the second stage of the reference reset's synchronizer clocked on the inverted clock (not drawn by sign-off; written to test the check below)
+     - ``pll_lock`` rises at the second reference edge after ``ref_rst_n`` rises instead of the third. The bench's earlier window of 2 to 4 edges after a reference reset passed it.
+     - ``resets``: after each of the five reference resets the fall and the rise of ``pll_lock`` are checked at the edges that the section "Resets" of the Interface specification now gives. On the mutant each rise comes one edge early (``reset_sync_reference_second_clock``).
 
 Known weaknesses
 ----------------
@@ -252,7 +258,6 @@ Known weaknesses
   sign-off bench does not look inside the design. The ``excess_hold`` run
   therefore judges the partition's held cycles at the top's pins, with a lag
   of up to eight cycles.
-* After a reference reset the bench checks the rise of ``pll_lock`` against
-  its own reading of when the lock has passed its synchronizer (2 to 4
-  reference edges after the reset ends), because the specification gives the
-  edges of ``pll_lock`` only after a divider change.
+* The five reference resets of the ``resets`` run all change at least
+  0.7 ns before the next reference edge, so the bench's allowance of one more
+  edge for a later change is never used.

@@ -785,11 +785,26 @@ package acl_tb_pkg;
       return key;
     endfunction
 
-    // Three keys in one bucket of each way, two stored and the third looked up
+    // A nonzero offset within a field's width that keeps a key's bucket of one way
+    // Way 0 folds the bytes and way 1 folds them rotated, so a 16-bit key XOR
+    // {d, d} keeps its way 0 bucket and XOR {d, d rotated left by one} keeps
+    // its way 1 bucket. 32-bit keys take an offset that keeps both.
+    function bit [31:0] way_offset(int field, int way);
+      bit [7:0] d;
+      if (field == 1 || field == 2) return bucket_offset();
+      d = 8'(random.next32() % 255 + 1);
+      return way == 0 ? {16'd0, d, d} : {16'd0, d, rotate_left(d, 1)};
+    endfunction
+
+    // Three keys in the buckets of one looked-up key, two stored and the third looked up
     // The looked-up key must miss while other keys with valid references hold
-    // its buckets. No other protocol value shares a protocol value's buckets,
-    // so some stored keys use bits above the field's width. Those can't be
-    // sent and are only looked past.
+    // its bucket in each way. Every key is one that a packet can carry: in the
+    // 32-bit and 16-bit fields each stored key shares the looked-up key's
+    // bucket of the way it is stored in, so a packet of it finds it there.
+    // No two protocol values share a bucket of either way (each hash of an
+    // 8-bit key is one to one), so the protocol field's stored keys are other
+    // protocol values written into the looked-up key's buckets, which is the
+    // only way a packet can meet another protocol value there.
     function void add_bucket_cases();
       for (int f = 0; f < NUM_FIELDS; f++) begin
         bit [11:0] way_rules [2];
@@ -799,13 +814,17 @@ package acl_tb_pkg;
         bit [63:0] kept [2];
         bit sendable [2];
         looked_up = key_with_free_buckets(f);
-        stored[0] = looked_up ^ ((f == 1 || f == 2) ? bucket_offset() : 32'h0000_ffff);
-        stored[1] = looked_up ^ bucket_offset();
-        while (stored[1] == stored[0]) stored[1] = looked_up ^ bucket_offset();
+        for (int w = 0; w < 2; w++) begin
+          stored[w] = looked_up;
+          for (int attempt = 0; attempt < 100 && (stored[w] == looked_up || (w == 1 && stored[1] == stored[0])); attempt++) begin
+            if (f == 3) stored[w] = field_value(f, random.next32());
+            else stored[w] = looked_up ^ way_offset(f, w);
+          end
+        end
         for (int w = 0; w < 2; w++) begin
           index[w] = hash_way(w, looked_up);
           kept[w] = plan.field_table[f][w][index[w]];
-          sendable[w] = field_value(f, stored[w]) == stored[w];
+          sendable[w] = field_value(f, stored[w]) == stored[w] && hash_way(w, stored[w]) == index[w];
           way_rules[w] = free_conjunction(0, NUM_BANKS - 1);
           set_attribute(way_rules[w], 8'h01, 8'(240 + 10 * w), 16'hc0c0 + 16'(16 * w + f));
         end

@@ -1450,15 +1450,22 @@ module groningen_acl_tb;
   endtask
 
   // Pulse ref_rst_n at a phase after a reference edge
-  // pll_lock falls at the first reference edge after the fall, stays low
-  // through the first edge after the rise and rises once the lock has passed
-  // its synchronizer. The core clock and links run on undisturbed.
+  // pll_lock falls at the first reference edge after the fall and rises at the
+  // third edge after the rise, counting the first edge after the rise as the
+  // first, as the interface specification states (section Resets). A change
+  // less than 0.7 ns before an edge may be counted from the next edge, so
+  // such a change allows one edge more. The core clock and links run on
+  // undisturbed.
   task automatic ref_reset(real phase_ns, real low_ns);
     real fall_edge;
     real rise_edge;
+    real fall_late;
+    real rise_late;
     @(posedge ref_clk);
     fall_edge = $realtime + REF_PERIOD_NS;
     rise_edge = $realtime + REF_PERIOD_NS * ($floor((phase_ns + low_ns) / REF_PERIOD_NS) + 1.0);
+    fall_late = (fall_edge - $realtime - phase_ns < EDGE_MARGIN_NS) ? REF_PERIOD_NS : 0.0;
+    rise_late = (rise_edge - $realtime - phase_ns - low_ns < EDGE_MARGIN_NS) ? REF_PERIOD_NS : 0.0;
     #(phase_ns);
     $display("[%0t] resets: ref_rst_n low %0.3f ns after a reference edge for %0.3f ns", $realtime, phase_ns, low_ns);
     if (pll_lock !== 1'b1) fail($sformatf("pll_lock is %b before the reference reset", pll_lock));
@@ -1473,7 +1480,8 @@ module groningen_acl_tb;
     if (pll_lock !== 1'b1) fail("pll_lock did not rise within 20 reference cycles after ref_rst_n");
     @(posedge ref_clk);
     #0.01;
-    check_lock_watch("ref_rst_n", fall_edge + REF_PERIOD_NS, fall_edge + REF_PERIOD_NS, rise_edge + 2 * REF_PERIOD_NS, rise_edge + 4 * REF_PERIOD_NS);
+    check_lock_watch("ref_rst_n", fall_edge + REF_PERIOD_NS, fall_edge + REF_PERIOD_NS + fall_late,
+                     rise_edge + 3 * REF_PERIOD_NS, rise_edge + 3 * REF_PERIOD_NS + rise_late);
     lock_expected = 1'b1;
     ref_resets++;
   endtask
