@@ -1,7 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 1f250fb, tagged ``v1.0``. Its design files are those
+Release 1.0 is commit 1f250fb569dd0bca63eb50d12eac19db31bbee9f of main, named by
+its commit alone (no tag marks it). Its design files are those
 of commit d6384ce; the commits between them change records and an analysis
 script only. The release was built and judged on a clean clone of 1f250fb
 with ``build/`` empty, on 8 layout threads. The clone's partition is run r16
