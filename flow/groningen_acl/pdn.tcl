@@ -102,6 +102,18 @@ foreach {side instances} {west {u_port0 u_port2} east {u_port1 u_port3}} {
     set offset [expr {fmod($centre - $west_edge + 100 * 5.4, 5.4)}]
     add_pdn_stripe -grid partition_$side -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset $offset -nets {VDD VSS}
   }
+  # Lay M6 over the partition on a 1.35 um pitch a net
+  # The partition's supply pins are 0.12 um M5 (3.86 ohm/um in sign-off's
+  # analysis) and its current enters them all along their length. With the
+  # core's M6 crossing them every 5.4 um a net, that current ran up to 2.7 um
+  # along a pin to a crossing: 3.6 mV at the worst pin with the partition's
+  # own segment currents, and 18.5 mV in sign-off's analysis, which draws
+  # over half of a pin's current at its middle. Straps of 0.288 um every
+  # 1.35 um a net, in place of the core's M6 over the instance, put a
+  # crossing within 0.675 um of every point of every pin, whatever the
+  # pin's phase, with V5 cuts at each crossing. They take 43% of M6 over the
+  # partition; the top's wires used 1.5% of M6 over the die on t18.
+  add_pdn_stripe -grid partition_$side -layer M6 -width 0.288 -spacing 0.387 -pitch 1.35 -offset 0.3 -nets {VDD VSS}
   add_pdn_connect -grid partition_$side -layers {M5 M6}
   add_pdn_connect -grid partition_$side -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid partition_$side -layers {M7 M8}

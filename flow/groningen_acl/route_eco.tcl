@@ -269,6 +269,22 @@ repair_timing -hold -hold_margin 12
 detailed_placement
 route_changed $cells_before
 
+# Repair hold in shift mode once more on the new wires
+# The repair above times its buffers on estimated wires. Once they and the
+# nets they split were routed, some port inputs held up to 21 ps less in
+# shift mode than the repair had left: with the finer M6 grid over the
+# partitions, desc0_data[122] ended at -7.0 ps at FF where the repair had
+# reached +14.6 ps. A second round on the extracted wires repairs what the
+# routing took back; on that layout it padded 12 ends with 257 buffers, and
+# both modes then held by 14.6 ps with functional setup at +17.6 ps.
+time_both_modes $out/route_eco_modes_second.spef
+report_checks -path_delay min -group_path_count 10 -format end -digits 1 > $out/route_eco_modes_second_ends.txt
+set cells_before [note_cells]
+global_route -start_incremental
+repair_timing -hold -hold_margin 12
+detailed_placement
+route_changed $cells_before
+
 # Save the layout before extraction, which drops the router's patches
 write_db $env(OUT_DB)
 
