@@ -21,16 +21,16 @@ groningen_acl,bench_latency_after_conflict_cycles,18
 groningen_acl,bench_latency_behind_excess_cycles,18
 groningen_acl,bench_latency_cycles,18
 groningen_acl,bench_port_mpps,700
-groningen_acl,cell_area_um2,3593.49
+groningen_acl,cell_area_um2,3739.6
 groningen_acl,core_area_um2,216041
 groningen_acl,die_area_um2,216796
 groningen_acl,excepted_endpoints,118
 groningen_acl,exceptions,12
-groningen_acl,hold_slack_ns,0.011871
+groningen_acl,hold_slack_ns,0.01433
 groningen_acl,max_delays_ns,0.7
 groningen_acl,period_ns,10
-groningen_acl,power_mw,1342.16
-groningen_acl,setup_slack_ns,0.026204
+groningen_acl,power_mw,1342.59
+groningen_acl,setup_slack_ns,0.020112
 groningen_acl,synth_cells,13156
 groningen_acl,timed_endpoints,21170
-groningen_acl,wire_length_um,573416
+groningen_acl,wire_length_um,581594
