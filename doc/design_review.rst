@@ -222,7 +222,7 @@ Status of the covering tests
    * - R10
      - The partition floorplan places its macros in short columns around a 19.4 um mid-height channel (run record of the partition's routing); the floorplan check passes at both levels.
    * - R11
-     - Open at sign-off, met in the project's own check. The partition's own drop is 0.65% (r16). Sign-off reads 3.63% on VDD and 3.65% on VSS at the top (t18; 3.94% and 4.06% on t17), with each partition's current drawn at the middle and the ends of its M5 supply pins; its own segment currents put 18.5 mV of the 25.4 mV on VDD on the partition's pin between the middle node and the nearest M6 crossing. The project's drop check, which feeds each partition over its supply pins, reads 1.173% and 1.226% at the top and 1.823% and 1.843% with the partition (``make check-top-ir`` on t18). A second M7 strap a rail over the partitions came in with t18. The PLL rail reads 0.013% (t18). See the pending list.
+     - Met at sign-off at both levels (release 1.1: partition r16, top t19). The partition's own drop is 0.65% on VDD and 0.62% on VSS (r16). At the top sign-off reads 1.79% on VDD and 1.68% on VSS against the 2.0% share (t19; 3.63% and 3.65% on t18), and the two levels sum to 2.44% and 2.30% against 3% (``make check-ir``). t19 crosses each partition's M5 supply pins with 0.288 um M6 straps every 1.35 um a net, where t18 had 0.544 um straps every 5.4 um: on t18 sign-off's analysis put 18.5 mV of its 25.4 mV on a pin between the node where it draws the current and the nearest crossing. The project's own check reads 0.898% and 0.917% at the top, 1.548% and 1.534% with the partition (``make check-top-ir`` on t19). The drop along a pin between two crossings, which neither level's analysis counts, is at most 0.083% on t19 (0.62% on t18; ``scripts/analysis/pin_drop.py``). The PLL rail reads 0.013% (t19). See the top's sign-off record, section t19.
    * - R12
      - Partition port delays are 428 ps; the top's link registers are clocked 27 ps before the partitions' port registers at SS and FF (top flow t14). Flat timing across both levels with each level's parasitics passes in both modes: setup +21.2 ps at SS, hold +2.5 ps in shift at SS (``make check-flat`` on t18 and r16), and every partition port group keeps within its budget, by 9.7 ps at least (``make check-budgets`` on t18 and r16).
    * - R13

@@ -328,7 +328,10 @@ Power
 -----
 
 The partition grid ends in M5 straps, which are its power pins. The top
-crosses them with M6 and M7 straps of 0.544 um on a 5.4 um pitch, covers M8
+crosses them with M6 straps of 0.288 um on a 1.35 um pitch a net over each
+partition (0.544 um on a 5.4 um pitch elsewhere, from t19), so that a
+crossing stands within 0.675 um of every point of every pin, and with M7
+straps of 0.544 um on a 5.4 um pitch (two a net over the partitions), covers M8
 with 2 um straps 1 um apart, and runs 2 um M9 strips under a bump array in
 which VDD and VSS each have their own 40 um pitch, interleaved. The deck
 allows no M8 or M9 shape wider than 2 um, so each 16 um bump lands on five M9

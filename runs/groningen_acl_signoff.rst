@@ -454,3 +454,156 @@ The sign-off rules export ``YOSYS_MAX_THREADS=1``, which sign-off passes on
 to its Yosys (seen in the environment of its processes), and CI still runs
 a step once more when it fails on a crash or a short read alone. No pending
 row is listed, because nothing fails under it with one thread.
+
+t19: the fourth attempt at the top's drop, at the partitions' supply pins
+-------------------------------------------------------------------------
+
+The split of t17's worst path (above) put 18.5 mV of sign-off's 25.4 mV on
+the partition's own 0.12 um M5 pin, between the node where the analysis
+draws over half of the pin's current and the nearest M6 crossing, 1.07 um
+south of it (4.33 um north on the other side). The three earlier attempts
+changed the top grid above that segment. This one shortens the segment
+itself, over the whole of every partition.
+
+Derivation. In sign-off's analysis M5 has 0.463 ohm a square, so a 0.12 um
+pin has 3.86 ohm/um. The segment's drop scales with the pin's resistance
+per micron and with the equivalent length to the crossings on both sides,
+a*b/(a+b): 0.86 um at t17's phase and at most P/4 for a crossing pitch P a
+net, 1.35 um at the core's 5.4 um. The top grid's own part was about 7 mV
+(6.4 VDD, 7.2 VSS on t17 with the second M7 strap), so within the 14 mV of
+the 2% share the pin segment must stay under about 5 mV, a factor of four
+below t17. Two levers give that:
+
+* A: wider partition pins. The deck allows M5 widths of 0.024 + 0.096 k um
+  up to 0.48 um (M5.W.2 and M5.W.3), so 0.216, 0.312 or 0.408 um. 0.408 um
+  (3.4 times less resistance) failed the partition's global route
+  (GRT-0116, 5,488 tracks over, M3 taking what M5 lost); 0.312 um (2.6
+  times) routed. 2.6 times alone leaves about 7 mV on the segment, so A
+  alone was expected near 1.95%.
+* B: a finer M6 mesh over the partitions at the top. 0.288 um straps on a
+  1.35 um pitch a net put a crossing within 0.675 um of every point of
+  every pin, whatever its phase: the equivalent length falls to at most
+  0.34 um, four times below the core's worst phase, on the release
+  partition as it is. The top's wires used 1.5% of M6 over the die on t18,
+  so the 43% that the straps take over the partitions costs no route.
+
+Each candidate was laid on a scratch build from the release layouts (r16,
+t18), with the partition's own whole sign-off report in place. Two runs of
+``signoff run --only ir`` on the scratch tops of A and of A and B first read
+0.55% and 0.58% on VDD: the partition's report there came from a run with
+``--only power,ir``, and the analysis then gave each partition no power
+(``u_port0`` at 0.0 W in ``ir/VDD.tcl``), with no note. Those runs are void;
+both were run again with the partition's whole run of r17, which gave each
+partition its 329.8 mW.
+
+.. list-table:: The fourth attempt: both analyses, the partition's cost and the top's timing
+   :header-rows: 1
+
+   * - Figure
+     - t18 with r16 (release 1.0)
+     - A: r17, pins 0.312 um, top grid of t18
+     - B: t19, r16, M6 every 1.35 um over the partitions
+     - A and B
+   * - sign-off, top, VDD / VSS (limit 2%)
+     - 3.63% / 3.65%
+     - 1.85% / 1.78%
+     - 1.79% / 1.68%
+     - 1.18% / 1.08%
+   * - ``make check-top-ir``, top, VDD / VSS
+     - 1.173% / 1.226%
+     - not run
+     - 0.898% / 0.917%
+     - not run
+   * - partition's own drop, VDD / VSS (limit 1%)
+     - 0.65% / 0.62%
+     - 0.49% / 0.47%
+     - 0.65% / 0.62%
+     - 0.49% / 0.47%
+   * - drop along a pin between two crossings, VDD / VSS, worst pin, any phase
+     - 0.51% / 0.62%
+     - 0.24% / 0.27%
+     - 0.066% / 0.083%
+     - 0.031% / 0.036%
+   * - partition global route: tracks over the adjusted capacity, tightest gcell
+     - 2,083, 133%
+     - 3,369, 137%
+     - unchanged
+     - as A
+   * - partition, placed timing at global route (stage judge)
+     - -29.0 ps
+     - -262.8 ps (an SRAM write-data net, 1,572 ps slew before repair)
+     - unchanged
+     - as A
+   * - partition detailed route
+     - 3 min 50 s, 0 violations
+     - 7 min 0 s, 0 violations
+     - unchanged
+     - as A
+   * - partition sign-off, setup / hold
+     - +5.4 / +13.2 ps
+     - +7.1 / +12.1 ps (SIGNOFF PASS, 28 checks)
+     - unchanged
+     - as A
+   * - top flow, functional setup / shift-mode hold, first hold round only
+     - +23.5 / +11.9 ps
+     - +9.4 / +9.7 ps
+     - +18.1 / -7.0 ps
+     - +1.5 / +2.1 ps (sign-off +3.9 / +0.7 ps)
+   * - the same with the second hold round
+     - not in that flow
+     - not laid
+     - +17.6 / +14.6 ps (sign-off +20.1 / +14.3 ps)
+     - -0.0 / +14.5 ps
+
+The drop along a pin is ``scripts/analysis/pin_drop.py`` on the partition's
+own segment currents (its sign-off run's ``ir/VDD.current.csv`` and
+``ir/VSS.current.csv``): the current that each V4 cut draws from each M5
+pin, with each pin solved as a resistive line held at the supply at every
+crossing, for 54 phases of the crossing pitch. Neither the partition's run,
+which holds its pins at the supply along their length, nor
+``make check-top-ir``, which feeds them at the crossings, counts it. On
+release 1.0 it was up to 4.35 mV (0.62%) on the VSS pin at x = 47.9 um,
+where the current of an SRAM column enters a few V4 cuts: added to the
+partition's own 0.62% it would have exceeded the partition's 1% share. With
+B it is at most 0.58 mV (0.083%) at the layout's own phases, and 0.72% with
+the partition's own drop.
+
+A alone came in at 1.85% and 1.78%, as derived, within the share by less
+than the 0.2% that t17's second M7 strap moved it. B was chosen: it brings
+sign-off's analysis within the top's share on both rails with more margin, sums to 2.44% (VDD, 0.649% + 1.790%) and 2.30% (VSS) with the
+partition against 3%, cuts the drop along the pins by a factor of 7.5, and leaves
+the partition, its routing and its timing as signed off in release 1.0. A
+costs the partition's routing (60% more tracks over capacity, detailed
+route nearly twice as long) for an expected margin of a few hundredths of a
+percent, and with both levers the top's input ports were left with no setup
+margin (below).
+
+The first scratch top of B missed shift-mode hold by 7.0 ps at FF
+(``desc0_data[122]`` into ``u_link0``'s edge register) where the route ECO's
+hold repair had reached +14.6 ps in its own two-mode timing: routing the
+repair's buffers and the nets they split took the margin back. The same
+multi-mode session read on the repaired database gives the final report's
+-7.0 ps, so the loss lies in the routing, not in the way the modes are
+timed. The ECO now repairs shift-mode hold a second time on the extracted
+wires (``flow/groningen_acl/route_eco.tcl``): 12 ends, 257 buffers, and
+functional setup keeps +17.6 ps in the flow. On the A and B top the same
+round brought hold to +14.5 ps but took functional setup to 0.0 ps at the
+``desc`` inputs, whose window between functional setup and shift hold was
+only about 15 ps on that placement.
+
+Sign-off on the scratch top of B with the second hold round (``--only
+placement,routing,power,ir,parasitics,slack,electrical --record``, which
+renewed the top's rows of ``runs/signoff.csv``):
+
+::
+
+    PASS  ir           3 of 3 items passed, 1615 s
+            drop/VDD: 1.7896 % (at most 2), 12.5 mV at u_port0 (88.62, 348.975)
+            drop/VSS: 1.6824 % (at most 2), 11.8 mV at u_port3 (378.132, 115.695)
+            drop/VDD_PLL: 0.012857 % (at most 2)
+            note: nothing fails under the pending row groningen_acl:ir:drop/VDD ...: remove the row if its fault is mended
+    figures: cell_area_um2=3739.6 wire_length_um=5.8159e+05 power_mw=1342.6 setup_slack_ns=0.020112 hold_slack_ns=0.01433
+
+The worst VDD node is the same middle node of ``u_port0`` that t17 and t18
+reported, at half the drop. The three pending rows of the drop were removed.
+The release run of this layout is ``runs/release_1.1.rst``.

@@ -38,3 +38,5 @@ t16,groningen_acl,final,,,28.9,0.0,4.3,,,3647,,groningen_acl_signoff.rst
 t17,groningen_acl,final,,,36.8,0.0,8.0,,0,3657,,groningen_acl_signoff.rst
 r16,acl_port,final,,,5.4,0.0,13.2,,0,5296,35293,release_1.0.rst
 t18,groningen_acl,final,,,26.2,0.0,11.9,,0,3593,27131,release_1.0.rst
+r17,acl_port,final,,,7.1,0.0,12.1,,0,5301,35488,groningen_acl_signoff.rst
+t19,groningen_acl,final,,,20.1,0.0,14.3,,0,3740,28620,release_1.1.rst
