@@ -10,15 +10,17 @@ need to place it in the chip: its outline and pins, supplies, clocks, resets,
 scan, the budgets of the partition, and what is still open.
 
 Every figure names the run it comes from. The figures below come from the
-release layouts, the top run t18 and the partition run r16 (run record
-Release 1.0), wherever those runs give one. Where they give none, the
-figure of the earlier runs t17 or r15 is kept under its own run name, and
-the text says so. t18 differs from t17 in two points: the top's link pacer
-takes the next word while a partition is held, and each core rail has a
-second M7 strap over the partitions. The partition is signed off (r15 and
-r16, SIGNOFF PASS). The top is not: the static drop of both core rails is
-open (see Known weaknesses), and its whole sign-off of t18 ends in SIGNOFF
-OPEN with that drop as its only open check. Timing, power and drop figures that pass through an SRAM or
+release layouts, the top run t19 and the partition run r16 (run record
+Release 1.1), wherever those runs give one. t19 differs from t18, the top
+of release 1.0, only in its power grid over the partitions (M6 straps of
+0.288 um every 1.35 um a net) and in the hold buffers of a second
+shift-mode repair round; its outline, pins, bumps, macro places and clock
+tree construction are those of t18, so a figure of those that names t18
+holds for t19. Where neither gives a figure, the figure of the earlier runs
+t17 or r15 is kept under its own run name, and the text says so. Both levels are signed off: the partition (r16) and the
+top (t19) ended their whole sign-off in SIGNOFF PASS, in ``make signoff`` on a
+fresh clone of the release commit.
+Timing, power and drop figures that pass through an SRAM or
 the PLL rest on typical-only or estimated views and are estimates.
 
 Outline and placement
@@ -174,7 +176,8 @@ every 20 um along each row. Of the 132 sites of each rail, the two that fall
 on the PLL's bump column are left out. Each M9 strip of a bump column runs
 the height of the core. Below M9 the top grid has 2 um M8 straps 1 um apart,
 M6 and M7 straps of 0.544 um on a 5.4 um pitch (from t18, two M7 straps a
-rail over each partition, 1.35 um apart), M5 straps in the spine, the
+rail over each partition, 1.35 um apart; from t19, M6 over each partition
+in 0.288 um straps every 1.35 um a rail), M5 straps in the spine, the
 channel and the edge strips, and M1 and M2 rails. The two rows of cells along
 the north and south edges are kept empty, because the link pins stand on M5
 there and the grid leaves out its M2 to M5 vias beside them.
@@ -186,8 +189,8 @@ there and the grid leaves out its M2 to M5 vias beside them.
      - Power
      - Run
    * - Whole macro
-     - 1,342.2 mW
-     - top sign-off, t18
+     - 1,342.6 mW
+     - top sign-off, t19
    * - Each partition
      - 329.8 mW, of which 310.8 mW in its SRAMs
      - partition sign-off, r16
@@ -217,7 +220,7 @@ The PLL's supply pins are twelve M8 stripes across the box, ``VDDA`` and
 ``VSS`` alternating on a 4 um pitch. ``VDD_PLL`` reaches the ``VDDA``
 stripes from its two bumps through five M9 strips that join them, and the
 core's M8 straps stop 1 um short of the box. Sign-off reads a drop of
-0.013% (0.09 mV) on ``VDD_PLL`` against 2.0% (t18).
+0.013% (0.09 mV) on ``VDD_PLL`` against 2.0% (t19).
 
 At its pins the PLL asks for at most 30 ps of transition on ``ref_clk``, at
 most 10 fF on ``clk_out``, and 150 ps of setup and 100 ps of hold of
@@ -293,7 +296,7 @@ registers (t18, sign-off's timing session).
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Core clock from the PLL pin, flat on t18 with r16 (``make check-clocks``)
+.. list-table:: Core clock from the PLL pin, flat on t19 with r16 (``make check-clocks``, figures of the budget SDC's comments)
    :header-rows: 1
 
    * - Corner
@@ -301,17 +304,17 @@ Insertion and skew
      - Skew across partitions
      - Partition register means, late
    * - SS
-     - 465.7 ps
-     - 55.4 ps
-     - 430.1 to 431.6 ps
+     - 470.9 ps
+     - 56.6 ps
+     - 434.1 to 436.7 ps
    * - TT
-     - 361.9 ps
-     - 48.1 ps
-     - 331.9 to 333.0 ps
+     - 366.6 ps
+     - 49.7 ps
+     - 335.0 to 337.7 ps
    * - FF
-     - 306.9 ps
-     - 46.9 ps
-     - 279.1 to 280.0 ps
+     - 310.8 ps
+     - 48.5 ps
+     - 281.3 to 283.9 ps
 
 The limits are 650 ps of insertion and 120 ps of skew across partitions. The
 plan shares the insertion as about 150 ps in the top's tree and at most 400 ps
@@ -552,15 +555,15 @@ worst slack through the partition pins there is 5,888.4 ps for setup and
      - r16 sign-off
    * - Static drop, bumps to partition pins
      - 2.0% of each core rail (top share)
-     - see Known weaknesses
-     - t18
+     - VDD 1.79%, VSS 1.68%
+     - t19 sign-off
 
 ``constraints/budgets/acl_port.sdc`` gives all of these as constraints of the
 partition written from the top's context, with each group's use and margin
-on t18 with r16 as comments. It is generated by ``make budget-sdc`` from the
+on t19 with r16 as comments. It is generated by ``make budget-sdc`` from the
 flat sessions and the partition's sign-off report, so regenerate it whenever
 either changes. Its port delays count from one register of the partition,
-``u_select.group_priority[24]``, which the flat timing of t18 clocks within
+``u_select.group_priority[24]``, which the flat timing of t19 clocks within
 0.9 ps of the partition's mean register arrival in all four copies at SS, TT
 and FF. Read it in a timing session on the partition's netlist, and set
 ``budget_mode`` first for shift mode:
@@ -570,11 +573,10 @@ and FF. Read it in a timing session on the partition's netlist, and set
    set ::budget_mode shift   ;# leave out for func
    read_sdc constraints/budgets/acl_port.sdc
 
-Only the file's earlier version, written from t17 with r15, has been read
-so. On the r15 netlist and parasitics it gave the partition's sign-off slack
-back within 0.3 ps, with no unconstrained endpoint. The version written from
-t18 with r16 sets the same constraints and differs from it only in its
-comments. It has not been read back on r16.
+Only the file's version written from t17 with r15 has been read so. On the r15 netlist and parasitics it gave the partition's sign-off slack
+back within 0.3 ps, with no unconstrained endpoint. The versions written from
+t18 and from t19 with r16 set the same constraints and differ from it only
+in their comments. Neither has been read back on r16.
 
 .. list-table:: Partition r15 timed with the budget SDC of t17 with r15 (ps)
    :header-rows: 1
@@ -611,11 +613,11 @@ Flat timing
 
 ``make check-flat`` times the whole macro flat, with the top's netlist and
 parasitics and the four partitions' netlists and parasitics, in both modes.
-On t18 with r16, in ``make signoff`` on the clean clone of the release, it
-passes with setup slack of at least 21.2 ps (func, SS) and hold slack of at
-least 2.5 ps (shift, SS). The worst paths across the partition edge are
-given in the run record Flat timing of t18 with r16, and the full report is
-written to ``build/checks/flat/flat_timing.rpt``.
+On t19 with r16, in ``make signoff`` on the fresh clone of release 1.1,
+it passes with setup slack of at least 10.0 ps (func, SS) and hold slack of
+at least 13.2 ps. The worst paths across the partition edge on t18 with r16
+are given in the run record Flat timing of t18 with r16 (not redone on t19),
+and the full report is written to ``build/checks/flat/flat_timing.rpt``.
 
 Known weaknesses and open items
 -------------------------------
@@ -626,18 +628,12 @@ Known weaknesses and open items
    * - Item
      - Figure
      - Source
-   * - Static drop of the top, sign-off's analysis (open, listed as a fault of the analysis)
-     - VDD 3.63%, VSS 3.65%, against the top's 2.0% share, at the partitions' middle row (3.94% and 4.06% on t17)
-     - t18
-   * - Static drop of the top, the project's own analysis, which feeds each partition over its supply pins
-     - VDD 1.173% and VSS 1.226%, and 1.823% and 1.843% with the partition's share, against 3%
-     - ``make check-top-ir``, t18 with r16
-   * - Sum of both levels' drop on sign-off's figures (open)
-     - VDD 0.649% + 3.627% = 4.276%, VSS 0.617% + 3.655% = 4.272%, against 3%
-     - ``make check-ir``, r16 and t18
+   * - The drop along a partition supply pin between two of the top's crossings, which neither level's analysis counts
+     - at most 0.066% on VDD and 0.083% on VSS, on top of the partition's 0.65% and 0.62%
+     - ``scripts/analysis/pin_drop.py`` on r16's segment currents, t19's crossings
    * - Yosys, which sign-off uses to read the RTL, dropped one port's result path, crashed or hung in 7 of 100 reads when its ``opt_clean`` pass ran on several threads; the sign-off steps run it on one thread, where 100 of 100 reads agreed
-     - 28 of 30 and 19 of 20 mutants caught at the top in the default draw, 27 of 30 and 20 of 20 in the draw of the release run (t18)
-     - the whole run and the release run on t18
+     - 29 of 30 and 19 of 20 mutants caught at the top in the default draw of t19 (28 of 30 and 19 of 20 on t18)
+     - the whole runs of t18 and t19
    * - A loss of lock under traffic closes the links one core edge late
      - one word lost on each port that offers one at that edge
      - Interface specification, section Resets
@@ -645,17 +641,17 @@ Known weaknesses and open items
      - 1.150 held cycles per excess update before, 1.000 after
      - bench, t18
    * - Mutant survivors with no test that reaches them
-     - at the top, the port gate's first stage (equivalent at the pins) and a lookup's valid that loads unused registers; three in the partition (r16). The other three survivors of the top's two draws are caught by the bench since commit 3fb2bbb
-     - run record Release 1.0, section The top, and Verification, section Coverage and mutants
+     - at the top, the port gate's first stage (equivalent at the pins) and a lookup's valid that loads unused registers; three in the partition's default draw (r16), and six more in its second draw, not analysed. The other three survivors of the top's two draws of release 1.0 are caught by the bench since commit 3fb2bbb
+     - run records Release 1.0 and Release 1.1, and Verification, section Coverage and mutants
    * - Thin timing margins
-     - partition setup +5.4 ps at SS (r16), flat hold +2.5 ps (shift, SS), least budget margin 9.7 ps (``res_data``, setup, SS)
-     - r16, and t18 with r16
+     - partition setup +5.4 ps at SS (r16), flat setup +10.0 ps (func, SS), least budget margin 4.9 ps (``u_port2/res_data[30]``, setup, SS)
+     - r16, and t19 with r16
    * - SRAM and PLL views are typical only or estimated
      - every timing, power and drop figure through them is an estimate
      - all runs
    * - The macro's timing views have no arcs for the core-clock links, because ``core_clk`` starts inside the PLL, and the view writer leaves out exceptions with ``-through`` or ``-to``: time the links with the netlist, the parasitics and the func SDC
      - only ``dma_clk`` and ``ref_clk`` arcs in the views
-     - ``make handoff``, t18
+     - ``make handoff``, t19
 
 What was run
 ------------
@@ -665,10 +661,18 @@ What was run
 
    * - Run
      - Result
-   * - Whole sign-off of the partition, r16, in ``make signoff`` on a clean clone of the release
+   * - ``make signoff`` on a fresh clone of release 1.1, r16 and t19 (run record Release 1.1)
+     - every level passed sign-off and every check passed: the partition and the top SIGNOFF PASS, scan shift through every chain and the four-state run at both levels, and all seven own checks, ``check-ir`` on sign-off's drop figures among them
+   * - Release run of the partition, r16 (``--release --seed 2``), release 1.1
+     - SIGNOFF PASS. DRC on a second draw of 83 of 414 windows; mutants 26 of 30 and 18 of 20 caught
+   * - Release run of the top, t19 (``--release --seed 2``), release 1.1
+     - see the run record Release 1.1
+   * - ``make handoff`` and ``make handoff-check`` on t19 and r16
+     - 31 views read back, every check passes
+   * - Whole sign-off of the partition, r16, in ``make signoff`` on a clean clone of release 1.0
      - SIGNOFF PASS with 28 checks, as on r15, and SIGNOFF PASS again with ``--release``. DRC ran on 83 of the die's 414 windows, with no marker outside the rules that stock blocks break too
-   * - Whole sign-off of the top, t18, in ``make signoff`` on a clean clone of the release
-     - SIGNOFF OPEN. 29 checks pass, among them DRC on 442 of the die's 2,209 windows with no marker outside the rules that stock blocks break too, LVS, slack, mutants and levels. The drop on VDD and VSS is open, as listed
+   * - Whole sign-off of the top, t18, in ``make signoff`` on a clean clone of release 1.0
+     - SIGNOFF OPEN. 29 checks pass, among them DRC on 442 of the die's 2,209 windows with no marker outside the rules that stock blocks break too, LVS, slack, mutants and levels. The drop on VDD and VSS was open, then listed as pending
    * - Release run of the top, t18 (``--release --seed 2``)
      - SIGNOFF FAIL, because the open drop rows fail under ``--release``. Every other check passes, DRC on a second draw of 442 windows among them. The mutant check passed with three survivors of its own draw, two of which the bench catches since commit 3fb2bbb
    * - Whole sign-off of the top, t17
@@ -682,12 +686,10 @@ What was run
    * - ``make handoff`` and ``make handoff-check`` on t18 and r16
      - 31 views read back, every check passes
 
-These were not run on t18 and r16: DRC of the top's other windows beyond
-its two draws, a DRC of the partition's other 331 windows, flat timing of
-shift mode at TT, a timing session of the partition with the budget SDC
-from t18 with r16, and a whole sign-off with the bench changes made after
-the release. The scan shift simulation through every chain is part of the
-integration run in CI, and passed in ``make signoff`` on t18 and r16.
-Equivalence passed in the partition's sign-off of r16 and in both top runs
-on t18. LVS traced the metal to the pins with the SRAMs and the PLL as
+These were not run on t19 and r16: DRC of the windows beyond the two draws
+at each level, flat timing of shift mode at TT, and a timing session of the
+partition with the budget SDC from t19 with r16. The scan shift simulation through every chain is part of the
+integration run in CI, and passed in ``make signoff`` on t19 and r16.
+Equivalence passed in the partition's sign-off of r16 and in the top's
+whole run on t19. LVS traced the metal to the pins with the SRAMs and the PLL as
 black boxes, since the kit has no LVS deck.

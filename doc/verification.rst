@@ -225,8 +225,11 @@ window passed (run on the bench before and after the change).
 run that the patch names in the simulator, and fails if any of them passes.
 The new checks extend the ``config`` and ``resets`` runs, because the sign-off
 bench takes twelve runs at most, and both runs pass on the RTL itself. The
-figures above predate these checks, and the mutant check has not been run
-again since they were added.
+figures above predate these checks. The mutant check ran again with them
+in release 1.1: at the top the default draw caught 29 of 30 and 19 of 20
+control mutants (t19), the PLL's reference inverted among them, and at the
+partition the second draw left six survivors that no run reaches yet
+(run record Release 1.1).
 
 .. list-table::
    :header-rows: 1
