@@ -666,7 +666,7 @@ What was run
    * - Release run of the partition, r16 (``--release --seed 2``), release 1.1
      - SIGNOFF PASS. DRC on a second draw of 83 of 414 windows; mutants 26 of 30 and 18 of 20 caught
    * - Release run of the top, t19 (``--release --seed 2``), release 1.1
-     - see the run record Release 1.1
+     - SIGNOFF PASS, 30 checks. DRC on a second draw of 442 windows; one mutant survivor, equivalent at the pins
    * - ``make handoff`` and ``make handoff-check`` on t19 and r16
      - 31 views read back, every check passes
    * - Whole sign-off of the partition, r16, in ``make signoff`` on a clean clone of release 1.0

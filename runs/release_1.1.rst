@@ -110,9 +110,13 @@ draw, is caught by the bench of commit 3fb2bbb.
 
 ``signoff run signoff/groningen_acl.toml --release --seed 2`` was started on
 the same build once the partition's whole run had ended, beside the top's
-whole run, the top's scan shift and CI. At 21:48 free memory fell to 1.7 GB
-and a watchdog stopped it, 13 minutes in; it was started again at 22:30,
-after the top's whole run had passed its memory peak. TOP_RELEASE_RESULT
+whole run, the top's scan shift and CI. When free memory fell to 1.7 GB, 13
+minutes in, a watchdog stopped it; it was started again once the top's whole
+run had passed its memory peak, and ended in SIGNOFF PASS (30 checks passed;
+not applicable: lock, frozen, antenna, faults). Its DRC ran on a second draw
+of 442 of the die's 2,209 windows with no marker beyond the stock rules, and
+its draw of mutants left one survivor, the first stage of link 1's port gate
+never reset, equivalent at the pins as in release 1.0's second draw.
 
 The own checks
 --------------

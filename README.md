@@ -16,7 +16,7 @@ Release 1.1 is commit f9525d7b06876500a3cc07870cd10aba3f8cafa6 of main
 (`runs/release_1.1.rst`). On a fresh clone of it, with `build/` empty,
 `make signoff`, `make handoff handoff-check` and a release run at each
 level with a second draw of DRC windows and mutants (`--seed 2`) were made
-(runs r16 and t19). **Both levels are signed off**: the partition's and the top's whole `signoff` runs ended in SIGNOFF PASS, every own check and the scan shift passed, and `make signoff` ended "every level passed sign-off and every check passed" (170 minutes on a loaded machine). The partition's release run ended in SIGNOFF PASS; the top's is given in the release record.
+(runs r16 and t19). **Both levels are signed off**: the partition's and the top's whole `signoff` runs ended in SIGNOFF PASS, every own check and the scan shift passed, and `make signoff` ended "every level passed sign-off and every check passed" (170 minutes on a loaded machine). The release runs (`--release --seed 2`) of both levels ended in SIGNOFF PASS.
 
 The fourth attempt at the top's static drop, which release 1.0 left open at
 3.63% on VDD and 3.65% on VSS against the top's 2% share, changed the top
