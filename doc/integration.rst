@@ -443,7 +443,7 @@ Each partition was built and signed off to port budgets of 60% of the period
 ``res_ready``, which drives its result advance directly. The budgets count
 from the mean clock arrival at the partition's registers. ``make
 check-budgets`` measures what the top takes of each budget in the flat timing
-of t18 with r16: setup at SS, hold at SS and FF.
+of t19 with r16 (``make signoff`` of release 1.1): setup at SS, hold at SS and FF.
 
 .. list-table:: Functional mode (ps)
    :header-rows: 1
@@ -457,60 +457,60 @@ of t18 with r16: setup at SS, hold at SS and FF.
      - Margin
    * - ``rst``
      - 428
-     - 315.2
-     - 112.8
+     - 365.4
+     - 62.6
      - 0
-     - 97.4
-     - 97.4
+     - 98.4
+     - 98.4
    * - ``desc_valid``
      - 428
-     - 329.6
-     - 98.4
+     - 339.0
+     - 89.0
      - 0
-     - 73.1
-     - 73.1
+     - 77.5
+     - 77.5
    * - ``desc_data``
      - 428
-     - 359.7
-     - 68.3
+     - 373.4
+     - 54.6
      - 0
-     - 59.9
-     - 59.9
+     - 60.1
+     - 60.1
    * - ``scan_in``
      - 428
      - untimed
      -
      - 0
-     - 59.6
-     - 59.6
+     - 59.1
+     - 59.1
    * - ``res_ready``
      - 357
-     - 276.5
-     - 80.5
+     - 286.5
+     - 70.5
      - 0
-     - 96.5
-     - 96.5
+     - 97.3
+     - 97.3
    * - ``desc_ready``
      - 428
-     - 309.8
-     - 118.2
+     - 407.6
+     - 20.4
      - 0
-     - 24.6
-     - 24.6
+     - 18.1
+     - 18.1
    * - ``res_valid``
      - 428
-     - 361.9
-     - 66.1
+     - 335.2
+     - 92.8
      - 0
-     - 87.6
-     - 87.6
+     - 72.4
+     - 72.4
    * - ``res_data``
      - 428
-     - 418.3
-     - 9.7
+     - 423.1
+     - 4.9
      - 0
-     - 28.3
-     - 28.3
+     - 34.3
+     - 34.3
    * - ``scan_out``
      - 428
      - untimed
@@ -519,10 +519,11 @@ of t18 with r16: setup at SS, hold at SS and FF.
      - untimed
      -
 
-The least margin is 9.7 ps, on the setup side of ``res_data`` at SS
-(``u_port3``, bit 23), and the least on the hold side is 24.6 ps, on
-``desc_ready`` at SS (``u_port1``). On t17 with r15 the least margin was
-18.9 ps, on the hold side of ``desc_ready``. The scan data goes untimed for
+The least margin is 4.9 ps, on the setup side of ``res_data`` at SS
+(``u_port2``, bit 30), and the least on the hold side is 18.1 ps, on
+``desc_ready`` at SS (``u_port0``). On t18 with r16 they were 9.7 ps
+(``res_data``) and 24.6 ps (``desc_ready``), and on t17 with r15 the least
+margin was 18.9 ps, on the hold side of ``desc_ready``. The scan data goes untimed for
 setup in this mode, because every scan flop ignores its scan input while
 ``scan_en`` is low and each chain ends on a gate with ``scan_en``. In shift
 mode the budgets are 6 ns in and out and 5 ns on ``res_ready`` against the

@@ -139,8 +139,10 @@ Flat setup fell from +21.2 ps (t18) to +10.0 ps and the least budget margin
 from 9.7 ps to 4.9 ps, with the top's new hold buffers on the link inputs;
 flat hold rose from +2.5 ps to +13.2 ps. ``make budget-sdc`` was run on
 these flat sessions after ``make signoff`` and rewrote
-``constraints/budgets/acl_port.sdc`` from t19 with r16 (its clock figures
-moved by up to 5 ps; the file has not been read back on r16).
+``constraints/budgets/acl_port.sdc`` from t19 with r16. Its constraints
+are unchanged; the clock figures of its comments moved by up to 5 ps and
+the recorded margins by up to 98 ps (``desc_ready`` setup from 118.2 to
+20.4 ps). The file has not been read back on r16.
 
 Hand-off views
 --------------
