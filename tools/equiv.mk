@@ -53,3 +53,19 @@ equiv-check-bad:
 	status=$$?; \
 	if [ $$status -eq 1 ]; then echo "equiv: the changed netlist failed, as it must"; \
 	else echo "equiv: the changed netlist gave exit $$status, not a difference"; exit 1; fi
+
+# Top with the ECO, against the patched RTL
+ECO_EQUIV_INPUTS = --synth $(ECO_NETLIST) --results $(ECO_RESULTS) --final $(ECO_FINAL)/groningen_acl.v \
+	$(addprefix --lib ,$(EQUIV_CELL_LIBS)) --blackbox acl_port $(ECO_RTL) $(ECO_SRC)/rtl/port/acl_port.sv
+
+.PHONY: equiv-groningen_acl_eco equiv-groningen_acl_eco-bad
+equiv-groningen_acl_eco:
+	@$(call prove,groningen_acl,$(EQUIV)/groningen_acl_eco,$(if $(EQUIV_NETLIST),--netlist $(EQUIV_NETLIST)) $(ECO_EQUIV_INPUTS))
+
+# The release's final netlist, without the ECO, against the patched RTL, which must fail
+equiv-groningen_acl_eco-bad:
+	@echo "equiv: release 1.1's top against the patched RTL, expected to fail"
+	@$(call prove,groningen_acl,$(EQUIV)/groningen_acl_eco_bad,--netlist $(TOP_FINAL)/groningen_acl.v $(ECO_EQUIV_INPUTS)); \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equiv: release 1.1's top failed against the patched RTL, as it must"; \
+	else echo "equiv: release 1.1's top gave exit $$status, not a difference"; exit 1; fi

@@ -1,13 +1,14 @@
 #!/bin/bash
 # Four-state reset check
 #
-# four_state.sh [PATCH]
+# four_state.sh [PATCH [PLUSARG...]]
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/four_state
+work=${FOUR_STATE_WORK:-$root/build/four_state}
 patch_file=${1:-}
+plusargs=("${@:2}")
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
 fail() {
@@ -51,7 +52,7 @@ echo "four state: $(grep -c . "$work/files.f") files"
 
 # Simulate from unknown registers
 status=0
-poppy sim -f "$work/files.f" --top control_known_tb --timescale 1ns/1ps -nospecify --seed 1 \
+poppy sim -f "$work/files.f" --top control_known_tb --timescale 1ns/1ps -nospecify --seed 1 "${plusargs[@]}" \
   > "$work/run.log" 2>&1 || status=$?
 grep "four state\|rror" "$work/run.log" | head -30
 [ "$status" -eq 0 ] || fail "the simulation exited with $status"

@@ -1,6 +1,6 @@
 # Simulation targets
 
-.PHONY: banks8 four-state four-state-bad mutant-cases
+.PHONY: banks8 four-state four-state-bad four-state-eco four-state-eco-bad mutant-cases
 
 # Bench tests at NUM_BANKS = 8, in the simulator
 banks8:
@@ -29,3 +29,14 @@ mutant-cases:
 	done; \
 	if [ $$failed -ne 0 ]; then echo "mutant cases: FAIL"; exit 1; fi; \
 	echo "mutant cases: PASS, every mutant caught"
+
+# The shipped top with the ECO: control outputs known, and idle DMA data zero
+four-state-eco:
+	FOUR_STATE_WORK=$(BUILD)/four_state_eco tools/four_state.sh eco/rtl.patch +zero_idle_data
+
+# Release 1.1's RTL holds the last word, so the same check must fail on it
+four-state-eco-bad:
+	@if FOUR_STATE_WORK=$(BUILD)/four_state_eco_bad tools/four_state.sh "" +zero_idle_data > $(BUILD)/four_state_eco_bad.log 2>&1; then \
+		echo "four state: the zero check passed on release 1.1's RTL"; exit 1; fi
+	@grep -q "dma_n_data not zero" $(BUILD)/four_state_eco_bad.log || { tail -5 $(BUILD)/four_state_eco_bad.log; echo "four state: release 1.1's RTL failed for another reason"; exit 1; }
+	@echo "four state: release 1.1's RTL failed the zero check, as it must"
