@@ -1,14 +1,25 @@
---- a/rtl/acl_pkg.sv
-+++ b/rtl/acl_pkg.sv
-@@ -46,7 +46,7 @@
-   localparam logic [3:0] TOP_ID = 4'd0;
-   localparam logic [3:0] TOP_SCRATCH = 4'd1;
-   localparam logic [3:0] TOP_DESC_COUNT = 4'd2;
--  localparam logic [31:0] ID_VALUE = 32'h0ac1_0001;
-+  localparam logic [31:0] ID_VALUE = 32'h0ac1_0002;
+--- a/rtl/top/cfg_decoder.sv
++++ b/rtl/top/cfg_decoder.sv
+@@ -66,6 +66,10 @@
+   logic        response_pop;
+   logic [21:0] head_response;
  
-   // bank operations, as the crossbar hands them to a bank
-   localparam logic [1:0] BANK_UPDATE = 2'd0;
++  // Block revision
++  // Release 1.2's ID stands here rather than in acl_pkg, so the partition's sources stay those of its signed-off run.
++  localparam logic [31:0] REVISION_ID = 32'h0ac1_0002;
++
+   // Keep top register commands here
+   assign top_write = in_opcode == OP_TOP_WRITE;
+   assign top_command = (in_kind == KIND_COMMAND) & (top_write | (in_opcode == OP_TOP_READ));
+@@ -92,7 +96,7 @@
+   // Read the addressed register
+   always_comb begin
+     case (in_register)
+-      TOP_ID: read_value = ID_VALUE;
++      TOP_ID: read_value = REVISION_ID;
+       TOP_SCRATCH: read_value = scratch;
+       TOP_DESC_COUNT: read_value = count_with_word;
+       default: read_value = 32'd0;
 --- a/rtl/top/dma_station.sv
 +++ b/rtl/top/dma_station.sv
 @@ -1,7 +1,8 @@

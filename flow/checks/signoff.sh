@@ -43,27 +43,36 @@ if grep -q '^layout-acl_port PASS' "$results"; then
   wait $partition
 fi
 
-# Run the top's sign-off, and the simulations beside it
+# Apply the ECO to release 1.1's routed top, which ships
 if grep -q '^layout-groningen_acl PASS' "$results"; then
+  run layout-groningen_acl_eco eco-layout
+fi
+
+# Run the shipped top's sign-off, and the simulations beside it
+# Release 1.1's top without the ECO is built on the way and can be signed
+# off by make signoff-groningen_acl; it is not shipped.
+if grep -q '^layout-groningen_acl_eco PASS' "$results"; then
   run scan-shift-acl_port scan-shift-acl_port &
-  run scan-shift-groningen_acl scan-shift-groningen_acl &
-  run four-state four-state &
-  run signoff-groningen_acl signoff-groningen_acl SIGNOFF_JOBS=8
+  run scan-shift-groningen_acl_eco scan-shift-groningen_acl_eco &
+  run four-state-eco four-state-eco &
+  run signoff-groningen_acl_eco signoff-groningen_acl_eco SIGNOFF_JOBS=8
   wait
 fi
 
 # Run the own checks on the signed-off layouts
-if grep -q '^signoff-groningen_acl ' "$results" && grep -q '^signoff-acl_port ' "$results"; then
+top_checks="CHECKS_TOP_RUN=build/signoff/groningen_acl_eco CHECKS_TOP_DB=build/groningen_acl_eco/flow/results/asap7/groningen_acl/base/6_final.odb"
+if grep -q '^signoff-groningen_acl_eco ' "$results" && grep -q '^signoff-acl_port ' "$results"; then
   rm -rf build/checks/flat
   for check in check-flat check-clocks check-budgets check-slvt check-ir check-top-ir check-utilization; do
-    run "$check" "$check"
+    run "$check" "$check" $top_checks
   done
 fi
 
 # Report one line a level and a script
 echo "signoff: results"
-expected="layout-acl_port signoff-acl_port layout-groningen_acl signoff-groningen_acl scan-shift-acl_port \
-  scan-shift-groningen_acl four-state check-flat check-clocks check-budgets check-slvt check-ir check-top-ir check-utilization"
+expected="layout-acl_port signoff-acl_port layout-groningen_acl layout-groningen_acl_eco signoff-groningen_acl_eco \
+  scan-shift-acl_port scan-shift-groningen_acl_eco four-state-eco check-flat check-clocks check-budgets check-slvt check-ir \
+  check-top-ir check-utilization"
 status=0
 for name in $expected; do
   line=$(grep "^$name " "$results")

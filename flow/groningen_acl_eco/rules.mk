@@ -86,3 +86,35 @@ $(ECO_FINAL)/groningen_acl.gds: $(ECO_STAMPS)/final | $(ECO_RESULTS)/5_2_route.o
 		MODE=$(mode) OUT_DIR=$(@D) $(LAYOUT) -threads $(TOP_ROUTE_THREADS) -exit flow/groningen_acl/final.tcl \
 		> $(@D)/final_$(mode).log 2>&1 || { tail -20 $(@D)/final_$(mode).log; exit 1; };)
 	cp $(ECO_RESULTS)/6_final.gds $@
+
+# Sign-off of the shipped top, with the ECO
+.PHONY: eco-layout layout-groningen_acl_eco bench-eco-ci bench-groningen_acl_eco signoff-groningen_acl_eco scan-shift-groningen_acl_eco \
+	four-state-eco eco-ci
+eco-layout: eco-final
+
+# Layout checks, the frozen comparison with release 1.1 and the ECO's goals
+layout-groningen_acl_eco: eco-src
+	signoff run signoff/groningen_acl_eco.toml --only $(LAYOUT_CHECKS),frozen,goals --out $(BUILD)/signoff/groningen_acl_eco.layout -j $(SIGNOFF_JOBS)
+
+# Lock, design and bench on the patched RTL and bench, for CI
+bench-eco-ci: eco-src
+	signoff run signoff/groningen_acl_eco.toml --only lock,design,bench --out $(BUILD)/signoff/groningen_acl_eco.bench_ci -j $(SIGNOFF_JOBS)
+
+# Lock, design, bench, coverage and mutants on the patched RTL and bench
+bench-groningen_acl_eco: eco-src
+	signoff run signoff/groningen_acl_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/groningen_acl_eco.bench -j $(SIGNOFF_JOBS)
+
+signoff-groningen_acl_eco: eco-src
+	signoff run signoff/groningen_acl_eco.toml --out $(BUILD)/signoff/groningen_acl_eco -j $(SIGNOFF_JOBS)
+
+# Scan shift through every chain of the shipped top
+scan-shift-groningen_acl_eco:
+	SCAN_SHIFT_WORK=$(BUILD)/scan_shift/groningen_acl_eco tests/scan/run_shift.sh groningen_acl $(ECO_FINAL)/groningen_acl.v \
+		$(BUILD)/acl_port/final/acl_port.v
+
+# The ECO in CI: the stage, the layout checks and the proofs, in turn
+eco-ci:
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory layout-groningen_acl_eco
+	$(MAKE) --no-print-directory equiv-groningen_acl_eco
+	$(MAKE) --no-print-directory equiv-groningen_acl_eco-bad

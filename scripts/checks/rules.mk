@@ -55,7 +55,8 @@ check-ir:
 # Top drop with each partition's current spread over its supply pins
 # Sign-off's analysis feeds a hardened partition at the middle and the ends of
 # each of its supply pins, so it stands in for the top's share and the sum.
-CHECKS_TOP_IR_ARGS = --layout $(LAYOUT) --db $(TOP_RESULTS)/6_final.odb --lib-dir $(CHECKS_LIB_DIR) \
+CHECKS_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+CHECKS_TOP_IR_ARGS = --layout $(LAYOUT) --db $(CHECKS_TOP_DB) --lib-dir $(CHECKS_LIB_DIR) \
 	--macro-libs "$(BUILD)/acl_port/abstract/acl_port_tt.lib views/acl_pll_tt.lib" --macro-mw u_pll=2.8 \
 	--nets "VDD VSS" --volts 0.7 --share-pct 2.0 --limit-pct 3.0
 check-top-ir:

@@ -41,6 +41,8 @@ module control_known_tb;
   wire  [575:0] dma_n_data;
 
   int           unknown_samples;
+  int           data_samples;
+  bit           zero_idle_data;
   bit           locked_once;
   bit           opened_once;
 
@@ -107,10 +109,18 @@ module control_known_tb;
   // once the PLL has locked.
   initial begin
     unknown_samples = 0;
+    data_samples = 0;
+    zero_idle_data = $test$plusargs("zero_idle_data");
     locked_once = 1'b0;
     opened_once = 1'b0;
     #(CHECK_FROM_NS);
     while ($realtime < END_NS) begin
+      if (zero_idle_data && dma_n_valid === 1'b0 && dma_n_data !== '0) begin
+        data_samples++;
+        if (data_samples <= 10) begin
+          $display("four state: dma_n_data not zero with dma_n_valid low at %0.2f ns: %h", $realtime, dma_n_data);
+        end
+      end
       if ($isunknown({desc_ready, res_valid, dma_n_valid, pll_lock}) || (locked_once && $isunknown(core_clk_out))) begin
         unknown_samples++;
         if (unknown_samples <= 10) begin
@@ -134,7 +144,12 @@ module control_known_tb;
       $error("four state: FAIL the block did not leave reset (lock %b, links open %b)", locked_once, opened_once);
     end else if (unknown_samples > 0) begin
       $error("four state: FAIL %0d samples with an unknown control output", unknown_samples);
+    end else if (data_samples > 0) begin
+      $error("four state: FAIL %0d samples with idle DMA data unknown or not zero", data_samples);
     end else begin
+      if (zero_idle_data) begin
+        $display("four state: dma_n_data zero in every sample with dma_n_valid low");
+      end
       $display("four state: PASS no unknown control output from %0.1f to %0.1f ns", CHECK_FROM_NS, END_NS);
     end
     $finish;
