@@ -574,10 +574,12 @@ and FF. Read it in a timing session on the partition's netlist, and set
    set ::budget_mode shift   ;# leave out for func
    read_sdc constraints/budgets/acl_port.sdc
 
-Only the file's version written from t17 with r15 has been read so. On the r15 netlist and parasitics it gave the partition's sign-off slack
+The file's version written from t17 with r15 was first read so by hand on
+the r15 netlist and parasitics, where it gave the partition's sign-off slack
 back within 0.3 ps, with no unconstrained endpoint. The versions written from
 t18 and from t19 with r16 set the same constraints and differ from it only
-in their comments. Neither has been read back on r16.
+in their comments. The version from t19 with r16 is read back on r16 by
+``make budget-readback`` (see Budgets read back on the partition below).
 
 .. list-table:: Partition r15 timed with the budget SDC of t17 with r15 (ps)
    :header-rows: 1
@@ -608,6 +610,147 @@ test enable is held at 1, so a plain timing session leaves every register
 behind a clock gate untimed (7,525 unconstrained endpoints on r15). The
 sessions above used a run-time copy of the kit's sequential views without the
 ``when`` condition on the gate's clock-to-output fall arc, as sign-off does.
+
+Budgets read back on the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make budget-readback`` times the partition alone with the budget SDC, on
+its routed layout, in one session a mode. Each session reads the final
+database of r16 and the parasitics that the layout flow extracted from it, at
+SS and FF, with propagated clocks. The derates are those of the file, and
+the session checks that they equal the partition's own: 5% on cells and
+nets, and 10% on the SRAMs, whose views are typical only. For each port
+group it gives the worst slack of the paths from the group's inputs or to
+its outputs, setup at SS and hold at SS and FF, and it writes the worst path
+of each group and check to ``build/budget_check/readback/<mode>/paths.txt``.
+
+The read-back fails when any of the following holds:
+
+* a port path has negative slack;
+* the file gives a warning or an error as it is read, since the timer only
+  warns about a name that matches nothing;
+* its derates differ from the partition's;
+* a port or an endpoint is left unconstrained;
+* a port group has no path for one of the three checks and is not listed as
+  untimed. Only the scan outputs in functional mode are listed, because
+  ``scan_en`` holds them low.
+
+On r16 with the budget SDC from t19, both modes pass. Each slack below is
+what the partition keeps of its budget on that group.
+
+.. list-table:: Partition r16 timed with the budget SDC of t19 with r16 (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Budget, func
+     - func setup SS
+     - func hold SS, FF
+     - Budget, shift
+     - shift setup SS
+     - shift hold SS, FF
+   * - ``rst``
+     - 428, 0
+     - 9.3
+     - 82.0, 22.6
+     - 6000, 0
+     - 3,444.7
+     - 82.0, 22.6
+   * - ``desc_valid``
+     - 428, 0
+     - 24.0
+     - 75.0, 22.4
+     - 6000, 0
+     - 3,459.4
+     - 75.0, 22.4
+   * - ``desc_data``
+     - 428, 0
+     - 3.4
+     - 78.7, 26.4
+     - 6000, 0
+     - 3,438.8
+     - 78.7, 26.4
+   * - ``scan_in``
+     - 428, 0
+     - 11.4
+     - 53.5, 25.4
+     - 6000, 0
+     - 3,446.8
+     - 53.5, 25.4
+   * - ``res_ready``
+     - 357, 0
+     - 7.4
+     - 109.7, 40.1
+     - 5000, 0
+     - 4,371.8
+     - 109.7, 40.1
+   * - ``desc_ready``
+     - 428, 0
+     - 27.9
+     - 134.8, 76.6
+     - 6000, 0
+     - 3,463.3
+     - 134.8, 76.6
+   * - ``res_valid``
+     - 428, 0
+     - 20.1
+     - 139.8, 78.5
+     - 6000, 0
+     - 3,455.5
+     - 139.8, 78.5
+   * - ``res_data``
+     - 428, 0
+     - 11.2
+     - 95.2, 45.9
+     - 6000, 0
+     - 3,446.6
+     - 95.2, 45.9
+   * - ``scan_out``
+     - 428, 0
+     - untimed
+     - untimed
+     - 6000, 0
+     - 3,451.0
+     - 106.2, 50.2
+
+The least margin is 3.4 ps, on the setup side of ``desc_data`` at SS
+(``desc_data[98]`` into ``u_ingress.input_data[98]``), and it is also the
+worst setup path of the whole partition. The least on the hold side is
+22.4 ps, on ``desc_valid`` at FF. Note that the partition has less room than
+the top on ``desc_data``: the top keeps 54.6 ps of the same budget.
+
+Timed the same way with the partition's own constraints (``make
+budget-readback BUDGET_READBACK_SDC=constraints/acl_port.MODE.sdc
+BUDGET_READBACK_OUT=build/budget_check/own``), every group's slack is within
+0.5 ps of the table. The two files count from different registers near the
+mean clock arrival, because the partition's constraints choose theirs on r16
+alone.
+
+``make budget-readback-bad`` runs the read-back in functional mode on two
+bad copies of the file, made by the sed scripts in
+``tests/cases/budget_readback_tight`` and
+``tests/cases/budget_readback_unmatched``, and passes only if both fail for
+the expected reason. They did:
+
+.. list-table:: Bad copies of the budget SDC, on r16
+   :header-rows: 1
+
+   * - Copy
+     - Result
+   * - Registered link inputs given 440 ps in place of 428 ps
+     - fails on setup at SS: ``desc_data`` -8.6 ps, ``rst`` -2.7 ps, ``scan_in`` -0.6 ps
+   * - ``res_ready`` misspelt as ``res_rdy``
+     - fails as the file is read: port ``res_rdy`` not found
+
+The sessions read the parasitics of the layout flow's own extraction of r16,
+not those of sign-off, which extracts afresh and was not run for this check.
+The worst setup path of the partition reads +3.4 ps here, where sign-off
+read +5.4 ps on r16, and hold reads +13.4 ps here against +13.2 ps. The
+read-back was not run at TT, nor for setup at FF. It times the partition's
+side of each budget alone, and ``make check-budgets`` measures the top's
+side. The sessions run in
+the layout tool, whose timer passes the clock through the clock gates in
+shift mode with the kit's own views, and found no unconstrained endpoint in
+either mode.
 
 Flat timing
 -----------
@@ -670,6 +813,8 @@ What was run
      - SIGNOFF PASS, 30 checks. DRC on a second draw of 442 windows; one mutant survivor, equivalent at the pins
    * - ``make handoff`` and ``make handoff-check`` on t19 and r16
      - 31 views read back, every check passes
+   * - ``make budget-readback`` and ``make budget-readback-bad``, the budget SDC from t19 with r16 on r16
+     - both modes pass, least margin 3.4 ps (``desc_data``, setup at SS); both bad copies fail as they must
    * - Whole sign-off of the partition, r16, in ``make signoff`` on a clean clone of release 1.0
      - SIGNOFF PASS with 28 checks, as on r15, and SIGNOFF PASS again with ``--release``. DRC ran on 83 of the die's 414 windows, with no marker outside the rules that stock blocks break too
    * - Whole sign-off of the top, t18, in ``make signoff`` on a clean clone of release 1.0
@@ -688,8 +833,8 @@ What was run
      - 31 views read back, every check passes
 
 These were not run on t19 and r16: DRC of the windows beyond the two draws
-at each level, flat timing of shift mode at TT, and a timing session of the
-partition with the budget SDC from t19 with r16. The scan shift simulation through every chain is part of the
+at each level, flat timing of shift mode at TT, and the budget read-back on
+sign-off's parasitics or at TT. The scan shift simulation through every chain is part of the
 integration run in CI, and passed in ``make signoff`` on t19 and r16.
 Equivalence passed in the partition's sign-off of r16 and in the top's
 whole run on t19. LVS traced the metal to the pins with the SRAMs and the PLL as

@@ -126,6 +126,7 @@ off.
 | `make handoff` | The hand-off views of both levels in `build/handoff/<level>/`: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session, without port drivers), final netlist, parasitics, the resolved SDC of each mode, the PLL's views and the SRAM models, with a manifest |
 | `make handoff-check` | Reads every hand-off view back in a fresh session (pins against the netlist, each Liberty's corner, FF below SS, each SDC at SS and FF); `make handoff-check-bad` must see it fail on three bad copies |
 | `make budget-sdc` | The partition's budget SDC (`constraints/budgets/acl_port.sdc`) from the top's flat timing |
+| `make budget-readback` | Times the routed partition alone with its budget SDC in both modes and fails on negative slack at a port group, a name that matches nothing or a group left untimed; `make budget-readback-bad` must see it fail on two bad copies (`doc/integration.rst`) |
 
 Each stage keeps a stamp of its inputs' content under `build/<level>/stamps/`
 and is redone only when that content changes. On a clean clone the partition
