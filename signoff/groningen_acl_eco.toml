@@ -1,5 +1,5 @@
 # groningen_acl top-level sign-off, release 1.2 with the ECO
-include = ["signoff/groningen_acl.limits.toml", "signoff/groningen_acl.power.toml"]
+include = ["signoff/groningen_acl.limits.toml", "signoff/groningen_acl.power.toml", "signoff/groningen_acl_eco.frozen.toml"]
 design = "designs/groningen_acl_eco.json"
 patience = 3
 
@@ -112,6 +112,20 @@ start = "build/groningen_acl/final/groningen_acl.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.2 changes the north DMA station and the ID register on release 1.1's routed top; nothing else may move"
 
+# the ECO's own goals
+# Cells added: the patch's 748 gates, at most one inverter for each of the
+# 609 reconnected endpoints where the release's repeated net carries the
+# inverse near the new gate, and at most 64 buffers on the new and newly
+# loaded nets (doc/eco.rst derives each figure).
+[[goal]]
+figure = "cells_added"
+max = 1421
+
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the cells that the ECO swept, written by the ECO stage
+[[rebuilt]]
+committed = "signoff/groningen_acl_eco.frozen.toml"
+built = "build/groningen_acl_eco/eco/frozen.toml"

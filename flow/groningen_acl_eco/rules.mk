@@ -28,7 +28,7 @@ $(ECO_SRC)/patched: $(ECO_STAMPS)/src
 ECO_NETLIST := $(ECO)/synth/groningen_acl.v
 .PHONY: eco-synth
 eco-synth: $(ECO_NETLIST)
-$(eval $(call stamp,$(ECO_STAMPS)/synth,$(ECO_STAMPS)/src tools/top_synth.tcl $(TOP_SDC),$(PARTITION_HASH)))
+$(eval $(call stamp,$(ECO_STAMPS)/synth,eco/rtl.patch $(TOP_RTL) tools/top_synth.tcl $(TOP_SDC),$(PARTITION_HASH)))
 $(ECO_NETLIST): $(ECO_STAMPS)/synth | $(ECO_SRC)/patched
 	@mkdir -p $(@D)
 	@echo "synth: groningen_acl with the ECO from $(words $(ECO_RTL)) files"

@@ -414,7 +414,15 @@ def prove_changes(old, new, old_points, new_points, changed, patch_path):
     if not suspects:
         return []
 
-    # Write both cones of every suspect as SMT definitions
+    answers = prove_pairs(old, new, [(old_points[point], new_points[point]) for point in suspects], patch_path + ".smt2")
+    differ = [point for point, answer in zip(suspects, answers) if answer != "unsat"]
+    print("netlist patch: %d proved equal, %d differ or undecided" % (len(suspects) - len(differ), len(differ)))
+    return differ
+
+
+# Prove pairs of nets equal, one from each netlist, by the SMT solver
+# Returns the solver's answer for each pair: unsat where they are equal.
+def prove_pairs(old, new, pairs, smt_path):
     lines = ["(set-option :produce-models false)"]
     leaves = {}
     defined = set()
@@ -446,23 +454,21 @@ def prove_changes(old, new, old_points, new_points, changed, patch_path):
                     arguments[pin] = term(design, prefix, child)
             lines.append("(define-fun %s () Bool %s)" % (name, smt_term(design.cells[cell]["functions"][source[2]], arguments)))
 
-    for point in suspects:
-        define(old, "old", old_points[point])
-        define(new, "new", new_points[point])
+    for old_net, new_net in pairs:
+        define(old, "old", old_net)
+        define(new, "new", new_net)
         lines.append("(push 1)")
-        lines.append("(assert (not (= %s %s)))" % (term(old, "old", old_points[point]), term(new, "new", new_points[point])))
+        lines.append("(assert (not (= %s %s)))" % (term(old, "old", old_net), term(new, "new", new_net)))
         lines.append("(check-sat)")
         lines.append("(pop 1)")
-    smt_path = patch_path + ".smt2"
     with open(smt_path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     result = subprocess.run(["z3", "-smt2", "-T:600", smt_path], capture_output=True, text=True)
     answers = [line.strip() for line in result.stdout.splitlines() if line.strip() in ("sat", "unsat", "unknown", "timeout")]
-    if len(answers) != len(suspects):
-        raise SystemExit("netlist patch: the SMT solver answered %d of %d proofs: %s" % (len(answers), len(suspects), result.stdout[-400:] + result.stderr[-400:]))
-    differ = [point for point, answer in zip(suspects, answers) if answer != "unsat"]
-    print("netlist patch: %d proved equal, %d differ or undecided" % (len(suspects) - len(differ), len(differ)))
-    return differ
+    if len(answers) != len(pairs):
+        raise SystemExit("netlist patch: the SMT solver answered %d of %d proofs: %s"
+                         % (len(answers), len(pairs), result.stdout[-400:] + result.stderr[-400:]))
+    return answers
 
 
 def main():
@@ -546,50 +552,72 @@ def main():
             old_gates[old.value(port)] = ("port", port)
 
     # Walk the new cones; reuse old gates and registers, copy the rest
-    created = {}
-    order = []
-    sources = {}
-    net_count = [0]
+    # A reuse rests on equal values under the patterns, so each is proved;
+    # a net whose reuse fails the proof is copied in the next walk.
+    blocked = set()
+    for walk in range(1, 11):
+        created = {}
+        order = []
+        sources = {}
+        net_count = [0]
 
-    def source_of(net):
-        net = new.resolve(net)
-        if net in sources:
-            return sources[net]
-        source = new.source(net)
-        if source[0] == "gate":
-            existing = old_gates.get(new.value(net))
-            if existing is not None:
-                result = existing
+        def source_of(net):
+            net = new.resolve(net)
+            if net in sources:
+                return sources[net]
+            source = new.source(net)
+            if source[0] == "gate":
+                existing = None if net in blocked else old_gates.get(new.value(net))
+                if existing is not None:
+                    result = existing
+                else:
+                    result = ("new", "eco_net_%d" % net_count[0])
+                    net_count[0] += 1
+                    name, pin = source[1], source[2]
+                    cell, pins = new.instances[name]
+                    if name not in created:
+                        created[name] = None
+                        connections = {}
+                        for input_pin in sorted(p for p in pins if base(p) in cells[cell]["inputs"]):
+                            connections[input_pin] = source_of(pins[input_pin])
+                        created[name] = (cell, connections, {})
+                        order.append(name)
+            elif source[0] == "register":
+                result = ("register", source[1], source[2])
+            elif source[0] == "port":
+                result = ("port", source[1])
+            elif source[0] == "constant":
+                result = ("constant", source[1])
             else:
-                result = ("new", "eco_net_%d" % net_count[0])
-                net_count[0] += 1
-                name, pin = source[1], source[2]
-                cell, pins = new.instances[name]
-                if name not in created:
-                    created[name] = None
-                    connections = {}
-                    for input_pin in sorted(p for p in pins if base(p) in cells[cell]["inputs"]):
-                        connections[input_pin] = source_of(pins[input_pin])
-                    created[name] = (cell, connections, {})
-                    order.append(name)
-        elif source[0] == "register":
-            result = ("register", source[1], source[2])
-        elif source[0] == "port":
-            result = ("port", source[1])
-        elif source[0] == "constant":
-            result = ("constant", source[1])
-        else:
-            raise SystemExit("netlist patch: net %s has no driver in the new netlist" % net)
-        sources[net] = result
-        if result[0] == "new":
-            name = new.driver[net][0]
-            created[name][2][new.driver[net][1]] = result[1]
-        return result
+                raise SystemExit("netlist patch: net %s has no driver in the new netlist" % net)
+            sources[net] = result
+            if result[0] == "new":
+                name = new.driver[net][0]
+                created[name][2][new.driver[net][1]] = result[1]
+            return result
 
-    reconnect = []
-    for point in changed:
-        result = source_of(new_points[point])
-        reconnect.append((point, result))
+        reconnect = []
+        for point in changed:
+            result = source_of(new_points[point])
+            reconnect.append((point, result))
+
+        # Prove every reuse of an old net for a gate of the new netlist
+        reuses = [(net, result) for net, result in sorted(sources.items())
+                  if result[0] in ("old", "register", "port") and new.source(net)[0] == "gate"]
+        pairs = []
+        for net, result in reuses:
+            if result[0] == "port":
+                pairs.append((result[1], net))
+            else:
+                pairs.append((old.instances[result[1]][1][result[2]], net))
+        answers = prove_pairs(old, new, pairs, "%s.reuse%d.smt2" % (patch_path, walk))
+        failed = [net for (net, result), answer in zip(reuses, answers) if answer != "unsat"]
+        print("netlist patch: walk %d, %d gates to add, %d reuses proved, %d failed" % (walk, len(order), len(reuses) - len(failed), len(failed)))
+        if not failed:
+            break
+        blocked.update(failed)
+    else:
+        raise SystemExit("netlist patch: reuses still failed their proofs after ten walks")
 
     # Write the edits as Tcl lists for the layout script
     def token(result):
