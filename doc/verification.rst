@@ -33,13 +33,13 @@ Bench runs
    * - ``conflicts``
      - Three to twelve references in one bank followed by packets at full rate, and one bank kept busy while forced scrubs happen (R5, R7, S3)
    * - ``back_to_back``
-     - Each of the 66 pairs of reference positions as the only two updates in one bank; updates to one entry and one accumulator word, within a packet and across packets, in every bank pair
+     - Each of the 66 pairs of reference positions as the only two updates in one bank; updates to one entry and one accumulator word, within a packet and across packets, in every bank pair; every bitmap bit of one word in every bank, read back after each packet; two updates in each of four banks at random positions (the four banks of one group, then two lanes of two groups), every packet taken in exactly two cycles
    * - ``config``
      - Field value 0 in every field and way (R3), rewrites (R2), three keys sharing both buckets of every field table with the looked-up one stored in neither way, rule changes in both orders (R4), error commands and missing banks (R9), read-back of every part of every table, register writes around idle gaps, top registers
    * - ``epoch``
-     - Epoch preset near the wrap with old words in place, epochs with high bits set, accumulator read-back, the upper tag half of a word in every bank after scrub visits (R8)
+     - Epoch preset near the wrap with old words in place, epochs with high bits set, accumulator read-back, the upper tag half of a word in every bank after scrub visits (R8); a core reset after epochs of 2^31 and above, with word 0 of every bank read after it
    * - ``resets``
-     - Ten core resets, five reference resets and DMA resets in mid-traffic at phases from 5 ps to 713 ps after an edge and widths from 20 ps to 20 ns, each followed by a word in the first open cycle; three divider changes with the links idle across them, with the fall and rise of ``pll_lock`` checked at their exact reference edges (R6, S2, S4, B1, B3)
+     - Ten core resets, five reference resets and DMA resets in mid-traffic at phases from 5 ps to 713 ps after an edge and widths from 20 ps to 20 ns, each followed by a word in the first open cycle; three divider changes with the links idle across them, with the fall and rise of ``pll_lock`` checked at their exact reference edges; a core reset across a single ``test_clk`` edge in test mode, with traffic on ``test_clk`` (R6, S2, S4, B1, B3)
    * - ``back_pressure``
      - ``res<n>_ready`` toggling every cycle, random and long stalls (R1)
    * - ``dma``
@@ -49,7 +49,7 @@ Bench runs
    * - ``scrub``
      - Stale bitmaps planted in every word of every bank before the epoch wraps, with banks kept busy so visits are forced
    * - ``scrub_latency``
-     - Conflict-free packets with two updates in one bank at short scrub intervals: every packet within 20 cycles, and one held cycle per forced visit (A2)
+     - Conflict-free packets with two updates in one bank at short scrub intervals: every packet within 20 cycles, and one held cycle per forced visit (A2); then packets with four updates in that bank, two held cycles each and at most one forced visit per interval
    * - ``excess_hold``
      - The cycles between accepted words for packets with excess updates in one, two and three banks, and the latency of the conflict-free packets behind them (R5, R7)
 
@@ -228,8 +228,8 @@ bench takes twelve runs at most, and both runs pass on the RTL itself. The
 figures above predate these checks. The mutant check ran again with them
 in release 1.1: at the top the default draw caught 29 of 30 and 19 of 20
 control mutants (t19), the PLL's reference inverted among them, and at the
-partition the second draw left six survivors that no run reaches yet
-(run record Release 1.1).
+partition the second draw left six survivors, which the next section takes
+up (run record Release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -250,6 +250,55 @@ partition the second draw left six survivors that no run reaches yet
      - ``pll_lock`` rises at the second reference edge after ``ref_rst_n`` rises instead of the third. The bench's earlier window of 2 to 4 edges after a reference reset passed it.
      - ``resets``: after each of the five reference resets the fall and the rise of ``pll_lock`` are checked at the edges that the section "Resets" of the Interface specification now gives. On the mutant each rise comes one edge early (``reset_sync_reference_second_clock``).
 
+Second draw at the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's release run of 1.1 (``--seed 2``) left six survivors, four of
+the 30 mutants over all modules and two of the 20 control mutants. The draw
+depends only on the RTL, so you can repeat it alone with
+``signoff run signoff/acl_port.toml --only mutants --seed 2``. Five of the six
+change what the pins show, and a bench run now fails on each of them. Each of
+those five is kept as a patch under ``tests/cases/mutants/``, which puts the
+mutation into every partition as sign-off does, and ``make mutant-cases`` runs
+it. The sixth is equivalent at the pins. The new checks extend the
+``back_to_back``, ``scrub_latency``, ``epoch`` and ``resets`` runs, and every
+run passes on the RTL itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What changes at the ports
+     - What catches it
+   * - ``accum_bank``: ``clause_bit[30]`` stuck at 0 in bank 6
+     - Bit 30 is clause 6 of a conjunction whose ID ends in binary 11. An update of that clause still reports its own candidate, because the mask compare takes the new clause from a byte of its own, but the bit is not written back. A later update of the same packet to that conjunction then misses clause 6, and ``ACC_READ`` returns the bitmap without it. The rules of the earlier runs used clauses 0 to 2. The cases that use all eight clauses set them in one random conjunction of one bank a port, or one random clause of one random conjunction in each bank.
+     - ``back_to_back``: on every port, three packets of twelve updates set every bit of one accumulator word in every bank, and all four parts of the word are read after each packet. On the mutant bits 31:16 of the word in bank 6 read ``bf00`` instead of ``ff00`` on every port (``accum_bank_clause_bit``).
+   * - ``update_xbar``: ``end_valid`` inverted in ``packet_end``
+     - The scrub interval then counts the cycles in which no slot ends after a packet, instead of the packets. With two-cycle slots at full rate that is about one count a packet, so the first part of ``scrub_latency`` showed 20 more held cycles on port 0 but stayed within its bound. With longer slots, or on an idle link, visits fall due more often than every ``SCRUB_INTERVAL`` packets, which the section "Epochs and scrubbing" of the Interface specification excludes. Forced visits then hold the ingress more often than once an interval.
+     - ``scrub_latency``: 300 packets a port with four updates in the busy bank, at the same intervals, must take at most four cycles a packet plus one forced visit per interval. On the mutant ports 0 to 3 took 1368, 1318, 1272 and 1485 cycles against bounds of 1304, 1279, 1254 and 1354, where the RTL takes 1241, 1228, 1216 and 1265 (``update_xbar_packet_end``).
+   * - ``accum_bank``: the reset value of ``scrub_pending`` inverted in bank 1
+     - Bank 1 leaves every core reset with a visit pending, and makes it to word 0 in its first idle cycle after the sweep. The crossbar's epoch broadcast registers are not reset and still hold the epoch of the last packet before the reset. If that epoch was 2^31 or more, the visit finds word 0 stale and writes that epoch XOR ``0x80000000`` into its tag, where the specification has every word cleared until packets arrive. With a smaller epoch the visit writes nothing and only moves the scrub order by one word, which the ports do not show. No run read word 0 after a core reset that followed such epochs.
+     - ``epoch``: the epoch is set to 2^31 or more, four packets are sent, the core is reset, and all four parts of word 0 of every bank are read. On the mutant the tag parts of bank 1 are not zero on any port (``accum_bank_scrub_pending_reset``).
+   * - ``update_xbar``: ``front[42]`` (``bank_low[4][2]``) stuck at 1 in ``front_same[6][4]``
+     - Reference 6 in a bank whose low two bits are 2 is taken as sharing its bank with reference 4 in another bank of the same group. When both are the second update of their banks, reference 6 waits a cycle for reference 4 and the packet takes three crossbar cycles instead of two. Results stay right, but the port falls below one packet every two cycles with no bank conflict, against the section "Flow control and latency". The random conflict-free packets of the earlier runs seldom give two banks of one group two updates each.
+     - ``back_to_back``: 600 packets a port with two updates in each of the four banks of one group, at eight random positions, then 600 over two lanes of two groups, at full rate. Each port must take each pass in exactly 1198 cycles. On the mutant the first pass took 1206 or 1208 cycles on every port (``update_xbar_front_same``).
+   * - Control: ``port_ingress``: ``!rst && !core_reset`` stuck at 1 in ``ready_next``
+     - At the partition's pins ``desc_ready`` stays high in the first two cycles of ``rst``, so the partition takes a word into logic that its reset then clears. In functional mode the top never shows it. The core reset synchronizer asserts every stage of the distribution for at least two cycles, the station beside the partition is in reset from the second cycle of ``rst`` on, and the pacer's record that the partition's sweep has ended is cleared in both cycles, so no word and no state outlasts the reset. In test mode the synchronizers are bypassed, and ``core_rst_n`` low across one ``test_clk`` edge asserts each stage for a single cycle. The stations then leave reset while the partition still shows ``desc_ready`` high, the pacer takes that as the end of the sweep, and ``desc<n>_ready`` rises inside the sweep, against the section "Resets".
+     - ``resets``: the run ends with a test-mode phase. The bench switches to ``test_clk`` (10 ns) while the core clock is low, holds ``core_rst_n`` low across one ``test_clk`` edge with the links quiet, offers a word in the cycle in which the links open, runs traffic on ``test_clk`` and returns to functional mode. On the mutant every ``desc<n>_ready`` rises 5 cycles after the release (``port_ingress_ready_reset``).
+   * - Control: ``accum_bank``: ``issue_kind == ISSUE_UPDATE`` stuck at 1 in ``acc_read_enable`` of bank 14
+     - ``acc_read_enable`` is then high in every cycle, as for the default draw's survivor of the same line. The added reads come in cycles that issue nothing, an attribute command or a sweep write, and the merge of those cycles uses no read data. Every operation that uses the data (an update, ``ACC_READ`` or a scrub visit) reads it in its own issue cycle, and the register file's output is never used from an earlier read. No port changes.
+     - Nothing, since the mutant is equivalent at the pins
+
+With these checks the draw was run again
+(``signoff run signoff/acl_port.toml --only bench,mutants --seed 2``). The
+twelve runs passed, and the draw caught 30 of 30 mutants and 19 of 20 control
+mutants, with one more control mutant set aside by sign-off's rule and the
+read enable of bank 14 as the one survivor. The default draw, run with the
+same bench, caught 29 of 30 (one set aside) and 18 of 20, with the three
+partition survivors argued above. The top's bench passed its twelve runs,
+and ``make banks8`` and ``make mutant-cases`` passed. The bench was not run
+on the netlists (gatesim), and the top's mutant check was not run again.
+
 Known weaknesses
 ----------------
 
@@ -264,3 +313,12 @@ Known weaknesses
 * The five reference resets of the ``resets`` run all change at least
   0.7 ns before the next reference edge, so the bench's allowance of one more
   edge for a later change is never used.
+* The four-bank packets of ``back_to_back`` take their positions at random,
+  not from a list of every position pair. About one packet in sixty of the
+  first pass meets the case of the pairing mutant above, and a like fault at
+  another pair of positions is met about as often.
+* The test-mode phase of ``resets`` runs the core on ``test_clk`` with scan
+  enable low, a mode that the specification names but whose function it does
+  not describe apart from the resets. The switch back to the PLL's clock may
+  cut one core clock phase short, which only a zero-delay simulation
+  tolerates.

@@ -180,6 +180,14 @@ package acl_tb_pkg;
     bit [31:0] keys [NUM_FIELDS][3][4];
   endclass
 
+  // keys that send either reference of a field to any of four banks
+  // Index 4 of a key stands for no reference in that half of the entry.
+  class acl_spread_set;
+    int banks [4];
+    bit [11:0] conjunctions [4];
+    bit [31:0] keys [NUM_FIELDS][5][5];
+  endclass
+
   // Builds a port's word stream and keeps a copy of the tables it leaves
   class acl_planner;
     acl_partition_model plan;
@@ -1232,6 +1240,29 @@ package acl_tb_pkg;
       end
     endfunction
 
+    // Set every bitmap bit of one word in every bank, twelve bits a packet, and read the word after each
+    function void add_bitmap_cases();
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        bit [11:0] word_base;
+        word_base = {4'(b), 6'(random.next32()), 2'd0};
+        for (int first = 0; first < 32; first += 2 * NUM_FIELDS) begin
+          bit [31:0] keys [NUM_FIELDS];
+          fresh_keys(keys);
+          for (int f = 0; f < NUM_FIELDS; f++) begin
+            bit [15:0] references [2];
+            for (int r = 0; r < 2; r++) begin
+              int position;
+              position = first + 2 * f + r;
+              references[r] = (position < 32) ? reference(word_base | 12'(position / 8), position % 8) : 16'd0;
+            end
+            if (references[0][15]) keys[f] = install_pair(f, references[0], references[1]);
+          end
+          add(packet_word(keys));
+          for (int part = 0; part < 4; part++) add(acc_read(word_base, 2'(part)));
+        end
+      end
+    endfunction
+
     // Install a fresh key with two references in a field; returns the key
     function bit [31:0] install_pair(int field, bit [15:0] reference0, bit [15:0] reference1);
       bit [31:0] key;
@@ -1571,6 +1602,55 @@ package acl_tb_pkg;
       plan.lookup(word, updates);
       foreach (counts[b]) counts[b] = 0;
       foreach (updates[i]) counts[updates[i][11:8]]++;
+    endfunction
+
+    // two updates in each of four banks
+
+    // Four banks, one conjunction in each, and a key for every pair of them in every field
+    function acl_spread_set add_spread_set(int banks [4]);
+      acl_spread_set set;
+      set = new();
+      set.banks = banks;
+      for (int x = 0; x < 4; x++) begin
+        set.conjunctions[x] = free_conjunction(banks[x], banks[x]);
+        set_attribute(set.conjunctions[x], 8'(1 << random.range(0, 7)), 8'(random.range(1, 254)), 16'(16'hd000 + 16 * banks[x] + x));
+      end
+      for (int f = 0; f < NUM_FIELDS; f++) begin
+        for (int x = 0; x < 5; x++) begin
+          for (int y = 0; y < 5; y++) begin
+            if (x < 4 || y < 4) set.keys[f][x][y] = install_pair(f, spread_reference(set, x, 2 * f), spread_reference(set, y, 2 * f + 1));
+          end
+        end
+      end
+      return set;
+    endfunction
+
+    // Reference of one half of a key, or none
+    function bit [15:0] spread_reference(acl_spread_set set, int x, int position);
+      return (x < 4) ? reference(set.conjunctions[x], position % 8) : 16'd0;
+    endfunction
+
+    // A packet with two updates in each of the set's banks, at eight random positions
+    function bit [127:0] spread_packet(acl_spread_set set);
+      bit [31:0] keys [NUM_FIELDS];
+      int positions [2 * NUM_FIELDS];
+      int position_bank [2 * NUM_FIELDS];
+      foreach (positions[n]) positions[n] = n;
+      for (int n = 2 * NUM_FIELDS - 1; n > 0; n--) begin
+        int other;
+        int held;
+        other = random.range(0, n);
+        held = positions[n];
+        positions[n] = positions[other];
+        positions[other] = held;
+      end
+      foreach (position_bank[n]) position_bank[n] = 4;
+      for (int n = 0; n < 8; n++) position_bank[positions[n]] = n / 2;
+      fresh_keys(keys);
+      for (int f = 0; f < NUM_FIELDS; f++) begin
+        if (position_bank[2 * f] < 4 || position_bank[2 * f + 1] < 4) keys[f] = set.keys[f][position_bank[2 * f]][position_bank[2 * f + 1]];
+      end
+      return packet_word(keys);
     endfunction
   endclass
 

@@ -11,6 +11,7 @@ module groningen_acl_tb;
   localparam real CORE_PERIOD_NS = 10.0 / 14.0;
   localparam real DMA_PERIOD_NS = 0.833;
   localparam real REF_PERIOD_NS = 10.0;
+  localparam real TEST_PERIOD_NS = 10.0;
   localparam real EDGE_MARGIN_NS = 0.7;
   localparam int SWEEP_CYCLES = 256;
   localparam int STALL_CYCLES = 4000;
@@ -27,6 +28,9 @@ module groningen_acl_tb;
   // Allow the two descriptor stations, of two words each, to take up eight
   // held cycles, four two-cycle slots
   localparam int EXCESS_LAG = 8;
+
+  // packets of each pass with two updates in each of four banks
+  localparam int SPREAD_PACKETS = 600;
 
   // result link ready patterns
   localparam int READY_HIGH = 0;
@@ -141,6 +145,19 @@ module groningen_acl_tb;
 
   // clock sources
   always #5.0 ref_clk = ~ref_clk;
+
+  // Run test_clk only for the test-mode reset
+  bit test_clock_run = 1'b0;
+
+  initial begin : test_clock
+    forever begin
+      wait (test_clock_run);
+      test_clk = 1'b1;
+      #(TEST_PERIOD_NS / 2.0);
+      test_clk = 1'b0;
+      #(TEST_PERIOD_NS / 2.0);
+    end
+  end
 
   initial begin
     #0.1;
@@ -1143,6 +1160,7 @@ module groningen_acl_tb;
   // back-to-back updates to one entry and one accumulator word
 
   task automatic test_back_to_back();
+    acl_spread_set spread_sets [4];
     $display("[%0t] back-to-back: every pair of reference positions in one bank, alone in it", $realtime);
     for (int p = 0; p < 4; p++) begin
       acl_position_set position_set;
@@ -1189,7 +1207,79 @@ module groningen_acl_tb;
     end
     send_all_planned();
     drain();
+
+    $display("[%0t] back-to-back: every bitmap bit of one word in every bank, read back", $realtime);
+    for (int p = 0; p < 4; p++) planner[p].add_bitmap_cases();
+    send_all_planned();
+    drain();
+
+    // Pair banks within a group of four, then across two groups
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 0) $display("[%0t] back-to-back: two updates in each of the four banks of one group, at eight random positions, full rate", $realtime);
+      else $display("[%0t] back-to-back: two updates in each of four banks, two lanes of two groups, at eight random positions, full rate", $realtime);
+      for (int p = 0; p < 4; p++) begin
+        int banks [4];
+        spread_banks(p, pass, banks);
+        spread_sets[p] = planner[p].add_spread_set(banks);
+        send_planned(p);
+      end
+      drain();
+      for (int p = 0; p < 4; p++) begin
+        gap_percent[p] = 0;
+        window_accepts[p].delete();
+        repeat (SPREAD_PACKETS) begin
+          bit [127:0] word;
+          int load [16];
+          word = planner[p].spread_packet(spread_sets[p]);
+          planner[p].bank_counts(word, load);
+          foreach (spread_sets[p].banks[x]) begin
+            if (load[spread_sets[p].banks[x]] != 2) fail($sformatf("port %0d: planned packet has %0d updates in bank %0d, not 2", p, load[spread_sets[p].banks[x]], spread_sets[p].banks[x]));
+          end
+          planner[p].add(word);
+        end
+      end
+      window_open = 1'b1;
+      send_all_planned();
+      drain();
+      window_open = 1'b0;
+
+      // Take a packet every two cycles
+      // No packet here has a bank conflict and nothing holds the ingress, so the stations have no held cycle to take up.
+      for (int p = 0; p < 4; p++) begin
+        longint span;
+        int count;
+        count = window_accepts[p].size();
+        if (count != SPREAD_PACKETS) begin
+          fail($sformatf("port %0d: %0d of %0d packets accepted", p, count, SPREAD_PACKETS));
+          continue;
+        end
+        span = window_accepts[p][count - 1] - window_accepts[p][0];
+        $display("port %0d: banks %0d %0d %0d %0d, %0d packets in %0d cycles, %0d expected", p, spread_sets[p].banks[0], spread_sets[p].banks[1],
+                 spread_sets[p].banks[2], spread_sets[p].banks[3], count, span, 2 * (count - 1));
+        if (span != 2 * (count - 1)) fail($sformatf("port %0d: %0d packets with two updates in each of four banks took %0d cycles, not %0d", p, count, span, 2 * (count - 1)));
+      end
+    end
   endtask
+
+  // Choose four banks for a port
+  // Pass 0 takes the four banks of one group, pass 1 two lanes in each of two groups.
+  function void spread_banks(int port, int pass, output int banks [4]);
+    int groups;
+    int first;
+    int second;
+    int lane;
+    int other_lane;
+    groups = NUM_BANKS / 4;
+    first = planner[port].random.range(0, groups - 1);
+    if (pass == 0) begin
+      foreach (banks[x]) banks[x] = 4 * first + x;
+      return;
+    end
+    second = (first + planner[port].random.range(1, groups - 1)) % groups;
+    lane = planner[port].random.range(0, 3);
+    other_lane = (lane + planner[port].random.range(1, 3)) % 4;
+    banks = '{4 * first + lane, 4 * first + other_lane, 4 * second + lane, 4 * second + other_lane};
+  endfunction
 
   // configuration: directed cases, then commands mixed with traffic
 
@@ -1277,6 +1367,7 @@ module groningen_acl_tb;
 
   task automatic test_epoch();
     int intervals [4];
+    bit [127:0] first_words [4];
     intervals = '{1, 0, 2, 1};
     $display("[%0t] epoch: installing rules", $realtime);
     for (int p = 0; p < 4; p++) begin
@@ -1323,6 +1414,26 @@ module groningen_acl_tb;
         repeat (72) planner[p].add_scrub_packet(jump + 8, 1'b0);
       end
       planner[p].add(reg_read(REG_EPOCH, 2'd1));
+    end
+    send_all_planned();
+    drain();
+
+    // Reset the core after packets of epochs 2^31 and above, then read word 0 of every bank
+    // No packet reaches the banks between the reset and the reads, so no scrub visit may rewrite a word there.
+    $display("[%0t] epoch: core reset after epochs of 2^31 and above, then word 0 of every bank", $realtime);
+    for (int p = 0; p < 4; p++) begin
+      planner[p].add(reg_write(REG_EPOCH, planner[p].random.next32() | 32'h8000_0000));
+      repeat (4) planner[p].add_packet(50, 50, 2);
+    end
+    send_all_planned();
+    drain();
+    reset_probe_words(first_words);
+    core_reset(0.01, 5.0, first_words);
+    for (int p = 0; p < 4; p++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int part = 0; part < 4; part++) planner[p].add(acc_read({4'(b), 8'd0}, 2'(part)));
+      end
+      planner[p].add(reg_read(REG_EPOCH, 2'd0));
     end
     send_all_planned();
     drain();
@@ -1406,6 +1517,9 @@ module groningen_acl_tb;
     test_lock_loss();
     plan_mixed_traffic(150);
     drain();
+
+    // Reset the core for a single cycle in test mode
+    test_mode_reset();
   endtask
 
   // Reset the core once in mid-traffic and run traffic after it
@@ -1633,6 +1747,56 @@ module groningen_acl_tb;
     drain();
   endtask
 
+  // Pulse core_rst_n across one test_clk edge with test_mode high and the links quiet
+  // With the synchronizers bypassed, every stage of the core reset distribution is asserted for one cycle only, which
+  // functional mode never gives. The links must still stay closed until the sweep is over.
+  task automatic test_mode_reset();
+    bit [127:0] first_words [4];
+    $display("[%0t] resets: test_mode high, core_rst_n low across one test_clk edge", $realtime);
+    drain();
+    dma_mode = DMA_IDLE;
+    repeat (8) @(posedge dma_clk);
+
+    // Switch to test_clk while the core clock is low
+    @(negedge core_clk_out);
+    #0.1;
+    period_check = 1'b0;
+    test_mode = 1'b1;
+    test_clock_run = 1'b1;
+
+    reset_probe_words(first_words);
+    @(posedge core_clk_out);
+    #1.0;
+    core_rst_n = 1'b0;
+    core_domain_reset(first_words, 1'b0, 1'b1);
+    #0.005;
+    check_links_closed("core_rst_n fell in test mode");
+    @(posedge core_clk_out);
+    #1.0;
+    core_rst_n = 1'b1;
+    release_cycle = core_cycle;
+    core_released = 1'b1;
+    $display("[%0t] core_rst_n released after one test_clk edge", $realtime);
+    wait_links_up();
+
+    // Run traffic on test_clk, then return to functional mode
+    install_rules(8, 2);
+    plan_mixed_traffic(100);
+    drain();
+
+    // The switch back can cut a core clock phase short, so the period check resumes a few cycles later.
+    @(negedge test_clk);
+    #1.0;
+    test_mode = 1'b0;
+    test_clock_run = 1'b0;
+    $display("[%0t] resets: test_mode low again", $realtime);
+    cycles(3);
+    period_check = 1'b1;
+    dma_mode = DMA_STREAM;
+    plan_mixed_traffic(100);
+    drain();
+  endtask
+
   function bit links_sending();
     for (int p = 0; p < 4; p++) begin
       if (send_queue[p].size() > 0 || presenting[p]) return 1'b1;
@@ -1730,6 +1894,7 @@ module groningen_acl_tb;
 
   task automatic test_scrub_latency();
     acl_rule bank_rules [4];
+    acl_conflict_set conflict_sets [4];
     int banks [4];
     int intervals [4];
     int packets;
@@ -1790,6 +1955,39 @@ module groningen_acl_tb;
     end
     $display("latency with forced scrubs: %0d packets, at most %0d cycles", scrub_latency_count, scrub_latency_max);
     if (scrub_latency_count < 4 * packets) fail($sformatf("only %0d of %0d packets had their latency gated", scrub_latency_count, 4 * packets));
+
+    // Keep the bank busy with four updates a packet
+    // Visits fall due by packets, not cycles, so the longer slots allow no more forced visits than before.
+    $display("[%0t] scrub_latency: %0d packets per port with four updates in the same bank", $realtime, packets / 2);
+    for (int p = 0; p < 4; p++) begin
+      conflict_sets[p] = planner[p].add_conflict_set(banks[p]);
+      send_planned(p);
+    end
+    drain();
+    for (int p = 0; p < 4; p++) begin
+      window_accepts[p].delete();
+      repeat (packets / 2) planner[p].add(planner[p].conflict_packet(conflict_sets[p], 4));
+    end
+    window_open = 1'b1;
+    send_all_planned();
+    drain();
+    window_open = 1'b0;
+
+    // Allow two held cycles a packet for its excess and one for each scrub interval
+    for (int p = 0; p < 4; p++) begin
+      longint span;
+      longint bound;
+      int count;
+      count = window_accepts[p].size();
+      if (count < 2) begin
+        fail($sformatf("port %0d: only %0d packets accepted", p, count));
+        continue;
+      end
+      span = window_accepts[p][count - 1] - window_accepts[p][0];
+      bound = 4 * (count - 1) + (count + intervals[p] - 1) / intervals[p] + 8;
+      $display("port %0d: %0d packets of four updates in %0d cycles with scrub interval %0d, at most %0d allowed", p, count, span, intervals[p], bound);
+      if (span > bound) fail($sformatf("port %0d: %0d packets of four updates took %0d cycles, over %0d for one forced scrub per %0d packets", p, count, span, bound, intervals[p]));
+    end
     for (int p = 0; p < 4; p++) planner[p].add(reg_write(REG_SCRUB_INTERVAL, SCRUB_INTERVAL_RESET));
     send_all_planned();
     drain();

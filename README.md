@@ -94,8 +94,11 @@ Known weaknesses:
   partition's three survivors of the default draw have no test that reaches
   them; `doc/verification.rst` gives the reason for each. The partition's
   release run of 1.1 (`--seed 2`) left six more, four of 30 and two of 20
-  control mutants, which no bench run reaches yet and which have not been
-  analysed (`runs/release_1.1.rst`).
+  control mutants (run record Release 1.1). Five of them now fail a bench
+  run and are kept as patches under `tests/cases/mutants/`. The sixth, a
+  read enable of one bank stuck at 1, is equivalent at the pins. That draw
+  run again caught 30 of 30 and 19 of 20 (Verification, section "Second
+  draw at the partition").
 - The top's hand-off Liberty has no arcs for the core-clock links, because
   `core_clk` starts inside the PLL: time the links with the netlist, the
   parasitics and the func SDC (`doc/integration.rst`).
