@@ -113,13 +113,11 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.2 changes the north DMA station and the ID register on release 1.1's routed top; nothing else may move"
 
 # the ECO's own goals
-# Cells added: the patch's 748 gates, at most one inverter for each of the
-# 609 reconnected endpoints where the release's repeated net carries the
-# inverse near the new gate, and at most 64 buffers on the new and newly
-# loaded nets (doc/eco.rst derives each figure).
+# Cells added: the patch's 745 gates and at most 64 buffers on the new and
+# newly loaded nets (doc/eco.rst derives each figure).
 [[goal]]
 figure = "cells_added"
-max = 1421
+max = 809
 
 [[goal]]
 figure = "cells_moved"

@@ -404,9 +404,10 @@ proc loaded_nets {pins_before} {
 
 # Buffer the new nets' fan-out
 # The clear of the north station reaches every data register of the bus, so
-# it needs a tree. Every start cell and net is held for the repair, which
-# would otherwise resize and buffer the release's nets on estimates.
-set held [hold_start $cells_before $pins_before {}]
+# it needs a tree. Every start cell is held for the repair, and every start
+# net but those that the patch gave new loads, since the repair would
+# otherwise resize and buffer the release's nets on estimates.
+set held [hold_start $cells_before $pins_before [loaded_nets $pins_before]]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 release_start $held

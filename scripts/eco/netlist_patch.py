@@ -454,11 +454,16 @@ def prove_pairs(old, new, pairs, smt_path):
                     arguments[pin] = term(design, prefix, child)
             lines.append("(define-fun %s () Bool %s)" % (name, smt_term(design.cells[cell]["functions"][source[2]], arguments)))
 
-    for old_net, new_net in pairs:
+    for pair in pairs:
+        old_net, new_net = pair[0], pair[1]
+        inverted = len(pair) > 2 and pair[2]
         define(old, "old", old_net)
         define(new, "new", new_net)
+        new_term = term(new, "new", new_net)
+        if inverted:
+            new_term = "(not %s)" % new_term
         lines.append("(push 1)")
-        lines.append("(assert (not (= %s %s)))" % (term(old, "old", old_net), term(new, "new", new_net)))
+        lines.append("(assert (not (= %s %s)))" % (term(old, "old", old_net), new_term))
         lines.append("(check-sat)")
         lines.append("(pop 1)")
     with open(smt_path, "w") as handle:
@@ -554,7 +559,16 @@ def main():
     # Walk the new cones; reuse old gates and registers, copy the rest
     # A reuse rests on equal values under the patterns, so each is proved;
     # a net whose reuse fails the proof is copied in the next walk.
+    # An inverting gate whose inputs all run inverted in the release takes
+    # its dual on those nets instead: the release's repeaters carry a data
+    # bit's inverse up the spine, so NOR2 of the bits becomes AND2 of their
+    # inverses, with no inverter at the new gate.
+    duals = {"NOR2": "AND2x2", "NAND2": "OR2x2", "NOR3": "AND3x1", "NAND3": "OR3x1"}
+    complements = {}
+    for value, found in list(old_gates.items()):
+        complements.setdefault(value ^ MASK, found)
     blocked = set()
+    blocked_duals = set()
     for walk in range(1, 11):
         created = {}
         order = []
@@ -575,6 +589,16 @@ def main():
                     net_count[0] += 1
                     name, pin = source[1], source[2]
                     cell, pins = new.instances[name]
+                    inputs = sorted(p for p in pins if base(p) in cells[cell]["inputs"])
+                    inverse = [complements.get(new.value(pins[p])) for p in inputs]
+                    dual = duals.get(kind(cell))
+                    if dual is not None:
+                        dual = re.sub(r"^[A-Z0-9]+x\w+?(_ASAP7_75t_\w+)$", dual + r"\1", cell)
+                    if name not in created and dual in cells and net not in blocked_duals and None not in inverse:
+                        created[name] = (dual, dict(zip(inputs, inverse)), {})
+                        order.append(name)
+                        for p, found in zip(inputs, inverse):
+                            dual_inputs.append((name, new.resolve(pins[p]), found))
                     if name not in created:
                         created[name] = None
                         connections = {}
@@ -596,6 +620,7 @@ def main():
                 created[name][2][new.driver[net][1]] = result[1]
             return result
 
+        dual_inputs = []
         reconnect = []
         for point in changed:
             result = source_of(new_points[point])
@@ -610,12 +635,24 @@ def main():
                 pairs.append((result[1], net))
             else:
                 pairs.append((old.instances[result[1]][1][result[2]], net))
+        for name, net, found in dual_inputs:
+            if found[0] == "port":
+                pairs.append((found[1], net, True))
+            else:
+                pairs.append((old.instances[found[1]][1][found[2]], net, True))
         answers = prove_pairs(old, new, pairs, "%s.reuse%d.smt2" % (patch_path, walk))
-        failed = [net for (net, result), answer in zip(reuses, answers) if answer != "unsat"]
-        print("netlist patch: walk %d, %d gates to add, %d reuses proved, %d failed" % (walk, len(order), len(reuses) - len(failed), len(failed)))
-        if not failed:
+        failed = [net for (net, result), answer in zip(reuses, answers[:len(reuses)]) if answer != "unsat"]
+        failed_duals = set()
+        for (name, net, found), answer in zip(dual_inputs, answers[len(reuses):]):
+            if answer != "unsat":
+                failed_duals.add(new.resolve([n for n, (d, _) in new.driver.items() if d == name][0]))
+        print("netlist patch: walk %d, %d gates to add (%d duals), %d reuses proved, %d failed" %
+              (walk, len(order), len({name for name, _, _ in dual_inputs}),
+               len(pairs) - len(failed) - len(failed_duals), len(failed) + len(failed_duals)))
+        if not failed and not failed_duals:
             break
         blocked.update(failed)
+        blocked_duals.update(failed_duals)
     else:
         raise SystemExit("netlist patch: reuses still failed their proofs after ten walks")
 
