@@ -206,6 +206,40 @@ reset behaved as specified in every case.
      - The core reset row carries the same caveat as the DMA row.
      - Interface specification, section on resets.
 
+Release 1.2 ECO
+---------------
+
+The ECO of release 1.2 changes what the idle DMA bus shows and the ``ID``
+value. It keeps the three DMA stations, their clock, their reset path, the
+floorplan and every budget, so it does not change the architecture and had
+no review of its own. The cases below were worked through for the change
+(ECO of release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A gate after the third station's registers, with the valid fanned out to 576 of them, adds its delay and a three-level buffer tree to every ``dma_n_data`` output, which held by 27.3 ps against the 420 ps output budget on t19.
+     - high
+     - The station clears the data in front of its registers, so the outputs stay registered.
+     - Sign-off slack of the shipped top, both modes and every corner.
+   * - E2
+     - With a clock-gate enable of ``in_valid | valid_q`` alone, the data registers stay unknown after the first reset, because the gate's enable is unknown until a word has passed.
+     - medium
+     - The station's reset also opens the gate, so the registers load zero in reset.
+     - ``make four-state-eco``, which fails on release 1.1's RTL (``make four-state-eco-bad``).
+   * - E3
+     - The new ID in ``acl_pkg.sv`` changes a source of the partition, so the partition's signed-off run would no longer match the top's RTL.
+     - low
+     - The ID stands in the configuration decoder.
+     - The shipped top's ``levels`` check in its whole sign-off run.
+
 Status of the covering tests
 ----------------------------
 

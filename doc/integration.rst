@@ -23,6 +23,28 @@ fresh clone of the release commit.
 Timing, power and drop figures that pass through an SRAM or
 the PLL rest on typical-only or estimated views and are estimates.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 ships release 1.1's top with an ECO (ECO of release 1.2). You
+see two changes, and none at the pins, the outline, the supplies or the
+timing budgets:
+
+* ``dma_n_data`` is zero in every ``dma_clk`` cycle in which ``dma_n_valid``
+  is low, from the end of the first DMA reset on, through and after every
+  later DMA reset. Releases 1.0 and 1.1 held the last word that left. You
+  can merge this bus with another classifier's by an OR. The outputs still
+  come straight from the third station's registers, and a valid word still
+  leaves three ``dma_clk`` edges after it was taken.
+* The ``ID`` register reads ``0x0ac10002`` (``0x0ac10001`` before).
+
+The partition is unchanged (r16). The top's cells changed only in the third
+DMA station and the four links' configuration decoders; every other cell
+stands where it stood in t19, and the clock trees are those of t19. The
+shipped top's views in ``build/handoff/groningen_acl/`` are those of the
+ECO's layout. Figures below that name t19 hold for the shipped top unless
+the text gives the ECO's own.
+
 Outline and placement
 ---------------------
 
@@ -340,7 +362,7 @@ The Interface specification, section Resets, gives the exact edges.
    * - loss of PLL lock
      - As ``core_rst_n``, but the links close at the first ``core_clk`` edge after the loss, so a word taken at that edge is lost. Hold every ``desc<n>_valid`` low from before you change ``pll_div`` until the links reopen.
    * - ``dma_rst_n``
-     - The bus takes no word from the first ``dma_clk`` edge after the fall. Words already taken still leave, three edges after they were taken, and ``dma_n_valid`` is low from the fourth edge. The bus takes words again from the third edge after the rise. The core and reference domains go on.
+     - The bus takes no word from the first ``dma_clk`` edge after the fall. Words already taken still leave, three edges after they were taken, and ``dma_n_valid`` is low from the fourth edge, with ``dma_n_data`` at zero (release 1.2). The bus takes words again from the third edge after the rise. The core and reference domains go on.
    * - ``ref_rst_n``
      - ``pll_lock`` falls at the first ``ref_clk`` edge and rises again once the lock has passed its synchronizer after the reset. The divider register keeps sampling ``pll_div``, so the core clock runs on.
 

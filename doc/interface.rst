@@ -84,7 +84,7 @@ PLL makes from ``ref_clk``.
      - out
      - 1, 576
      - ``dma_clk``
-     - DMA bus to the north edge, three ``dma_clk`` cycles later; while valid is low the data holds the last word that left
+     - DMA bus to the north edge, three ``dma_clk`` cycles later; while valid is low the data is zero, from the end of the first DMA reset on (release 1.2; in releases 1.0 and 1.1 it held the last word that left)
    * - ``test_clk``, ``test_mode``, ``scan_en``
      - in
      - 1
@@ -378,8 +378,8 @@ Each port sees the same registers; ``DESC_COUNT`` is its own.
    * - 0
      - ``ID``
      - read
-     - ``0x0ac10001``
-     - Block identifier
+     - ``0x0ac10002``
+     - Block identifier; ``0x0ac10001`` in releases 1.0 and 1.1
    * - 1
      - ``SCRATCH``
      - read, write
@@ -449,7 +449,7 @@ Resets
    * - ``core_rst_n`` low, or PLL lock lost
      - Every ``desc<n>_ready`` and ``res<n>_valid`` falls at once when ``core_rst_n`` falls, and at the first ``core_clk`` edge after a loss of lock, so a descriptor taken at that edge is lost too. To avoid that, hold every ``desc<n>_valid`` low from before you change ``pll_div`` until the links reopen. In silicon, a fall of ``core_rst_n`` less than 0.7 ns before an edge may be seen from the next edge instead. Words in flight and their results are lost. The top registers return to their reset values, and each partition clears its field tables, attribute words and accumulator words in a 256-cycle sweep after the reset ends; ``desc<n>_ready`` stays low until the sweep is over. The DMA path and ``pll_lock`` are not affected.
    * - ``dma_rst_n`` low
-     - The bus takes no word from the first ``dma_clk`` edge after ``dma_rst_n`` falls. The words that it took before that edge are not lost, and each is seen at ``dma_n`` three edges after it was taken, as in normal operation, so the last of them is seen at the third edge after the fall. ``dma_n_valid`` is low from the fourth edge after the fall until the first word taken after the reset is seen. The bus takes words again from the third edge after ``dma_rst_n`` rises, and words offered at the first two edges are lost. From then on every word taken is seen three edges later, as in normal operation. Edges are counted from the first ``dma_clk`` edge after ``dma_rst_n`` changes. In silicon, a change less than 0.7 ns before an edge may be counted from the next edge instead. The core and reference domains are not affected.
+     - The bus takes no word from the first ``dma_clk`` edge after ``dma_rst_n`` falls. The words that it took before that edge are not lost, and each is seen at ``dma_n`` three edges after it was taken, as in normal operation, so the last of them is seen at the third edge after the fall. ``dma_n_valid`` is low from the fourth edge after the fall until the first word taken after the reset is seen, and ``dma_n_data`` is zero in every cycle in which it is low (release 1.2; releases 1.0 and 1.1 held the last word). The bus takes words again from the third edge after ``dma_rst_n`` rises, and words offered at the first two edges are lost. From then on every word taken is seen three edges later, as in normal operation. Edges are counted from the first ``dma_clk`` edge after ``dma_rst_n`` changes. In silicon, a change less than 0.7 ns before an edge may be counted from the next edge instead. The core and reference domains are not affected.
    * - ``ref_rst_n`` low
      - ``pll_lock`` falls at the first ``ref_clk`` edge after ``ref_rst_n`` falls and stays low while ``ref_rst_n`` is low. It rises at the third ``ref_clk`` edge after ``ref_rst_n`` rises, counting the first edge after the rise as the first: two edges for the reference reset's synchronizer and one for the flag's register. A pulse that ends before the next edge counts that edge as the first after both changes, so ``pll_lock`` falls there and rises two edges later. This holds while the PLL stays locked, since ``ref_rst_n`` does not reach the PLL. Edges are counted from the first ``ref_clk`` edge after ``ref_rst_n`` changes; in silicon, a change less than 0.7 ns before an edge may be counted from the next edge instead. The divider register has no reset and keeps sampling ``pll_div``, so the core clock is not disturbed.
 

@@ -243,7 +243,10 @@ with the bus, one register stage a station, so no asynchronous path crosses
 the die: ``dma_rst_n`` enters at the south edge, 445 um from the north
 station, and the bound leaves only 280 ps after the 420 ps output delay.
 Words already in the stations leave, and ``dma_n_valid`` is low from the
-fourth edge after the fall. ``pll_lock`` is a register of the reference
+fourth edge after the fall. From release 1.2 the third station loads zero
+whenever it has no word and in its reset, so ``dma_n_data`` is zero while
+``dma_n_valid`` is low; the clear sits in front of its registers, so the
+outputs stay registered and the 420 ps output budget is not touched. ``pll_lock`` is a register of the reference
 domain. Only the reset synchronizers use asynchronous-reset flops, because no
 ASAP7 scan flop has one.
 

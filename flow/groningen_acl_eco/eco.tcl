@@ -312,6 +312,29 @@ close $report
 # Legalize the new cells alone
 # Every start cell is locked, so only the new cells move, into free sites
 # next to where they were put.
+proc moved_start_cells {cells_before step} {
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} {
+      lappend moved $name
+    }
+  }
+  puts "eco: [llength $moved] start cells moved after $step [lrange $moved 0 9]"
+  return $moved
+}
+
+# Put start cells that the repair moved back in their places
+# The repair shifted two inverters that drive a freed net by a site, though
+# they were held; the legalizer then moves the new cells around them.
+proc restore_start_cells {cells_before moved} {
+  set block [ord::get_db_block]
+  foreach name $moved {
+    set inst [$block findInst $name]
+    $inst setLocation {*}[lindex [dict get $cells_before $name] 1]
+  }
+}
+
 proc place_new {cells_before} {
   set statuses [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -410,10 +433,13 @@ proc loaded_nets {pins_before} {
 set held [hold_start $cells_before $pins_before [loaded_nets $pins_before]]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+restore_start_cells $cells_before [moved_start_cells $cells_before "buffering"]
 release_start $held
 place_new $cells_before
+moved_start_cells $cells_before "placing the buffers"
 count_cells $out/eco_cells_placed.txt "after the patch, placed"
 set rerouted [route_patch $cells_before $pins_before $out/eco_nets.txt]
+moved_start_cells $cells_before "routing"
 
 # Repair setup where the patch loaded the release's nets
 # The ID's new gates read the decoders' register select, whose buffered
@@ -427,8 +453,10 @@ set pins_round [net_pins]
 global_route -start_incremental
 set held [hold_start $cells_before $pins_before $free]
 repair_timing -setup -setup_margin $env(SETUP_SLACK_MARGIN) -hold_margin $env(HOLD_SLACK_MARGIN)
+restore_start_cells $cells_before [moved_start_cells $cells_before "setup repair"]
 release_start $held
 place_new $cells_before
+moved_start_cells $cells_before "placing the repair"
 set rerouted [lsort -unique [concat $rerouted [route_patch $cells_round $pins_round $out/eco_nets_repair.txt]]]
 set report [open $out/eco_nets.txt w]
 puts $report [join $rerouted \n]

@@ -42,22 +42,27 @@ $(HANDOFF)/acl_port/manifest.txt: $(HANDOFF_STAMPS)/acl_port | $(PORT_FINAL)/acl
 		--views-from "the func constraints without port drivers and with scan_en free"
 
 # Top: final layout, netlist and wires, its views, each mode's constraints and the PLL's views
+# The shipped top is release 1.1's with the ECO; HANDOFF_TOP_RESULTS,
+# HANDOFF_TOP_FINAL and HANDOFF_TOP_STAMP point at another top's layout.
+HANDOFF_TOP_RESULTS ?= $(ECO_RESULTS)
+HANDOFF_TOP_FINAL ?= $(ECO_FINAL)
+HANDOFF_TOP_STAMP ?= $(ECO_STAMPS)/final
 # The views' constraints leave out the port drivers, which would otherwise
 # count into every arc. The kit has one extraction model, so the flow's slow
 # and fast parasitics are the same file, and one copy is handed over.
 HANDOFF_TOP_WORK := $(HANDOFF_WORK)/groningen_acl
 HANDOFF_TOP_LOAD := PLATFORM_DIR=$(HANDOFF_PLATFORM) PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) \
-	DESIGN_DB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_FINAL)/groningen_acl_slow.spef
+	DESIGN_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb SPEF=$(HANDOFF_TOP_FINAL)/groningen_acl_slow.spef
 handoff-groningen_acl: $(HANDOFF)/groningen_acl/manifest.txt
-$(eval $(call stamp,$(HANDOFF_STAMPS)/groningen_acl,$(TOP_STAMPS)/final $(HANDOFF_FILES) $(wildcard constraints/groningen_acl.*.sdc) \
+$(eval $(call stamp,$(HANDOFF_STAMPS)/groningen_acl,$(HANDOFF_TOP_STAMP) $(HANDOFF_FILES) $(wildcard constraints/groningen_acl.*.sdc) \
 	$(addprefix $(PARTITION_VIEWS)/,acl_port_ss.lib acl_port_tt.lib acl_port_ff.lib) $(HANDOFF_PLL) $(HANDOFF_SRAM_MODELS),$(HANDOFF_MODES)))
-$(HANDOFF)/groningen_acl/manifest.txt: $(HANDOFF_STAMPS)/groningen_acl | $(TOP_FINAL)/groningen_acl.gds
+$(HANDOFF)/groningen_acl/manifest.txt: $(HANDOFF_STAMPS)/groningen_acl | $(HANDOFF_TOP_FINAL)/groningen_acl.gds
 	@echo "handoff: groningen_acl"
 	@rm -rf $(@D) $(HANDOFF_TOP_WORK)
 	@mkdir -p $(@D) $(HANDOFF_TOP_WORK)
-	cp $(addprefix $(TOP_FINAL)/,groningen_acl.gds groningen_acl.v) $(@D)/
-	cmp $(TOP_FINAL)/groningen_acl_slow.spef $(TOP_FINAL)/groningen_acl_fast.spef
-	cp $(TOP_FINAL)/groningen_acl_slow.spef $(@D)/groningen_acl.spef
+	cp $(addprefix $(HANDOFF_TOP_FINAL)/,groningen_acl.gds groningen_acl.v) $(@D)/
+	cmp $(HANDOFF_TOP_FINAL)/groningen_acl_slow.spef $(HANDOFF_TOP_FINAL)/groningen_acl_fast.spef
+	cp $(HANDOFF_TOP_FINAL)/groningen_acl_slow.spef $(@D)/groningen_acl.spef
 	grep -v '^set_driving_cell' constraints/groningen_acl.func.sdc > $(HANDOFF_TOP_WORK)/views.sdc
 	! grep -q 'set_driving_cell' $(HANDOFF_TOP_WORK)/views.sdc
 	cp constraints/groningen_acl.derate.sdc $(HANDOFF_TOP_WORK)/
