@@ -118,3 +118,14 @@ eco-ci:
 	$(MAKE) --no-print-directory layout-groningen_acl_eco
 	$(MAKE) --no-print-directory equiv-groningen_acl_eco
 	$(MAKE) --no-print-directory equiv-groningen_acl_eco-bad
+
+# Floorplan picture of the shipped top, drawn from its merged GDS and DEF
+.PHONY: eco-picture-floorplan
+eco-picture-floorplan: runs/groningen_acl_floorplan.png
+ECO_PICTURE_LEFS := $(foreach macro,fakeram_256x64 fakeregfile_64x64 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
+	views/acl_pll.lef
+runs/groningen_acl_floorplan.png: $(ECO_FINAL)/groningen_acl.gds flow/groningen_acl_eco/picture_floorplan.py
+	klayout -zz -rd gds=$< -rd def_file=$(ECO_FINAL)/groningen_acl.def -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		-rd "lefs=$(ECO_PICTURE_LEFS)" -rd png=$@ -r flow/groningen_acl_eco/picture_floorplan.py \
+		> $(ECO_FINAL)/picture_floorplan.log 2>&1 || { tail -20 $(ECO_FINAL)/picture_floorplan.log; exit 1; }
+	@grep '^picture:' $(ECO_FINAL)/picture_floorplan.log
