@@ -233,7 +233,7 @@ no review of its own. The cases below were worked through for the change
      - With a clock-gate enable of ``in_valid | valid_q`` alone, the data registers stay unknown after the first reset, because the gate's enable is unknown until a word has passed.
      - medium
      - The station's reset also opens the gate, so the registers load zero in reset.
-     - ``make four-state-eco``, which fails on release 1.1's RTL (``make four-state-eco-bad``).
+     - Not covered with certainty. ``make four-state-eco`` passes on the fix and fails on release 1.1's RTL, but it also passes on the enable without the reset term, because the simulator's clock gate pulses on an unknown enable. The bench caught that mutant from 3 of 15 random start states (Verification, section "Release 1.2 bench").
    * - E3
      - The new ID in ``acl_pkg.sv`` changes a source of the partition, so the partition's signed-off run would no longer match the top's RTL.
      - low

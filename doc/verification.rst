@@ -39,11 +39,11 @@ Bench runs
    * - ``epoch``
      - Epoch preset near the wrap with old words in place, epochs with high bits set, accumulator read-back, the upper tag half of a word in every bank after scrub visits (R8); a core reset after epochs of 2^31 and above, with word 0 of every bank read after it
    * - ``resets``
-     - Ten core resets, five reference resets and DMA resets in mid-traffic at phases from 5 ps to 713 ps after an edge and widths from 20 ps to 20 ns, each followed by a word in the first open cycle; three divider changes with the links idle across them, with the fall and rise of ``pll_lock`` checked at their exact reference edges; a core reset across a single ``test_clk`` edge in test mode, with traffic on ``test_clk`` (R6, S2, S4, B1, B3)
+     - Ten core resets, five reference resets and DMA resets in mid-traffic at phases from 5 ps to 713 ps after an edge and widths from 20 ps to 20 ns, each followed by a word in the first open cycle; three divider changes with the links idle across them, with the fall and rise of ``pll_lock`` checked at their exact reference edges; a core reset across a single ``test_clk`` edge in test mode, with traffic on ``test_clk`` (R6, S2, S4, B1, B3). With ``eco/bench.patch`` (release 1.2) the core and reference resets run beside DMA traffic with gaps, and a DMA word is offered at the first DMA edge after each reset ends: after a core or reference reset it must leave three edges later, unchanged, and after a DMA reset it is lost, as the Interface specification states
    * - ``back_pressure``
      - ``res<n>_ready`` toggling every cycle, random and long stalls (R1)
    * - ``dma``
-     - The DMA bus: streams, gaps, walking ones, the data held while valid is low
+     - The DMA bus: streams, gaps, walking ones, all-ones words each followed by an idle cycle; the data held while valid is low (release 1.1), or zero in every cycle with valid low from the end of the first DMA reset on (release 1.2, ``eco/bench.patch``, which checks this in every run)
    * - ``ties``
      - Equal priorities and priorities one bit apart, conjunction IDs that differ in each bit, in every bank pair, then each bank raised above the rest in turn so that its own tie-break decides the result
    * - ``scrub``
@@ -298,6 +298,44 @@ same bench, caught 29 of 30 (one set aside) and 18 of 20, with the three
 partition survivors argued above. The top's bench passed its twelve runs,
 and ``make banks8`` and ``make mutant-cases`` passed. The bench was not run
 on the netlists (gatesim), and the top's mutant check was not run again.
+
+Release 1.2 bench
+-----------------
+
+``eco/bench.patch`` changes the bench and the reference model for the ECO of
+release 1.2. At every ``dma_clk`` edge from the end of the first DMA reset
+on, ``dma_n_data`` must be zero whenever ``dma_n_valid`` is low, in every
+run; the summary gives the number of idle cycles checked and how many fell
+within a reset or the five cycles after one. The ``resets`` run offers a DMA
+word at the first edge after each reset ends (see the table above), the
+``dma`` run sends all-ones words each followed by an idle cycle, and the
+model's ``ID`` is ``0x0ac10002``, which the ``config`` run reads on every
+port.
+
+On the patched RTL all twelve runs pass, in the simulator and in the
+sign-off bench. With the bench patch on release 1.1's RTL all twelve fail
+the zero rule, and ``config``, ``resets``, ``back_pressure`` and ``dma`` also
+fail on the ID. The word checks after each reset were seen to fail on three
+scratch copies of the RTL: the DMA bus reset by ``core_rst_n``, by
+``ref_rst_n``, and reopened without its synchronizer.
+
+Sign-off's mutant draws on the patched design caught 29 of 30 and 19 of 20
+control mutants (default draw), and 29 of 30 and 20 of 20 (``--seed 2``);
+the survivors are the port gate's first stage and a field lookup's
+``match_valid`` stuck at 1, argued above. Neither draw fell on the clear or
+the ID, so they were mutated by hand and run in the simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant of the third DMA station or the ID
+     - Outcome
+   * - ``valid_q`` or ``in_valid`` left out of the data register's enable; ``in_valid`` left out of the data select; the data selected in every cycle; one bit of the zero set; the reset ORed into the select; ``LAST`` off; ID bit 0 or bit 31 flipped; the old ID
+     - Caught by the zero rule or the ID read
+   * - ``station_rst_n`` left out of the data select
+     - Equivalent at the pins: while the last station is in reset its input valid is always low, because the reset moves north with the words
+   * - ``!station_rst_n`` left out of the clock gate's enable
+     - Reached only from a power-up state with data in the registers and every valid low. The bench caught it from 3 of 15 random start states (``--two-state=random:N``); sign-off's runs start from all ones or from zeros and miss it, and the four-state run passes on it, because the simulator's clock gate pulses on an unknown enable
 
 Known weaknesses
 ----------------

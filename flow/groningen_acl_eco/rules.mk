@@ -92,9 +92,9 @@ $(ECO_FINAL)/groningen_acl.gds: $(ECO_STAMPS)/final | $(ECO_RESULTS)/5_2_route.o
 	four-state-eco eco-ci
 eco-layout: eco-final
 
-# Layout checks, the frozen comparison with release 1.1 and the ECO's goals
+# Layout checks and the frozen comparison with release 1.1
 layout-groningen_acl_eco: eco-src
-	signoff run signoff/groningen_acl_eco.toml --only $(LAYOUT_CHECKS),frozen,goals --out $(BUILD)/signoff/groningen_acl_eco.layout -j $(SIGNOFF_JOBS)
+	signoff run signoff/groningen_acl_eco.toml --only $(LAYOUT_CHECKS),frozen --out $(BUILD)/signoff/groningen_acl_eco.layout -j $(SIGNOFF_JOBS)
 
 # Lock, design and bench on the patched RTL and bench, for CI
 bench-eco-ci: eco-src

@@ -123,8 +123,12 @@ off.
 |---|---|
 | `make ci` | The test command: lock, bench, coverage and mutants at both levels, the NUM_BANKS = 8 simulation, the four-state check, both levels to GDS, the early and layout sign-off checks, the floorplan check, the scan shift through every chain and the equivalence of each level's final netlist, the mutant cases, in three lanes side by side (60 minutes, 20 of 20 steps, on a clean clone of commit f9525d7 beside `make signoff` and both release runs; 35 minutes on a clean clone of commit 01a7737 with only the top's release run beside it) |
 | `make port-layout`, `make top-layout` | The partition to GDS and views, then the top to GDS |
-| `make signoff` | Both levels from the sources to GDS, the whole sign-off of the partition (beside the top's layout) and then of the top, the scan shift through every chain and the four-state run, and the own checks below on the signed-off layouts; one line a level and a check, and a failure unless every level says SIGNOFF PASS and every check passes (about 2 hours; results in `build/signoff_run/`) |
-| `make signoff-acl_port`, `make signoff-groningen_acl` | The whole sign-off of one level as it stands under `build/` |
+| `make signoff` | Both levels from the sources to GDS, release 1.1's top and then the ECO on it, the whole sign-off of the partition (beside the top's layout) and then of the shipped top with the ECO, the scan shift through every chain and the four-state run on the shipped design, and the own checks below on the signed-off layouts; one line a level and a check, and a failure unless every level says SIGNOFF PASS and every check passes (results in `build/signoff_run/`) |
+| `make signoff-acl_port`, `make signoff-groningen_acl_eco` | The whole sign-off of the partition or of the shipped top as it stands under `build/` |
+| `make signoff-groningen_acl` | The whole sign-off of release 1.1's top without the ECO, which is built on the way and not shipped |
+| `make eco-layout` | The ECO on release 1.1's routed top: the patched RTL's synthesis, the netlist patch, the stage on the routed database, then fill, final database, merged GDS and views (`doc/eco.rst`) |
+| `make four-state-eco` | The four-state run on the patched RTL, which also checks that `dma_n_data` is zero while `dma_n_valid` is low; `make four-state-eco-bad` must see it fail on release 1.1's RTL |
+| `make eco-picture-floorplan` | The floorplan picture above, from the shipped top's merged GDS and DEF |
 | `make checks` | The project's own checks: flat timing, clock insertion and skew, SLVT share, IR drop of both levels, the top's drop with each partition fed over its supply pins (`check-top-ir`, the top's drop with each partition fed over its crossings, beside sign-off's), partition budgets, utilization |
 | `make handoff` | The hand-off views of both levels in `build/handoff/<level>/`: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session, without port drivers), final netlist, parasitics, the resolved SDC of each mode, the PLL's views and the SRAM models, with a manifest |
 | `make handoff-check` | Reads every hand-off view back in a fresh session (pins against the netlist, each Liberty's corner, FF below SS, each SDC at SS and FF); `make handoff-check-bad` must see it fail on three bad copies |
@@ -144,9 +148,11 @@ and t18; 14 minutes for t19 on the loaded machine of release 1.1).
 | `model/`, `tb/` | Reference model and self-checking testbench |
 | `views/` | PLL LEF, Liberty and model; the SRAM simulation models |
 | `constraints/` | SDC by level and mode, and the partition's budget SDC |
-| `flow/` | Floorplan, power grid, clock, scan, routing and check scripts by level, the hand-off views (`flow/handoff/`), CI and `make signoff` (`flow/checks/`) |
+| `flow/` | Floorplan, power grid, clock, scan, routing and check scripts by level, the ECO stage of release 1.2 (`flow/groningen_acl_eco/`), the hand-off views (`flow/handoff/`), CI and `make signoff` (`flow/checks/`) |
 | `scripts/checks/` | The project's own checks for targets that sign-off does not measure |
+| `scripts/eco/` | The functional patch between two synthesized netlists, for the ECO |
 | `scripts/budgets/`, `scripts/analysis/` | The partition budget SDC's generator; the drop path from sign-off's segment currents, and the drop along a partition pin between the top's crossings |
+| `eco/` | The patches of release 1.2's ECO: the RTL, and the bench with the reference model |
 | `tools/` | Everything that names the four tools, with their versions |
 | `signoff/` | Sign-off configurations and the locked limits (the pending list was removed in release 1.1, with nothing open) |
 | `doc/` | Plan, interface specification, design review, verification, PLL views, scan, integration notes |
