@@ -225,7 +225,7 @@ no review of its own. The cases below were worked through for the change
      - Fix
      - Covered by
    * - E1
-     - A gate after the third station's registers, with the valid fanned out to 576 of them, adds its delay and a three-level buffer tree to every ``dma_n_data`` output, which held by 27.3 ps against the 420 ps output budget on t19.
+     - A gate after the third station's registers, with the valid fanned out to 576 of them, adds its delay and a three-level buffer tree to every ``dma_n_data`` output, which held by 63.7 ps at SS against the 420 ps output budget on t19.
      - high
      - The station clears the data in front of its registers, so the outputs stay registered.
      - Sign-off slack of the shipped top, both modes and every corner.

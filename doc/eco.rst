@@ -53,14 +53,15 @@ the cycle after the last word of a burst, load zero in every cycle of the
 station's reset, and stay gated while the bus is idle. The reasons are these:
 
 * The 420 ps output budget leaves little room after the registers. On
-  release 1.1 the worst ``dma_n_data`` output held by 27.3 ps at SS in the
-  flow's final report (t19). A gate after the registers, with the valid
-  fanned out to 576 of them, would add its own delay and a buffer tree of
-  three levels to every output path.
+  release 1.1 the worst ``dma_n_data`` output held by 63.7 ps at SS in
+  sign-off (t19). A gate after the registers, with the valid fanned out to
+  576 of them, would add its own delay and a buffer tree of three levels to
+  every output path.
 * The valid's 576-wide fan-out then lies on the path from the second
   station to the third, which has a whole ``dma_clk`` cycle less the spine's
-  wire. On the shipped layout the worst ``dma_clk`` setup path into the
-  third station holds by 38.6 ps at SS.
+  wire. On the shipped layout the worst setup path into the third station
+  starts at the second station's valid and holds by 139.9 ps at SS, against
+  241.5 ps for the data alone on t19; the outputs hold by 68.2 ps.
 * The outputs stay registered, so the OR at the consumer sees no glitch when
   valid falls.
 * The clock gate opens for one more cycle at the end of a burst and in reset

@@ -10,7 +10,22 @@ configuration decoders, a PLL black box and a DMA pipeline passing through.
 It is built on ASAP7 at 1.4 GHz, on a die of 466.56 x 464.67 um with 177
 macros.
 
-<img src="runs/groningen_acl_route.png" width="240" alt="groningen_acl after routing">
+<img src="runs/groningen_acl_floorplan.png" width="320" alt="groningen_acl floorplan">
+
+The floorplan of the shipped top (release 1.2, the ECO on t19), drawn by
+`make eco-picture-floorplan` from its merged GDS and DEF. M2 to M5 are grey,
+without the M5 supply straps and the layers above; the four partitions are
+outlined in navy with their field tables (blue), accumulator banks (orange)
+and attribute tables (green). The PLL (red) stands in its hatched ring in
+the spine, the link stations and configuration decoders are purple, and the
+three DMA stations teal, with their fences outlined.
+
+Release 1.2 ships release 1.1's top with one functional ECO: the idle DMA
+bus at the north edge reads zero, and the `ID` register reads `0x0ac10002`
+(`doc/eco.rst`, `runs/groningen_acl_eco.rst`). The partition is r16 of
+release 1.1. `make signoff` builds release 1.1's top, applies the ECO to its
+routed database and signs off the shipped top; release 1.1's top itself can
+still be signed off by `make signoff-groningen_acl`.
 
 Release 1.1 is commit f9525d7b06876500a3cc07870cd10aba3f8cafa6 of main
 (`runs/release_1.1.rst`). On a fresh clone of it, with `build/` empty,
