@@ -34,3 +34,21 @@ groningen_acl,setup_slack_ns,0.020112
 groningen_acl,synth_cells,13156
 groningen_acl,timed_endpoints,21170
 groningen_acl,wire_length_um,581594
+groningen_acl_eco,bench_excess_hold_cycles_per_update,0.999
+groningen_acl_eco,bench_latency_after_conflict_cycles,18
+groningen_acl_eco,bench_latency_behind_excess_cycles,18
+groningen_acl_eco,bench_latency_cycles,18
+groningen_acl_eco,bench_port_mpps,700
+groningen_acl_eco,cell_area_um2,3800.44
+groningen_acl_eco,core_area_um2,216041
+groningen_acl_eco,die_area_um2,216796
+groningen_acl_eco,excepted_endpoints,118
+groningen_acl_eco,exceptions,12
+groningen_acl_eco,hold_slack_ns,0.014394
+groningen_acl_eco,max_delays_ns,0.7
+groningen_acl_eco,period_ns,10
+groningen_acl_eco,power_mw,1343.79
+groningen_acl_eco,setup_slack_ns,0.014827
+groningen_acl_eco,synth_cells,13167
+groningen_acl_eco,timed_endpoints,21170
+groningen_acl_eco,wire_length_um,586100
