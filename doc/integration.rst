@@ -465,7 +465,10 @@ Each partition was built and signed off to port budgets of 60% of the period
 ``res_ready``, which drives its result advance directly. The budgets count
 from the mean clock arrival at the partition's registers. ``make
 check-budgets`` measures what the top takes of each budget in the flat timing
-of t19 with r16 (``make signoff`` of release 1.1): setup at SS, hold at SS and FF.
+of the shipped top e3 with r16 (release 1.2): setup at SS, hold at SS and
+FF. The ECO moved the hold margin of ``res_data`` from 34.3 to 26.4 ps and
+every other figure by 1.9 ps at most from t19's, and changed no constraint
+of the budget SDC.
 
 .. list-table:: Functional mode (ps)
    :header-rows: 1
@@ -479,60 +482,60 @@ of t19 with r16 (``make signoff`` of release 1.1): setup at SS, hold at SS and F
      - Margin
    * - ``rst``
      - 428
-     - 365.4
-     - 62.6
+     - 365.8
+     - 62.2
      - 0
-     - 98.4
-     - 98.4
+     - 97.1
+     - 97.1
    * - ``desc_valid``
      - 428
-     - 339.0
-     - 89.0
+     - 339.8
+     - 88.2
      - 0
-     - 77.5
-     - 77.5
+     - 77.9
+     - 77.9
    * - ``desc_data``
      - 428
-     - 373.4
-     - 54.6
+     - 373.8
+     - 54.2
      - 0
-     - 60.1
-     - 60.1
+     - 60.3
+     - 60.3
    * - ``scan_in``
      - 428
      - untimed
      -
      - 0
-     - 59.1
-     - 59.1
+     - 59.4
+     - 59.4
    * - ``res_ready``
      - 357
-     - 286.5
-     - 70.5
+     - 286.9
+     - 70.1
      - 0
-     - 97.3
-     - 97.3
+     - 95.4
+     - 95.4
    * - ``desc_ready``
      - 428
-     - 407.6
-     - 20.4
+     - 407.0
+     - 21.0
      - 0
-     - 18.1
-     - 18.1
+     - 17.7
+     - 17.7
    * - ``res_valid``
      - 428
-     - 335.2
-     - 92.8
+     - 334.6
+     - 93.4
      - 0
-     - 72.4
-     - 72.4
+     - 71.9
+     - 71.9
    * - ``res_data``
      - 428
-     - 423.1
-     - 4.9
+     - 422.8
+     - 5.2
      - 0
-     - 34.3
-     - 34.3
+     - 26.4
+     - 26.4
    * - ``scan_out``
      - 428
      - untimed
@@ -541,9 +544,10 @@ of t19 with r16 (``make signoff`` of release 1.1): setup at SS, hold at SS and F
      - untimed
      -
 
-The least margin is 4.9 ps, on the setup side of ``res_data`` at SS
-(``u_port2``, bit 30), and the least on the hold side is 18.1 ps, on
-``desc_ready`` at SS (``u_port0``). On t18 with r16 they were 9.7 ps
+The least margin is 5.2 ps, on the setup side of ``res_data`` at SS
+(``u_port2``, bit 30), and the least on the hold side is 17.7 ps, on
+``desc_ready`` at SS (``u_port0``). On t19 they were 4.9 ps and 18.1 ps, and
+on t18 with r16 9.7 ps
 (``res_data``) and 24.6 ps (``desc_ready``), and on t17 with r15 the least
 margin was 18.9 ps, on the hold side of ``desc_ready``. The scan data goes untimed for
 setup in this mode, because every scan flop ignores its scan input while
@@ -599,9 +603,11 @@ and FF. Read it in a timing session on the partition's netlist, and set
 The file's version written from t17 with r15 was first read so by hand on
 the r15 netlist and parasitics, where it gave the partition's sign-off slack
 back within 0.3 ps, with no unconstrained endpoint. The versions written from
-t18 and from t19 with r16 set the same constraints and differ from it only
-in their comments. The version from t19 with r16 is read back on r16 by
-``make budget-readback`` (see Budgets read back on the partition below).
+t18, from t19 and from the shipped top e3 with r16 set the same
+constraints and differ from it only in their comments. The version from t19
+with r16 is read back on r16 by ``make budget-readback`` (see Budgets read
+back on the partition below); the version from e3, now in the file, gives
+the same figures.
 
 .. list-table:: Partition r15 timed with the budget SDC of t17 with r15 (ps)
    :header-rows: 1

@@ -96,3 +96,70 @@ site each, and ``frozen`` failed::
 The stage now puts every start cell that a repair moved back in its place
 before the new cells are legalized, and logs the count after each step (0
 after every step since).
+
+Shipped layout (e3)
+-------------------
+
+e3 is the shipped top of release 1.2. Its sign-off without DRC passed 30
+checks, frozen, equiv, rtl, levels and goals among them (``signoff run
+signoff/groningen_acl_eco.toml --only`` every check but ``drc``, with
+``--record``)::
+
+    PASS  frozen       7 of 7 items passed (placement: frozen.except allows 61 changes)
+    PASS  goals        5 of 5 items passed
+    figures: cells_added=776 cells_removed=61 cells_resized=0 cells_moved=0 nets_rerouted=1749
+             synth_cells=13167 cell_area_um2=3800.4 wire_length_um=5.861e+05 power_mw=1343.8
+             setup_slack_ns=0.014827 hold_slack_ns=0.014394
+    SIGNOFF PARTIAL groningen_acl_eco (not signed off): 30 passed; not applicable: antenna, faults, record; not run: drc
+
+A DRC run of its own, at four jobs, had checked 41 of its 442 windows after
+18 minutes and was stopped; DRC and the whole run are those of the release
+(run record Release 1.2). The figures of t19 below come from a sign-off run
+of slack, power and drop on the same checkout's t19.
+
+.. list-table:: t19 and the shipped top, sign-off figures (slack in ps)
+   :header-rows: 1
+
+   * - Figure
+     - t19 (release 1.1)
+     - e3 (release 1.2)
+   * - Setup, func, SS / TT / FF
+     - +20.1 / +130.7 / +185.1
+     - +14.8 / +130.4 / +185.0
+   * - Hold, func, SS / TT / FF
+     - +36.2 / +23.2 / +14.3
+     - +36.2 / +23.3 / +14.4
+   * - Setup, shift, SS / TT / FF
+     - +5,846.9 / +6,114.2 / +6,257.9
+     - +5,846.9 / +6,114.2 / +6,257.9
+   * - Hold, shift, SS / TT / FF
+     - +31.6 / +23.2 / +14.3
+     - +32.5 / +23.3 / +14.4
+   * - ``dma_n_data`` output setup, func, SS
+     - +63.7
+     - +68.2
+   * - Setup into the third DMA station, func, SS
+     - +241.5 (from the second station's data)
+     - +139.9 (from the second station's valid, through the clear)
+   * - Static drop, VDD / VSS / PLL rail
+     - 1.7896% / 1.6824% / 0.0129%
+     - 1.7896% / 1.6824% / 0.0129%
+   * - Power at TT, workload
+     - 1,342.6 mW
+     - 1,343.8 mW
+   * - Cell area
+     - 3,739.6 um2
+     - 3,800.4 um2
+   * - Wire length
+     - 581,594 um
+     - 586,100 um
+   * - LVS
+     - pass
+     - pass
+
+The worst setup path of e3 (+14.8 ps) runs from
+``u_link1.u_desc_edge.g_register.data_q[126]`` to ``data_q[18]`` of the
+same register, through the decoder's register select that the ID's new
+gates load; on t19 the worst ran from ``desc0_data[0]`` (+20.1 ps). Hold is
+unchanged within 1 ps. The drop reads the same to the fourth digit, and the
+power rises by 1.2 mW. The placed cells rise from 28,620 to 29,335.

@@ -40,3 +40,6 @@ r16,acl_port,final,,,5.4,0.0,13.2,,0,5296,35293,release_1.0.rst
 t18,groningen_acl,final,,,26.2,0.0,11.9,,0,3593,27131,release_1.0.rst
 r17,acl_port,final,,,7.1,0.0,12.1,,0,5301,35488,groningen_acl_signoff.rst
 t19,groningen_acl,final,,,20.1,0.0,14.3,,0,3740,28620,release_1.1.rst
+e1,groningen_acl,ECO route,,,-14.6,-70.9,14.6,,0,,,groningen_acl_eco.rst
+e2,groningen_acl,ECO final,,,16.5,0.0,14.4,,0,,,groningen_acl_eco.rst
+e3,groningen_acl,ECO final,,,14.8,0.0,14.4,,0,3800,29335,groningen_acl_eco.rst

@@ -1,7 +1,7 @@
 # Partition budget constraints from the top's context
 
 # Name the runs whose layouts the flat sessions read
-BUDGET_TOP_RUN ?= t19
+BUDGET_TOP_RUN ?= e3
 BUDGET_PARTITION_RUN ?= r16
 BUDGET_SDC := constraints/budgets/acl_port.sdc
 
