@@ -785,11 +785,11 @@ Flat timing
 
 ``make check-flat`` times the whole macro flat, with the top's netlist and
 parasitics and the four partitions' netlists and parasitics, in both modes.
-On t19 with r16, in ``make signoff`` on the fresh clone of release 1.1,
-it passes with setup slack of at least 10.0 ps (func, SS) and hold slack of
-at least 13.2 ps. The worst paths across the partition edge on t18 with r16
-are given in the run record Flat timing of t18 with r16 (not redone on t19),
-and the full report is written to ``build/checks/flat/flat_timing.rpt``.
+On the shipped top e3 with r16 it passes with setup slack of at least
+8.8 ps (func, SS) and hold slack of at least 13.2 ps (10.0 ps and 13.2 ps
+on t19). The worst paths across the partition edge are given in the run
+record Flat timing of e3 with r16, and the full report is written to
+``build/checks/flat/flat_timing.rpt``.
 
 Known weaknesses and open items
 -------------------------------

@@ -52,35 +52,35 @@ after freeze, in the top's link pacer, found by the bench run
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per port | at least 700 Mpps | 700 Mpps | sign-off bench, run `workload`, t19 |
-| Each update beyond two in one bank | adds one cycle | 1.000 cycles per update (0.999 over the whole run, stations' lag included) | sign-off bench, run `excess_hold`, t19 |
-| Descriptor to result, no bank conflict | at most 20 cycles | 18 cycles (20 under forced scrubs, 18 behind excess packets) | sign-off bench, runs `workload`, `scrub_latency`, `excess_hold`, t19 |
+| Throughput per port | at least 700 Mpps | 700 Mpps | sign-off bench, run `workload`, e3 |
+| Each update beyond two in one bank | adds one cycle | 1.000 cycles per update (0.999 over the whole run, stations' lag included) | sign-off bench, run `excess_hold`, e3 |
+| Descriptor to result, no bank conflict | at most 20 cycles | 18 cycles (20 under forced scrubs, 18 behind excess packets) | sign-off bench, runs `workload`, `scrub_latency`, `excess_hold`, e3 |
 | Setup at SS, partition | no negative slack | +5.4 ps | partition sign-off, r16 |
 | Hold at SS and FF, partition | no negative slack | +13.2 ps | partition sign-off, r16 |
-| Setup at SS, top, both modes | no negative slack | +20.1 ps | top sign-off, t19 |
-| Hold at SS and FF, top, both modes | no negative slack | +14.3 ps | top sign-off, t19 |
-| SLVT share | at most 32% | 8.9% of all cells | `make check-slvt`, t19 and r16 |
-| Core insertion delay from the PLL pin | at most 650 ps | 470.9 ps at SS, 310.8 ps at FF | `make check-clocks`, flat on t19 and r16 |
-| Skew across partitions | at most 120 ps | 56.6 ps between registers of different partitions at SS (SRAM clock pins, early on purpose, reported apart) | `make check-clocks`, flat on t19 and r16 |
+| Setup at SS, top, both modes | no negative slack | +14.8 ps (+20.1 ps before the ECO, t19) | top sign-off, e3 |
+| Hold at SS and FF, top, both modes | no negative slack | +14.4 ps | top sign-off, e3 |
+| SLVT share | at most 32% | 8.9% of all cells | `make check-slvt`, e3 and r16 |
+| Core insertion delay from the PLL pin | at most 650 ps | 470.9 ps at SS, 310.8 ps at FF | `make check-clocks`, flat on e3 and r16 |
+| Skew across partitions | at most 120 ps | 56.6 ps between registers of different partitions at SS (SRAM clock pins, early on purpose, reported apart) | `make check-clocks`, flat on e3 and r16 |
 | Static IR drop, partition share | at most 1.0% | 0.65% VDD, 0.62% VSS | partition sign-off, r16 |
-| Static IR drop, top share | at most 2.0% | 1.79% VDD, 1.68% VSS (own check: 0.898%, 0.917%) | top sign-off, t19; `make check-top-ir`, t19 |
-| Static IR drop, both levels | at most 3% | 2.439% VDD, 2.299% VSS on sign-off's figures (own check: 1.548%, 1.534%); the drop along a partition pin between two crossings, which neither counts, is at most 0.083% more | `make check-ir`, `make check-top-ir`, t19 and r16; `scripts/analysis/pin_drop.py` |
-| Static IR drop, PLL rail | at most 2.0% | 0.013% | top sign-off, t19 |
+| Static IR drop, top share | at most 2.0% | 1.79% VDD, 1.68% VSS (own check: 0.898%, 0.917%) | top sign-off, e3; `make check-top-ir`, e3 |
+| Static IR drop, both levels | at most 3% | 2.439% VDD, 2.299% VSS on sign-off's figures (own check: 1.548%, 1.534%); the drop along a partition pin between two crossings, which neither counts, is at most 0.083% more | `make check-ir`, `make check-top-ir`, e3 and r16; `scripts/analysis/pin_drop.py` on t19, whose grid e3 keeps |
+| Static IR drop, PLL rail | at most 2.0% | 0.013% | top sign-off, e3 |
 | DRC and LVS, top | no class of error beyond a stock block's | both pass (DRC on two draws of 442 of 2,209 windows, 0 violations) | top sign-off and release run, t19 (fresh clone of f9525d7) |
 | DRC and LVS, partition | no class of error beyond a stock block's | both pass (DRC on two draws of 83 of 414 windows) | partition sign-off and release run, r16 |
-| Flat timing across both levels | no negative slack | setup +10.0 ps (SS), hold +13.2 ps, both modes | `make check-flat`, t19 and r16 |
-| Partition budgets at the partition pins | within 428 ps (357 ps for `res_ready`) | every group within, least margin 4.9 ps (`u_port2/res_data[30]`, func, SS) | `make check-budgets`, t19 and r16 |
-| Outline | partition at most 39,650 um2, top at most 216,800 um2 | 177.984 x 222.75 um (39,646 um2), 466.56 x 464.67 um (216,796 um2) | sign-off goals, r16 and t19 |
+| Flat timing across both levels | no negative slack | setup +8.8 ps (SS), hold +13.2 ps, both modes | `make check-flat`, e3 and r16 |
+| Partition budgets at the partition pins | within 428 ps (357 ps for `res_ready`) | every group within, least margin 5.2 ps (`u_port2/res_data[30]`, func, SS) | `make check-budgets`, e3 and r16 |
+| Outline | partition at most 39,650 um2, top at most 216,800 um2 | 177.984 x 222.75 um (39,646 um2), 466.56 x 464.67 um (216,796 um2) | sign-off goals, r16 and e3 |
 
-Size, from the sign-off runs of r16 and t19 (release 1.1), against the
+Size, from the sign-off runs of r16 and e3 (release 1.2), against the
 requirements' estimates. `NUM_BANKS` is 16, the top of its accepted range
 of 8 to 16.
 
 | Size | Estimate | Placed | Synthesized |
 |---|---|---|---|
 | Cells per partition | 65,000 | 35,293 | 27,419 |
-| Cells at the top | 20,000 | 28,620 | 13,156 |
-| Cells in all (four partitions and the top) | about 280,000 | 169,792 | 122,832 |
+| Cells at the top | 20,000 | 29,335 | 13,167 |
+| Cells in all (four partitions and the top) | about 280,000 | 170,507 | 122,843 |
 | Macros | 177 | 177: 44 SRAMs in each partition and the PLL | |
 
 The RTL gives fewer cells than the estimate, so the outline is smaller
@@ -136,7 +136,7 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, bench, coverage and mutants at both levels, the NUM_BANKS = 8 simulation, the four-state check, both levels to GDS, the early and layout sign-off checks, the floorplan check, the scan shift through every chain and the equivalence of each level's final netlist, the mutant cases, in three lanes side by side (60 minutes, 20 of 20 steps, on a clean clone of commit f9525d7 beside `make signoff` and both release runs; 35 minutes on a clean clone of commit 01a7737 with only the top's release run beside it) |
+| `make ci` | The test command: lock, bench, coverage and mutants at both levels, the NUM_BANKS = 8 simulation, the four-state check, both levels to GDS, the early and layout sign-off checks, the floorplan check, the scan shift through every chain and the equivalence of each level's final netlist, the mutant cases, and the ECO of release 1.2 (its bench and four-state runs on the patched design, the stage on the routed top, its layout checks with the frozen comparison, and the proofs of its netlist against the patched RTL and of release 1.1's against it, which must fail), in three lanes side by side (24 minutes, 25 of 25 steps, on a clean clone of commit 337b1be beside the shipped top's sign-off) |
 | `make port-layout`, `make top-layout` | The partition to GDS and views, then the top to GDS |
 | `make signoff` | Both levels from the sources to GDS, release 1.1's top and then the ECO on it, the whole sign-off of the partition (beside the top's layout) and then of the shipped top with the ECO, the scan shift through every chain and the four-state run on the shipped design, and the own checks below on the signed-off layouts; one line a level and a check, and a failure unless every level says SIGNOFF PASS and every check passes (results in `build/signoff_run/`) |
 | `make signoff-acl_port`, `make signoff-groningen_acl_eco` | The whole sign-off of the partition or of the shipped top as it stands under `build/` |
@@ -171,5 +171,5 @@ and t18; 14 minutes for t19 on the loaded machine of release 1.1).
 | `tools/` | Everything that names the four tools, with their versions |
 | `signoff/` | Sign-off configurations and the locked limits (the pending list was removed in release 1.1, with nothing open) |
 | `doc/` | Plan, interface specification, design review, verification, PLL views, scan, integration notes |
-| `runs/` | The table of runs (`runs.csv`) and a record of each run that decided something; `signoff.csv` is written by `signoff run ... --record` (last: partition r16, top t19), and sign-off's `record` check compares later runs with it |
+| `runs/` | The table of runs (`runs.csv`) and a record of each run that decided something; `signoff.csv` is written by `signoff run ... --record` (last: partition r16, release 1.1's top t19, the shipped top e3), and sign-off's `record` check compares later runs with it |
 | `tests/` | Own test cases and check harnesses |
