@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Functional patch between two flat netlists of one design
-
-Compares the synthesized netlist of the frozen RTL with that of the patched
-RTL, endpoint by endpoint, and writes the edits that turn the first into the
-second: the new gates, the endpoints to reconnect, and where each new input
-comes from. Registers, clock gates and macros are matched by name, which
-synthesis keeps; combinational gates are matched by the logic they compute.
+"""Functional patch between two netlists
 
 usage: netlist_patch.py OLD.v NEW.v LAYOUT.v PATCH.tcl REPORT.txt LIBERTY...
 """
@@ -174,7 +168,7 @@ def constant(net):
     return match.group(1) if match else None
 
 
-# Netlist with drivers, loads and endpoint signatures
+# Netlist with drivers, loads and endpoint values
 class Design:
     def __init__(self, path, cells):
         self.ports, self.instances, aliases = read_netlist(path)
@@ -197,10 +191,6 @@ class Design:
                 else:
                     raise SystemExit("netlist_patch: pin %s of %s (%s) has no direction" % (pin, name, cell))
         self.memo = {}
-        self.inverse = {}
-
-    def signature(self, net):
-        return self.value(net)
 
     def rename(self, names):
         for new_name, old_name in names.items():
@@ -211,7 +201,6 @@ class Design:
         for net, loads in self.loads.items():
             self.loads[net] = [(names.get(name, name), pin) for name, pin in loads]
         self.memo = {}
-        self.inverse = {}
 
     def resolve(self, net):
         seen = 0
