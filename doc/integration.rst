@@ -17,9 +17,11 @@ of release 1.0, only in its power grid over the partitions (M6 straps of
 shift-mode repair round; its outline, pins, bumps, macro places and clock
 tree construction are those of t18, so a figure of those that names t18
 holds for t19. Where neither gives a figure, the figure of the earlier runs
-t17 or r15 is kept under its own run name, and the text says so. Both levels are signed off: the partition (r16) and the
-top (t19) ended their whole sign-off in SIGNOFF PASS, in ``make signoff`` on a
-fresh clone of the release commit.
+t17 or r15 is kept under its own run name, and the text says so. Release
+1.2 ships t19 with an ECO, the top e3 (see Changes in release 1.2). Both
+levels of the shipped design are signed off: the partition (r16) and the
+shipped top (e3) ended their whole sign-off in SIGNOFF PASS, in ``make
+signoff`` on a fresh clone of the release commit (run record Release 1.2).
 Timing, power and drop figures that pass through an SRAM or
 the PLL rest on typical-only or estimated views and are estimates.
 

@@ -20,18 +20,26 @@ and attribute tables (green). The PLL (red) stands in its hatched ring in
 the spine, the link stations and configuration decoders are purple, and the
 three DMA stations teal, with their fences outlined.
 
-Release 1.2 ships release 1.1's top with one functional ECO: the idle DMA
-bus at the north edge reads zero, and the `ID` register reads `0x0ac10002`
-(`doc/eco.rst`, `runs/groningen_acl_eco.rst`). The partition is r16 of
-release 1.1. `make signoff` builds release 1.1's top, applies the ECO to its
-routed database and signs off the shipped top; release 1.1's top itself can
-still be signed off by `make signoff-groningen_acl`.
+Release 1.2 is commit 3823b8427865931e7d15c57735cfeb78d64f7908 of main
+(`runs/release_1.2.rst`). It ships release 1.1's top with one functional
+ECO, made on release 1.1's routed database: the idle DMA bus at the north
+edge reads zero, and the `ID` register reads `0x0ac10002` (`doc/eco.rst`,
+`runs/groningen_acl_eco.rst`). The partition is r16 of release 1.1, and the
+shipped top is e3: t19 with 776 cells added, 61 swept and 1,749 nets routed
+again, no start cell moved. On a fresh clone of the release commit, with
+`build/` empty, `make signoff` built both levels, release 1.1's top and
+the ECO on it, and ended "every level passed sign-off and every check
+passed" (89 minutes). **Both levels of the shipped design are signed off**:
+the partition's and the shipped top's whole `signoff` runs ended in SIGNOFF
+PASS, the shipped top's with its frozen comparison against t19, and the scan
+shift, the four-state run and every own check passed on the shipped
+design. `make handoff handoff-check` wrote and read back the shipped top's
+views. The shipped top's release run (`--release --seed 2`) ended in SIGNOFF
+PASS. Release 1.1's top (t19) is still built by
+`make` and can be signed off by `make signoff-groningen_acl`.
 
 Release 1.1 is commit f9525d7b06876500a3cc07870cd10aba3f8cafa6 of main
-(`runs/release_1.1.rst`). On a fresh clone of it, with `build/` empty,
-`make signoff`, `make handoff handoff-check` and a release run at each
-level with a second draw of DRC windows and mutants (`--seed 2`) were made
-(runs r16 and t19). **Both levels are signed off**: the partition's and the top's whole `signoff` runs ended in SIGNOFF PASS, every own check and the scan shift passed, and `make signoff` ended "every level passed sign-off and every check passed" (170 minutes on a loaded machine). The release runs (`--release --seed 2`) of both levels ended in SIGNOFF PASS.
+(`runs/release_1.1.rst`); both its levels were signed off on a fresh clone.
 
 The fourth attempt at the top's static drop, which release 1.0 left open at
 3.63% on VDD and 3.65% on VSS against the top's 2% share, changed the top
@@ -44,7 +52,7 @@ from release 1.0 (r16): wider partition pins were tried as well and routed
 at 0.312 um, at a cost in the partition's routing, for a smaller gain
 (`runs/groningen_acl_signoff.rst`, section t19). Release 1.0 is commit
 1f250fb569dd0bca63eb50d12eac19db31bbee9f (`runs/release_1.0.rst`); no tag
-marks either release.
+marks any release.
 
 The RTL was frozen with `runs/rtl_freeze.rst`; one bug fix entered it
 after freeze, in the top's link pacer, found by the bench run
@@ -66,7 +74,7 @@ after freeze, in the top's link pacer, found by the bench run
 | Static IR drop, top share | at most 2.0% | 1.79% VDD, 1.68% VSS (own check: 0.898%, 0.917%) | top sign-off, e3; `make check-top-ir`, e3 |
 | Static IR drop, both levels | at most 3% | 2.439% VDD, 2.299% VSS on sign-off's figures (own check: 1.548%, 1.534%); the drop along a partition pin between two crossings, which neither counts, is at most 0.083% more | `make check-ir`, `make check-top-ir`, e3 and r16; `scripts/analysis/pin_drop.py` on t19, whose grid e3 keeps |
 | Static IR drop, PLL rail | at most 2.0% | 0.013% | top sign-off, e3 |
-| DRC and LVS, top | no class of error beyond a stock block's | both pass (DRC on two draws of 442 of 2,209 windows, 0 violations) | top sign-off and release run, t19 (fresh clone of f9525d7) |
+| DRC and LVS, top | no class of error beyond a stock block's | both pass (DRC on two draws of 442 of 2,209 windows, nothing beyond a stock block's rules) | top sign-off and release run, e3 (fresh clone of 3823b84) |
 | DRC and LVS, partition | no class of error beyond a stock block's | both pass (DRC on two draws of 83 of 414 windows) | partition sign-off and release run, r16 |
 | Flat timing across both levels | no negative slack | setup +8.8 ps (SS), hold +13.2 ps, both modes | `make check-flat`, e3 and r16 |
 | Partition budgets at the partition pins | within 428 ps (357 ps for `res_ready`) | every group within, least margin 5.2 ps (`u_port2/res_data[30]`, func, SS) | `make check-budgets`, e3 and r16 |
@@ -118,13 +126,28 @@ Known weaknesses:
   `core_clk` starts inside the PLL: time the links with the netlist, the
   parasitics and the func SDC (`doc/integration.rst`).
 - DRC ran on samples of windows at each level, two draws each: 83 of 414
-  at the partition (r16) and 442 of 2,209 at the top (t19), the default
-  draw in the whole run and a second in the release run
-  (`runs/release_1.1.rst`); the overlap of the draws was not compared.
+  at the partition (r16, release 1.1) and 442 of 2,209 at the shipped
+  top (e3), the default draw in the whole run and a second in the release
+  run (`runs/release_1.2.rst`); the overlap of the draws was not compared.
 - A whole sign-off of the top needs about 12 GB. `make signoff` runs one at
   a time; with two top runs, two partition runs and the scan shift side by
   side the kernel stopped one.
-- Margins are thin: partition setup +5.4 ps, flat setup +10.0 ps, least budget margin 4.9 ps (t19 and r16). At the top the window between functional setup and shift-mode hold at the link inputs is narrow, and moved by 15 ps or more between layouts (`runs/groningen_acl_signoff.rst`, section t19).
+- Margins are thin: partition setup +5.4 ps (r16), top setup +14.8 ps
+  (e3; +20.1 ps on t19), flat setup +8.8 ps, least budget margin 5.2 ps (e3
+  and r16). At the top the window between functional setup and shift-mode
+  hold at the link inputs is narrow, and moved by 15 ps or more between
+  layouts (`runs/groningen_acl_signoff.rst`, section t19).
+- The ECO's clear: no test catches with certainty a clock-gate enable of the
+  third DMA station without its reset term, which would leave the data
+  unknown after power-up until the first word. The four-state run passes on
+  it, because the simulator's clock gate pulses on an unknown enable, and the
+  bench caught it from 3 of 15 random start states (`doc/verification.rst`,
+  section "Release 1.2 bench").
+- The ECO's netlist patch compares endpoints by their values under random
+  patterns and proves only those whose cones hold a net that the other
+  netlist lacks; an endpoint that differs on patterns no net reveals would
+  be missed by the patch. The equivalence of the shipped netlist with the
+  patched RTL, proved in CI and at sign-off, would then fail.
 
 ## Building
 
