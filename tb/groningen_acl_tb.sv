@@ -1892,6 +1892,24 @@ module groningen_acl_tb;
 
   // scrub_latency: two updates in one bank from every packet, with forced scrubs
 
+  // Bound each port's window by its packet slots and one held cycle for each scrub interval
+  function void check_scrub_window(int slot_cycles, int intervals [4], string packet_kind);
+    for (int p = 0; p < 4; p++) begin
+      longint span;
+      longint bound;
+      int count;
+      count = window_accepts[p].size();
+      if (count < 2) begin
+        fail($sformatf("port %0d: only %0d packets accepted", p, count));
+        continue;
+      end
+      span = window_accepts[p][count - 1] - window_accepts[p][0];
+      bound = slot_cycles * (count - 1) + (count + intervals[p] - 1) / intervals[p] + 8;
+      $display("port %0d: %0d packets%s in %0d cycles with scrub interval %0d, at most %0d allowed", p, count, packet_kind, span, intervals[p], bound);
+      if (span > bound) fail($sformatf("port %0d: %0d packets%s took %0d cycles, over %0d for one forced scrub per %0d packets", p, count, packet_kind, span, bound, intervals[p]));
+    end
+  endfunction
+
   task automatic test_scrub_latency();
     acl_rule bank_rules [4];
     acl_conflict_set conflict_sets [4];
@@ -1939,20 +1957,7 @@ module groningen_acl_tb;
     gate_scrub_latency = 1'b0;
 
     // Allow one held cycle for each scrub interval in the busy bank
-    for (int p = 0; p < 4; p++) begin
-      longint span;
-      longint bound;
-      int count;
-      count = window_accepts[p].size();
-      if (count < 2) begin
-        fail($sformatf("port %0d: only %0d packets accepted", p, count));
-        continue;
-      end
-      span = window_accepts[p][count - 1] - window_accepts[p][0];
-      bound = 2 * (count - 1) + (count + intervals[p] - 1) / intervals[p] + 8;
-      $display("port %0d: %0d packets in %0d cycles with scrub interval %0d, at most %0d allowed", p, count, span, intervals[p], bound);
-      if (span > bound) fail($sformatf("port %0d: %0d packets took %0d cycles, over %0d for one forced scrub per %0d packets", p, count, span, bound, intervals[p]));
-    end
+    check_scrub_window(2, intervals, "");
     $display("latency with forced scrubs: %0d packets, at most %0d cycles", scrub_latency_count, scrub_latency_max);
     if (scrub_latency_count < 4 * packets) fail($sformatf("only %0d of %0d packets had their latency gated", scrub_latency_count, 4 * packets));
 
@@ -1974,20 +1979,7 @@ module groningen_acl_tb;
     window_open = 1'b0;
 
     // Allow two held cycles a packet for its excess and one for each scrub interval
-    for (int p = 0; p < 4; p++) begin
-      longint span;
-      longint bound;
-      int count;
-      count = window_accepts[p].size();
-      if (count < 2) begin
-        fail($sformatf("port %0d: only %0d packets accepted", p, count));
-        continue;
-      end
-      span = window_accepts[p][count - 1] - window_accepts[p][0];
-      bound = 4 * (count - 1) + (count + intervals[p] - 1) / intervals[p] + 8;
-      $display("port %0d: %0d packets of four updates in %0d cycles with scrub interval %0d, at most %0d allowed", p, count, span, intervals[p], bound);
-      if (span > bound) fail($sformatf("port %0d: %0d packets of four updates took %0d cycles, over %0d for one forced scrub per %0d packets", p, count, span, bound, intervals[p]));
-    end
+    check_scrub_window(4, intervals, " of four updates");
     for (int p = 0; p < 4; p++) planner[p].add(reg_write(REG_SCRUB_INTERVAL, SCRUB_INTERVAL_RESET));
     send_all_planned();
     drain();
