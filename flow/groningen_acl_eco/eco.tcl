@@ -309,9 +309,7 @@ foreach name [lsort $swept] {
 puts $report "\]"
 close $report
 
-# Legalize the new cells alone
-# Every start cell is locked, so only the new cells move, into free sites
-# next to where they were put.
+# List and log the start cells that a step moved
 proc moved_start_cells {cells_before step} {
   set moved {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -335,6 +333,9 @@ proc restore_start_cells {cells_before moved} {
   }
 }
 
+# Legalize the new cells alone
+# Every start cell is locked, so only the new cells move, into free sites
+# next to where they were put.
 proc place_new {cells_before} {
   set statuses [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
