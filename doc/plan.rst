@@ -220,7 +220,55 @@ The core clock tree starts at ``u_pll/clk_out``, passes the root clock mux
 just outside the PLL's ring and runs as a balanced tree to the four
 partitions' ``clk`` pins and to the top's stations. ``core_clk_out`` is
 tapped where the link registers are clocked, so that the NIC times the links
-against it. SRAM clock pins are hung on the register tree.
+against it.
+
+SRAM clocks (from release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM views charge their clock-pin energy on every edge, enabled or not,
+so each of a partition's 60 SRAM clock pins has a clock gate of its own
+(``clock_gate``, the kit's latch-based gate), which passes the clock only in
+the cycles in which that pin's port is accessed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Gate
+     - Enable
+     - Accesses it passes
+   * - field table way ``w``, ``clk``
+     - ``gen_way[w].u_table_gate``
+     - ``way_enable[w]``, the way's request register
+     - lookups, configuration writes and reads of that way, initialization
+   * - attribute table, ``clk``
+     - ``u_attribute_gate``
+     - ``attr_enable``, decoded from the issue register
+     - updates, attribute writes and reads, initialization
+   * - accumulator, ``rclk``
+     - ``u_read_gate``
+     - ``acc_read_enable``, decoded from the issue register
+     - updates, accumulator reads, scrub visits
+   * - accumulator, ``wclk``
+     - ``u_write_gate``
+     - update, scrub or initialization in the merge register
+     - write-backs of updates, scrub visits (stale or not), initialization
+
+Each enable is the same register, or decode of one, that drives the macro's
+own enable for that edge: the pipeline knows the access a cycle ahead, so the
+gate's enable path starts at a flop and the update crossbar's grant path,
+the partition's critical path, carries no gate setup. A scrub visit clocks
+the write port whether or not its word is stale, because staleness comes
+from the read data. The macro's own enables still decide each access, so a
+gated edge only drops an edge in which the macro would have done nothing.
+In ``shift`` mode ``scan_en`` holds every gate open, as for the partition's
+other gates; in capture the gates work as in ``func``.
+
+In layout each gate stands beside its SRAM clock pin, the only load of its
+output, as ``ICGx5_ASAP7_75t_SL`` (the drive of the buffer that stood there
+before), and is hung on the register tree after the tree is built, fed from
+as high up the tree as makes the SRAM clock pin lead its registers by about
+80 ps at the slow corner, as the SRAM buffers did through release 1.2.
 
 Resets and modes
 ----------------

@@ -1,10 +1,11 @@
-// Register file, 64 x 64, one read and one write port
+// Register file, 64 x 64, one read and one write port, each with its own clock
 
 module regfile_64x64 (
-  input  logic        clk,
+  input  logic        read_clk,
   input  logic        read_enable,
   input  logic [5:0]  read_address,
   output logic [63:0] read_data,
+  input  logic        write_clk,
   input  logic        write_enable,
   input  logic [5:0]  write_address,
   input  logic [63:0] write_data
@@ -13,11 +14,11 @@ module regfile_64x64 (
   // Write whole words
   // The bank always writes a full word back, so every mask bit is set.
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),

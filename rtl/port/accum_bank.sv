@@ -5,6 +5,7 @@ module accum_bank
 (
   input  logic        clk,
   input  logic        core_reset,
+  input  logic        scan_en,
   input  logic        init_active,
   input  logic [7:0]  init_index,
   // crossbar request
@@ -46,6 +47,10 @@ module accum_bank
   logic        attr_write;
   logic [63:0] attr_read_data;
   logic        acc_read_enable;
+  logic        acc_write_clock_enable;
+  logic        attr_clk;
+  logic        acc_read_clk;
+  logic        acc_write_clk;
   logic [63:0] acc_read_data;
   logic [2:0]  merge_kind;
   logic [7:0]  merge_conjunction;
@@ -138,8 +143,19 @@ module accum_bank
   assign attr_enable = issue_kind == ISSUE_UPDATE || issue_kind == ISSUE_ATTR_WRITE || issue_kind == ISSUE_ATTR_READ || issue_kind == ISSUE_INIT;
   assign attr_write = issue_kind == ISSUE_ATTR_WRITE || issue_kind == ISSUE_INIT;
 
+  // Clock the attribute table only in the cycles it is accessed
+  // The enable decodes the issue register, which holds the operation of
+  // the edge that ends this cycle; the crossbar's grant reaches only that
+  // register, never the gate. In shift the gate passes the clock.
+  clock_gate u_attribute_gate (
+    .clk         (clk),
+    .enable      (attr_enable),
+    .test_enable (scan_en),
+    .gated_clk   (attr_clk)
+  );
+
   sram_128x64 u_attribute (
-    .clk        (clk),
+    .clk        (attr_clk),
     .enable     (attr_enable),
     .write      (attr_write),
     .address    (issue_conjunction[7:1]),
@@ -150,8 +166,33 @@ module accum_bank
   // Accumulator
   assign acc_read_enable = issue_kind == ISSUE_UPDATE || issue_kind == ISSUE_ACC_READ || issue_kind == ISSUE_SCRUB;
 
+  // Clock the accumulator's read and write ports apart
+  // The read clock runs in the issue cycles of updates, accumulator reads
+  // and scrub visits, from the issue register. The write clock runs in the
+  // merge cycles of updates, scrub visits and the initialization sweep,
+  // from the merge register: a scrub visit clocks the write port whether
+  // or not its word is stale, since staleness comes from the read data, a
+  // path that the gate must not lengthen. The write enable still decides
+  // the write, so the forwarding of the previous write is unchanged.
+  assign acc_write_clock_enable = merge_kind == ISSUE_UPDATE || merge_kind == ISSUE_SCRUB || merge_kind == ISSUE_INIT;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (acc_read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (acc_read_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (acc_write_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (acc_write_clk)
+  );
+
   regfile_64x64 u_accumulator (
-    .clk           (clk),
+    .read_clk      (acc_read_clk),
+    .write_clk     (acc_write_clk),
     .read_enable   (acc_read_enable),
     .read_address  (issue_conjunction[7:2]),
     .read_data     (acc_read_data),

@@ -190,6 +190,7 @@ module acl_port
     accum_bank u_bank (
       .clk                   (clk),
       .core_reset            (core_reset),
+      .scan_en               (scan_en),
       .init_active           (init_active),
       .init_index            (init_index),
       .request               (bank_request[b]),

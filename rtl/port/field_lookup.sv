@@ -43,6 +43,7 @@ module field_lookup
   logic             match_valid;
   logic             key_clk;
   logic             result_clk;
+  logic [1:0]       table_clk;
   logic [1:0][63:0] entry;
   logic [1:0]       way_hit;
   logic [31:0]      chosen;
@@ -120,9 +121,22 @@ module field_lookup
   end
 
   // Stage 2: table read
+  // Each way's clock runs only in the cycles it is accessed: lookups,
+  // configuration writes and reads of that way, and the initialization
+  // sweep. The gate's enable is the way's request register, which holds
+  // the access of the edge that ends this cycle, so the gate sees a flop
+  // and nothing of the request logic. In shift the gate passes the clock,
+  // as the unit's other gates do.
   for (genvar w = 0; w < 2; w++) begin : gen_way
+    clock_gate u_table_gate (
+      .clk         (clk),
+      .enable      (way_enable[w]),
+      .test_enable (scan_en),
+      .gated_clk   (table_clk[w])
+    );
+
     sram_256x64 u_table (
-      .clk        (clk),
+      .clk        (table_clk[w]),
       .enable     (way_enable[w]),
       .write      (way_write[w]),
       .address    (way_address[w]),
