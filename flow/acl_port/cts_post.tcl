@@ -26,30 +26,23 @@ foreach inst [$block getInsts] {
   dict lappend leaves_of [$net getName] $inst
 }
 
-# Hang each SRAM on the register tree
-# An SRAM gets a buffer of its own at its clock pin, fed first from the
-# input net of the nearest leaf buffer of its own tree. Its 25 fF pin makes
-# that buffer slower than a leaf, and the registers that drive it often
-# hang on another branch.
-set pins_of [dict create]
-set root_of [dict create]
+# Hang each SRAM clock gate on the register tree
+# A gate is fed first from the input net of the nearest leaf buffer of its
+# own tree: it stands beside its SRAM's clock pin, whose 25 fF would make
+# that leaf slower than the others, and the registers that drive the SRAM
+# often hang on another branch.
 set nearest_leaf [dict create]
-set buffer_of [dict create]
-foreach pin $::sram_clock_pins {
-  lassign $pin inst_name pin_name net_name
-  dict lappend pins_of $inst_name $pin_name
-  dict set root_of $inst_name $net_name
-}
-dict for {inst_name pin_names} $pins_of {
-  set inst [$block findInst $inst_name]
-  set box [[$inst findITerm [lindex $pin_names 0]] getBBox]
+set pin_of [dict create]
+foreach entry $::sram_gates {
+  lassign $entry gate_name root macro_name pin_name
+  set gate [$block findInst $gate_name]
+  set box [$gate getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-  # Find the nearest leaf buffer of the SRAM's own tree
-  set root [dict get $root_of $inst_name]
+  # Find the nearest leaf buffer of the gate's own tree
   if {![dict exists $leaves_of $root]} {
-    error "cts: no tree was built on $root, the clock net of $inst_name"
+    error "cts: no tree was built on $root, the clock net of $gate_name"
   }
   set nearest ""
   set best 1e18
@@ -61,23 +54,11 @@ dict for {inst_name pin_names} $pins_of {
       set nearest $leaf
     }
   }
-  dict set nearest_leaf $inst_name [$nearest getName]
-
-  # Connect the pins to the leaf's input and put a buffer at them
-  set branch [[$nearest findITerm A] getNet]
-  set pins {}
-  foreach pin_name $pin_names {
-    [$inst findITerm $pin_name] connect $branch
-    lappend pins [get_pins $inst_name/$pin_name]
-  }
-  set cell [expr {[llength $pins] > 1 ? "BUFx16f_ASAP7_75t_SL" : "BUFx12_ASAP7_75t_SL"}]
-  insert_buffer -buffer_cell $cell -load_pins $pins \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name sram_clock -net_name sram_clock
-  set buffer [[[$inst findITerm [lindex $pin_names 0]] getNet] getFirstOutput]
-  dict set buffer_of $inst_name [[$buffer getInst] getName]
+  dict set nearest_leaf $gate_name [$nearest getName]
+  dict set pin_of $gate_name $macro_name/$pin_name
+  [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
 }
-puts "cts: [dict size $pins_of] SRAMs hung on the register tree"
+puts "cts: [llength $::sram_gates] SRAM clock gates hung on the register tree"
 detailed_placement
 estimate_parasitics -placement
 
@@ -109,18 +90,17 @@ proc feed_from_above {inst pin_name offset target} {
   return $choice
 }
 
-# Move each SRAM's buffer up the tree until the SRAM leads its registers
+# Move each SRAM's gate up the tree until the SRAM leads its registers
 # The SRAM inputs need 50 ps of hold at every corner. Clocking an SRAM
 # ahead of the registers around it saves hold buffers at its inputs, for
 # setup time on the paths into it; SRAM_CLOCK_LEAD sets the lead, in ps at
-# the slow corner. Each step up the tree skips one buffer, so the lead is
-# met as nearly as the tree's levels allow.
+# the slow corner, measured at the SRAM's clock pin behind its gate. Each
+# step up the tree skips one buffer, so the lead is met as nearly as the
+# tree's levels allow.
 set lead $::env(SRAM_CLOCK_LEAD)
-dict for {inst_name leaf_name} $nearest_leaf {
-  set buffer [$block findInst [dict get $buffer_of $inst_name]]
-  set pin_name [lindex [dict get $pins_of $inst_name] 0]
-  set offset [expr {[late_arrival $inst_name/$pin_name] - [late_arrival $leaf_name/Y]}]
-  feed_from_above $buffer A $offset [expr {-$lead}]
+dict for {gate_name leaf_name} $nearest_leaf {
+  set offset [expr {[late_arrival [dict get $pin_of $gate_name]] - [late_arrival $leaf_name/Y]}]
+  feed_from_above [$block findInst $gate_name] CLK $offset [expr {-$lead}]
 }
 
 # Read the constraints again with the tree built
@@ -237,11 +217,10 @@ count_cells $reports/4_cells.txt "after the clock tree and its repair"
 # around it, which costs hold buffers at its inputs.
 set report [open $reports/4_sram_clocks.txt w]
 puts $report "SRAM clock pin, arrival at the slow corner, offset to the nearest leaf buffer's output (ps)"
-dict for {inst_name leaf_name} $nearest_leaf {
+dict for {gate_name leaf_name} $nearest_leaf {
   set leaf_arrival [late_arrival $leaf_name/Y]
-  foreach pin_name [dict get $pins_of $inst_name] {
-    set arrival [late_arrival $inst_name/$pin_name]
-    puts $report [format "%-60s %6.1f %6.1f" $inst_name/$pin_name $arrival [expr {$arrival - $leaf_arrival}]]
-  }
+  set pin [dict get $pin_of $gate_name]
+  set arrival [late_arrival $pin]
+  puts $report [format "%-60s %6.1f %6.1f" $pin $arrival [expr {$arrival - $leaf_arrival}]]
 }
 close $report
