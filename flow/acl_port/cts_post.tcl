@@ -111,12 +111,14 @@ source $::env(PROJECT_DIR)/constraints/acl_port.derate.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Find the registers on the link ports
+# Find the registers on the link ports and the scan inputs
 # Their clock arrivals must stay near the mean of all registers, since the
-# port delays count from that mean. Scan ports are timed in shift mode only.
+# port delays count from that mean. Sign-off holds each chain's first flop to
+# that skew in func mode too, as the register behind scan_in. Scan outputs
+# are timed in shift mode only, and scan_en reaches every flop.
 set link_ports {}
 foreach port [all_inputs -no_clocks] {
-  if {![string match scan_* [get_name $port]]} {
+  if {[get_name $port] ne "scan_en"} {
     lappend link_ports $port
   }
 }
