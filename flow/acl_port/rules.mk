@@ -127,3 +127,30 @@ $(PORT)/abstract/acl_port.lef: $(PORT_STAMPS)/abstract | $(PORT_FINAL)/acl_port.
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis 0 \[get_ports scan_en\]' constraints/acl_port.func.sdc > $(@D)/views.sdc
 	cp constraints/acl_port.derate.sdc $(@D)
 	$(foreach corner,slow typical fast,$(call layout_script,flow/acl_port/abstract.tcl,$(@D)/$(corner).log,DESIGN_DB=$(PORT_RESULTS)/6_final.odb SDC=$(@D)/views.sdc CORNER=$(corner) OUT_DIR=$(@D) $(PORT_LOAD) CLOCK_TREE_BUILT=1 SPEF=$(PORT_FINAL)/acl_port.spef);)
+
+# Abstract against release 1.2's
+# The top's floorplan, grid and budgets rest on the partition's outline and
+# pins, so the abstract must keep release 1.2's exactly. That abstract is
+# built afresh from the release commit, in a tree of its own.
+PORT_REFERENCE_COMMIT := 3823b8427865931e7d15c57735cfeb78d64f7908
+PORT_REFERENCE := $(BUILD)/release_1.2
+PORT_REFERENCE_LEF := $(PORT_REFERENCE)/build/acl_port/abstract/acl_port.lef
+
+.PHONY: abstract-compare abstract-compare-bad
+$(PORT_REFERENCE_LEF):
+	rm -rf $(PORT_REFERENCE)
+	mkdir -p $(PORT_REFERENCE)
+	git archive $(PORT_REFERENCE_COMMIT) | tar -x -C $(PORT_REFERENCE)
+	$(MAKE) --no-print-directory -C $(PORT_REFERENCE) port-abstract > $(PORT_REFERENCE).log 2>&1 \
+		|| { tail -30 $(PORT_REFERENCE).log; exit 1; }
+
+abstract-compare: $(PORT)/abstract/acl_port.lef $(PORT_REFERENCE_LEF)
+	python3 -B scripts/checks/compare_abstract.py $(PORT_REFERENCE_LEF) $(PORT)/abstract/acl_port.lef
+
+# Move one pin by one track in a copy, which must fail
+abstract-compare-bad: $(PORT)/abstract/acl_port.lef
+	awk '/^  PIN desc_valid/ { pin = 1 } pin && /RECT/ { $$3 += 0.096; $$5 += 0.096; pin = 0 } { print }' $< > $(PORT)/abstract/moved_pin.lef
+	@if python3 -B scripts/checks/compare_abstract.py $< $(PORT)/abstract/moved_pin.lef > $(PORT)/abstract/moved_pin.log; then \
+		echo "compare-abstract: the moved pin passed"; exit 1; fi
+	@grep -q "pin desc_valid" $(PORT)/abstract/moved_pin.log || { cat $(PORT)/abstract/moved_pin.log; exit 1; }
+	@echo "compare-abstract: the copy with a moved pin failed, as it must"
