@@ -74,3 +74,9 @@ input_ns = [0.0, 6.0]
 [[mutants.keep]]
 module = "clock_gate"
 reason = "a wrapper around the kit's latch-based clock gate cell, whose model is timed by its delays; read without them, the gate's latch and the flops it clocks race, and one port's result registers stopped loading with no mutant on"
+
+# power with the SRAM clocks gated, on the unchanged workload
+# 30% below run r16's 329.8 mW, in which every SRAM clock pin toggled every cycle.
+[[goal]]
+figure = "power_mw"
+max = 230

@@ -123,6 +123,13 @@ max = 809
 figure = "cells_moved"
 max = 0
 
+# power with the partitions' SRAM clocks gated, on the unchanged workload
+# Four partitions at their goal of 230 mW and the top's own 24.8 mW of run e3,
+# the PLL included.
+[[goal]]
+figure = "power_mw"
+max = 945
+
 # the cells that the ECO swept, written by the ECO stage
 [[rebuilt]]
 committed = "signoff/groningen_acl_eco.frozen.toml"
