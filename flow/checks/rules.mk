@@ -35,10 +35,11 @@ top-layout:
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory top-groute
 
-# The four-state check and its bad case share a folder
+# The four-state check and its bad cases run in turn
 four-state-both:
 	$(MAKE) --no-print-directory four-state
 	$(MAKE) --no-print-directory four-state-bad
+	$(MAKE) --no-print-directory four-state-gate-bad
 
 # The layout checks of sign-off on the routed design; items that signoff/pending lists leave the run open
 LAYOUT_CHECKS := placement,macros,grid,routing,slack,sdc,constrained,exceptions
