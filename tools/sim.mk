@@ -1,6 +1,6 @@
 # Simulation targets
 
-.PHONY: banks8 four-state four-state-bad four-state-eco four-state-eco-bad mutant-cases
+.PHONY: banks8 four-state four-state-bad four-state-gate-bad four-state-eco four-state-eco-bad mutant-cases power-counts
 
 # Bench tests at NUM_BANKS = 8, in the simulator
 banks8:
@@ -40,3 +40,16 @@ four-state-eco-bad:
 		echo "four state: the zero check passed on release 1.1's RTL"; exit 1; fi
 	@grep -q "dma_n_data not zero" $(BUILD)/four_state_eco_bad.log || { tail -5 $(BUILD)/four_state_eco_bad.log; echo "four state: release 1.1's RTL failed for another reason"; exit 1; }
 	@echo "four state: release 1.1's RTL failed the zero check, as it must"
+
+# SRAM accesses of port 0 in the workload run that gives sign-off's power
+POWER_COUNTS_REPORT ?= $(wildcard $(BUILD)/signoff/acl_port/report.json)
+
+power-counts:
+	tools/count_accesses.sh $(if $(POWER_COUNTS_REPORT),--report $(POWER_COUNTS_REPORT))
+
+# An SRAM clock gate whose enable is unknown when idle must fail the same check
+four-state-gate-bad:
+	@if FOUR_STATE_WORK=$(BUILD)/four_state_gate_bad tools/four_state.sh tests/cases/four_state/sram_gate_enable_unknown.patch > $(BUILD)/four_state_gate_bad.log 2>&1; then \
+		echo "four state: the check passed on an unknown SRAM clock gate enable"; exit 1; fi
+	@grep -q "SRAM clock gate unknown" $(BUILD)/four_state_gate_bad.log || { tail -5 $(BUILD)/four_state_gate_bad.log; echo "four state: the bad gate case failed for another reason"; exit 1; }
+	@echo "four state: the unknown SRAM clock gate enable failed the check, as it must"
