@@ -149,8 +149,9 @@ abstract-compare: $(PORT)/abstract/acl_port.lef $(PORT_REFERENCE_LEF)
 
 # Move one pin by one track in a copy, which must fail
 abstract-compare-bad: $(PORT)/abstract/acl_port.lef
-	awk '/^  PIN desc_valid/ { pin = 1 } pin && /RECT/ { $$3 += 0.096; $$5 += 0.096; pin = 0 } { print }' $< > $(PORT)/abstract/moved_pin.lef
-	@if python3 -B scripts/checks/compare_abstract.py $< $(PORT)/abstract/moved_pin.lef > $(PORT)/abstract/moved_pin.log; then \
+	@mkdir -p $(BUILD)/checks
+	awk '/^  PIN desc_valid/ { pin = 1 } pin && /RECT/ { $$3 += 0.096; $$5 += 0.096; pin = 0 } { print }' $< > $(BUILD)/checks/moved_pin.lef
+	@if python3 -B scripts/checks/compare_abstract.py $< $(BUILD)/checks/moved_pin.lef > $(BUILD)/checks/moved_pin.log; then \
 		echo "compare-abstract: the moved pin passed"; exit 1; fi
-	@grep -q "pin desc_valid" $(PORT)/abstract/moved_pin.log || { cat $(PORT)/abstract/moved_pin.log; exit 1; }
+	@grep -q "pin desc_valid" $(BUILD)/checks/moved_pin.log || { cat $(BUILD)/checks/moved_pin.log; exit 1; }
 	@echo "compare-abstract: the copy with a moved pin failed, as it must"

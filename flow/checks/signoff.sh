@@ -68,11 +68,16 @@ if grep -q '^signoff-groningen_acl_eco ' "$results" && grep -q '^signoff-acl_por
   done
 fi
 
+# Compare the partition's abstract with release 1.2's, built from its commit
+if grep -q '^layout-acl_port PASS' "$results"; then
+  run abstract-compare abstract-compare
+fi
+
 # Report one line a level and a script
 echo "signoff: results"
 expected="layout-acl_port signoff-acl_port layout-groningen_acl layout-groningen_acl_eco signoff-groningen_acl_eco \
   scan-shift-acl_port scan-shift-groningen_acl_eco four-state-eco check-flat check-clocks check-budgets check-slvt check-ir \
-  check-top-ir check-utilization"
+  check-top-ir check-utilization abstract-compare"
 status=0
 for name in $expected; do
   line=$(grep "^$name " "$results")
