@@ -265,10 +265,13 @@ In ``shift`` mode ``scan_en`` holds every gate open, as for the partition's
 other gates; in capture the gates work as in ``func``.
 
 In layout each gate stands beside its SRAM clock pin, the only load of its
-output, as ``ICGx5_ASAP7_75t_SL`` (the drive of the buffer that stood there
-before), and is hung on the register tree after the tree is built, fed from
-as high up the tree as makes the SRAM clock pin lead its registers by about
-80 ps at the slow corner, as the SRAM buffers did through release 1.2.
+output, as ``ICGx5_ASAP7_75t_SL``, the strongest of the kit's gates, in place
+of the ``BUFx12`` (``BUFx16f`` for both pins of a register file) that clocked
+the SRAM through release 1.2. It is hung on the register tree after the tree
+is built, fed from as high up the tree as makes the SRAM clock pin lead the
+nearest leaf buffer by about 80 ps at the slow corner. Measured against the
+registers that drive each SRAM instead, the lead is smaller and uneven, and
+the hold buffers at the SRAM inputs make up the rest.
 
 Resets and modes
 ----------------

@@ -1,8 +1,8 @@
 # acl_port clock tree settings
 
 # Tree cells
-# SLVT buffers keep the partition's insertion delay under 300 ps, well inside
-# its 400 ps budget, and the tree is a few hundred cells of the SLVT share.
+# SLVT buffers keep the partition's insertion delay inside its 400 ps budget,
+# and the tree is a few hundred cells of the SLVT share.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 
 # SRAM clocks and repair after the tree

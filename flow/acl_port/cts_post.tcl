@@ -176,7 +176,7 @@ set mean_arrival [expr {$total / $count}]
 # Move each gate up the tree until its port registers meet the mean
 set reports $::env(REPORTS_DIR)
 set report [open $reports/4_port_gates.txt w]
-puts $report "Clock gate, port registers, their mean offset from all registers before and after (ps), net feeding the gate"
+puts $report "Clock gate or late leaf buffer, port registers, their mean offset from all registers before and after (ps), net feeding it"
 dict for {gate_name pins} $gated_registers {
   set total 0.0
   foreach pin $pins {
@@ -191,6 +191,41 @@ dict for {gate_name pins} $gated_registers {
   }
   set moved [expr {$choice eq "" ? "unchanged" : [$choice getName]}]
   puts $report [format "%-40s %4d %6.1f %6.1f  %s" $gate_name [llength $pins] $offset [expr {$total / [llength $pins] - $mean_arrival}] $moved]
+}
+
+# Group the ungated port registers by their leaf buffer
+# The SRAM clock gates hang on the upper nets of the tree, and the leaves
+# below the loaded branches come late. A leaf that clocks port registers
+# well after the mean sets the port skew, so it is fed from higher up.
+set leaf_registers [dict create]
+foreach name [dict keys $port_registers] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set leaf [clock_buffer_driver [$clock_pin getNet]]
+  if {$leaf ne "" && [string match clkbuf_leaf* [$leaf getName]]} {
+    dict lappend leaf_registers [$leaf getName] $name/CLK
+  }
+}
+
+# Move each late leaf up the tree until its port registers meet the mean
+set late_limit 10.0
+dict for {leaf_name pins} $leaf_registers {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [late_arrival $pin]}]
+  }
+  set offset [expr {$total / [llength $pins] - $mean_arrival}]
+  if {$offset <= $late_limit} continue
+  set choice [feed_from_above [$block findInst $leaf_name] A $offset 0.0]
+  estimate_parasitics -placement
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [late_arrival $pin]}]
+  }
+  set moved [expr {$choice eq "" ? "unchanged" : [$choice getName]}]
+  puts $report [format "%-40s %4d %6.1f %6.1f  %s" $leaf_name [llength $pins] $offset [expr {$total / [llength $pins] - $mean_arrival}] $moved]
 }
 close $report
 
