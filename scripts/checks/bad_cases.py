@@ -62,6 +62,10 @@ cases = [
       "groningen_acl=tests/cases/ir_missing_net/groningen_acl"], "no item for VSS"),
     ("utilization_missing", [],
      ["python3", "-B", f"{scripts}/check_utilization.py", "tests/cases/utilization_missing/floorplan.log"], "gave no partition utilization"),
+    ("power_breakdown_missing", [],
+     ["python3", "-B", "scripts/power/breakdown.py", "tests/cases/power_breakdown_missing"], "missing file"),
+    ("access_counts_short", [],
+     ["python3", "-B", "scripts/power/access_table.py", "tests/cases/access_counts_short/access.log"], "the kinds sum to 4600"),
 ]
 
 # Run every case
