@@ -337,6 +337,107 @@ the ID, so they were mutated by hand and run in the simulator:
    * - ``!station_rst_n`` left out of the clock gate's enable
      - Reached only from a power-up state with data in the registers and every valid low. The bench caught it from 3 of 15 random start states (``--two-state=random:N``); sign-off's runs start from all ones or from zeros and miss it, and the four-state run passes on it, because the simulator's clock gate pulses on an unknown enable
 
+Release 1.3: SRAM clock gates
+-----------------------------
+
+In release 1.3 each of the partition's 60 SRAM clock pins has a clock gate
+of its own. The gate's enable is the register, or the decode of a register,
+that also gives the macro its enable for the same edge (section "SRAM clocks"
+of the Design plan). The bench and the model are unchanged. The coverage and
+mutant checks were run on the release 1.3 RTL at the partition, with the
+default draw and with the second draw (``--seed 2``), and in both the twelve
+runs passed on the RTL before any mutant was applied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Default draw
+     - Second draw
+   * - Line and branch coverage
+     - 605 of 605 lines and 175 of 175 branches, nothing uncovered
+     - not run
+   * - Mutants over all modules
+     - 29 of 30 caught, 1 more set aside as a change of RAM pins while idle
+     - 30 of 30 caught
+   * - Mutants in control logic
+     - 18 of 20 caught
+     - 18 of 20 caught
+
+Sign-off draws no mutant inside ``clock_gate``, which it simulates as
+written, but seven drawn mutants changed a gate's enable or clock, and a run
+failed on each: the write clock of bank 1 stuck at 0 (``dma``), a constant
+and a term of the write clock enable inverted in banks 3 and 10 (``config``,
+``epoch``), the read enable inverted or one of its terms inverted in bank 12
+(``scrub_latency``, ``dma``), and the attribute enable stuck at 0 in bank 10
+or three of its terms inverted in bank 15 (``scrub_latency``,
+``excess_hold``).
+
+A gate enable that is stuck at 1 brings back the clocking of release 1.2, in
+which every edge reached the macro. The macro's own enables then decide each
+access as before, so such a mutant saves no power and changes no pin. Only
+the write clock enable drives a gate alone. The other three enables also
+drive the macro's own enable, so a mutant of them adds accesses, and each
+survivor below is argued from what those accesses do. Every survivor was also
+applied as a patch to a copy of the RTL and run through all twelve runs in the
+simulator, from unknown macro contents and again with the macros started from
+zeros, and every run passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Draw
+     - What changes at the ports
+   * - ``field_lookup``: ``request_enable[1]`` stuck at 1 in ``|request_enable`` of field 0
+     - default
+     - None. This is the way register's enable of the earlier draws, argued in the section "Coverage and mutants". The extra loads of ``way_address`` now reach the table's address pins only in cycles whose edge the table's gate holds back, with the macro's enable low as well.
+   * - Control: ``accum_bank``: ``!init_active`` stuck at 1 in ``issue_scrub`` of bank 10
+     - default
+     - None, as for the same survivor of the earlier draws. ``issue_scrub`` drives no clock gate, and a visit is never pending during a sweep.
+   * - Control: ``accum_bank``: ``issue_kind == ISSUE_UPDATE`` stuck at 1 in ``acc_read_enable`` of bank 14
+     - both
+     - None. The read enable and ``u_read_gate`` are then high in every cycle, so the register file also reads in cycles that issue nothing, an attribute command or a sweep write. The merge of those cycles uses no read data, and each update, ``ACC_READ`` and scrub visit reads its word at its own issue edge, as before.
+   * - Control: ``accum_bank``: ``issue_kind == ISSUE_INIT`` stuck at 1 in ``attr_enable`` of bank 11
+     - second
+     - None. ``attr_enable`` and ``u_attribute_gate`` are then high in every cycle, and the attribute table also reads in the issue cycles of idle cycles, accumulator reads and scrub visits. ``attr_write`` has its own decode, so no write is added. Only the merge of an update or an ``ATTR_READ`` uses the read data, and each of them reads at its own issue edge, as before.
+
+None of the survivors changes the pins, so none is listed as open.
+
+Enables stuck at 0
+~~~~~~~~~~~~~~~~~~
+
+Neither draw fell on a table gate, a read gate or a write gate held off, so
+one of each kind, with the attribute gate too, was written by hand as a patch
+under ``tests/cases/mutants/``. Each holds one gate's enable at 0 in every
+partition and leaves the macro's own enable as it is. ``make mutant-cases``
+runs each with the run named below, and that run fails with wrong results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate held off
+     - Case
+     - Runs that fail
+   * - ``gen_way[1].u_table_gate`` of field 2
+     - ``field_lookup_table_gate_off`` (``config``)
+     - all twelve. From zeroed macros ``resets``, ``dma``, ``scrub_latency`` and ``excess_hold`` pass, because their packets never need a key stored in way 1 of field 2. Way 0 held off fails all twelve, and all but ``scrub_latency`` from zeroed macros
+   * - ``u_attribute_gate`` of bank 11
+     - ``accum_bank_attribute_gate_off`` (``workload``)
+     - all twelve. From zeroed macros ``epoch``, ``scrub`` and ``scrub_latency`` pass
+   * - ``u_read_gate`` of bank 11
+     - ``accum_bank_read_gate_off`` (``back_to_back``)
+     - all but ``dma`` and ``ties``. From zeroed macros only ``back_to_back``, ``config``, ``epoch``, ``resets``, ``back_pressure`` and ``scrub`` fail, and they return bitmaps of bank 11 as zero
+   * - ``u_write_gate`` of bank 11
+     - ``accum_bank_write_gate_off`` (``back_to_back``)
+     - as for the read gate
+
+From unknown macro contents most runs fail through unknown result data, so the
+last column also gives the runs that fail when the macros start from zeros,
+as in the sign-off bench. With all thirteen cases ``make mutant-cases``
+passed. The bench was not run on the netlists, and the top's mutant check was
+not run on the release 1.3 RTL.
+
 Known weaknesses
 ----------------
 
