@@ -263,9 +263,14 @@ report_checks -path_delay min -group_path_count 10 -format end -digits 1 > $out/
 # this one, which takes one extraction for both corners: on t15 a res3_ready
 # path held by 5.0 ps here and missed by 1.5 ps at FF in sign-off, so the
 # margin is that 6.5 ps gap and 5.5 ps more.
+# The hold buffers must not spend functional setup: with no setup margin,
+# on the top rebuilt with the partition views of release 1.3 (gated SRAM
+# clocks), they padded the descriptor inputs down to 0 ps of functional
+# setup, and routing then took 8 to 13 ps more (desc3_data[22] missed by
+# 8.3 ps). Each hold round keeps 20 ps of setup for that reason.
 set cells_before [note_cells]
 global_route -start_incremental
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 12 -setup_margin 20
 detailed_placement
 route_changed $cells_before
 
@@ -279,9 +284,22 @@ route_changed $cells_before
 # both modes then held by 14.6 ps with functional setup at +17.6 ps.
 time_both_modes $out/route_eco_modes_second.spef
 report_checks -path_delay min -group_path_count 10 -format end -digits 1 > $out/route_eco_modes_second_ends.txt
+# Setup is repaired first on the same extracted wires, by sizing and new
+# buffers with none removed: on the release 1.3 views, the first round with
+# its setup margin left functional setup at +4.3 ps after routing, the worst
+# a res2_data[11] output path whose last repair buffer (BUFx2) drove 25 fF
+# at a 166 ps slew. The margin stays small, since a descriptor input path
+# is timed at both ends of its window: in func at SS against the input
+# budget and in shift at FF against the test clock's skew. A margin of 15 ps
+# sped up desc0_data[39] to the edge register of link 0, whose window had no
+# room for both margins, and routing left it 15.5 ps short of shift-mode
+# hold at FF; the hold round after it cannot spend the setup margin back.
+# With 8 ps it resized one cell, and the final report of t20 read +9.7 ps
+# of functional setup, 13.6 ps of hold and 11.6 ps of shift-mode hold.
 set cells_before [note_cells]
 global_route -start_incremental
-repair_timing -hold -hold_margin 12
+repair_timing -setup -setup_margin 8 -skip_buffer_removal
+repair_timing -hold -hold_margin 12 -setup_margin 20
 detailed_placement
 route_changed $cells_before
 
