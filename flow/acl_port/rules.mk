@@ -155,3 +155,13 @@ abstract-compare-bad: $(PORT)/abstract/acl_port.lef
 		echo "compare-abstract: the moved pin passed"; exit 1; fi
 	@grep -q "pin desc_valid" $(BUILD)/checks/moved_pin.log || { cat $(BUILD)/checks/moved_pin.log; exit 1; }
 	@echo "compare-abstract: the copy with a moved pin failed, as it must"
+
+# Timing of the SRAM clock gates on the routed partition, with the flow's
+# extraction: each gate's enable setup at the slow corner and the hold at
+# its SRAM's inputs at the fast corner (design review, section "Review of
+# the SRAM clock gates")
+.PHONY: port-gate-timing
+port-gate-timing: $(PORT_FINAL)/acl_port.spef
+	@mkdir -p $(PORT)/analysis
+	$(foreach corner,slow fast,$(call layout_script,scripts/analysis/gate_timing.tcl,$(PORT)/analysis/gate_timing_$(corner).log,DESIGN_DB=$(PORT_RESULTS)/6_final.odb SDC=$(PORT_SYNTH_SDC) CORNER=$(corner) SPEF=$< CLOCK_TREE_BUILT=1 OUT=$(PORT)/analysis/gate_timing_$(corner).txt $(PORT_LOAD));)
+	@tail -n 1 $(PORT)/analysis/gate_timing_slow.txt $(PORT)/analysis/gate_timing_fast.txt
