@@ -30,7 +30,7 @@ PORT_EQUIV_INPUTS = --synth $(PORT_NETLIST) --results $(PORT_RESULTS) --final $(
 TOP_EQUIV_INPUTS = --synth $(TOP_NETLIST) --results $(TOP_RESULTS) $(if $(TOP_FINAL),--final $(TOP_FINAL)/groningen_acl.v) \
 	$(addprefix --lib ,$(EQUIV_CELL_LIBS)) --blackbox acl_port $(filter-out rtl/port/acl_port.sv,$(TOP_RTL)) rtl/port/acl_port.sv
 
-.PHONY: equiv equiv-acl_port equiv-groningen_acl equiv-check-bad
+.PHONY: equiv equiv-acl_port equiv-groningen_acl equiv-check-bad equiv-groningen_acl-hints-bad
 
 equiv: equiv-acl_port equiv-groningen_acl
 
@@ -39,8 +39,29 @@ equiv-acl_port:
 	@$(call prove,acl_port,$(EQUIV)/acl_port,$(if $(EQUIV_NETLIST),--netlist $(EQUIV_NETLIST)) $(PORT_EQUIV_INPUTS))
 
 # Top, with the partitions and the PLL compared at their pins
+# The routed netlist is proved with hints from the proof of the routed
+# database before the repair on extracted wires (route_eco.tcl), which adds
+# only buffers and resizes cells. On the top rebuilt with release 1.3's
+# partition views, eqcheck 0.14.0 found no relation between the registers of
+# the final netlist alone and gave exit 2 after 554 to 707 s, where the
+# database before the repair passed in 108 s; with that proof's certificate
+# as hints the final netlist passed in 90 s. The hints guide the search and
+# are not believed, so the claim is the same.
+TOP_EQUIV_HINTS = $(TOP_ECO)/5_2_route_router.odb
 equiv-groningen_acl:
-	@$(call prove,groningen_acl,$(EQUIV)/groningen_acl,$(if $(EQUIV_NETLIST),--netlist $(EQUIV_NETLIST)) $(TOP_EQUIV_INPUTS))
+	@$(call prove,groningen_acl,$(EQUIV)/groningen_acl,$(if $(EQUIV_NETLIST),--netlist $(EQUIV_NETLIST),$(if $(wildcard $(TOP_EQUIV_HINTS)),--hints-from $(TOP_EQUIV_HINTS))) $(TOP_EQUIV_INPUTS))
+
+# The top's final netlist with one AND gate turned into an OR, proved with
+# the hints, which must fail: the hints must not hide a difference
+equiv-groningen_acl-hints-bad:
+	@mkdir -p $(EQUIV)/hints_bad
+	sed '0,/^\( *\)AND2x2_ASAP7_75t_\([A-Z]*\) /s//\1OR2x2_ASAP7_75t_\2 /' $(TOP_FINAL)/groningen_acl.v > $(EQUIV)/hints_bad/groningen_acl.v
+	@if cmp -s $(TOP_FINAL)/groningen_acl.v $(EQUIV)/hints_bad/groningen_acl.v; then echo "equiv: no AND gate to change"; exit 1; fi
+	@echo "equiv: the top with one gate changed, proved with the hints, expected to fail"
+	@$(call prove,groningen_acl,$(EQUIV)/hints_bad/work,--netlist $(EQUIV)/hints_bad/groningen_acl.v --hints-from $(TOP_EQUIV_HINTS) $(TOP_EQUIV_INPUTS)); \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equiv: the changed netlist failed with the hints, as it must"; \
+	else echo "equiv: the changed netlist gave exit $$status with the hints, not a difference"; exit 1; fi
 
 # The partition's netlist with one AND gate turned into an OR, which must fail
 # Only exit 1, a difference, counts as caught; a refused or undecided job does not.

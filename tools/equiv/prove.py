@@ -61,7 +61,7 @@ def choose_netlist(args):
 
 def write_from_database(level, args, database, netlist):
     # Write the database's netlist without physical-only cells
-    log_path = os.path.join(args.work, "write_netlist.log")
+    log_path = os.path.join(args.work, "write_" + os.path.splitext(os.path.basename(netlist))[0] + ".log")
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "write_netlist.tcl")
     os.environ["DESIGN_DB"] = os.path.abspath(database)
     os.environ["NETLIST"] = netlist
@@ -111,6 +111,8 @@ def main():
     parser.add_argument("--layout", default="laypnr")
     parser.add_argument("--threads", type=int, default=6)
     parser.add_argument("--wall", type=int, default=1200)
+    parser.add_argument("--hints-from", default="",
+                        help="prove this earlier netlist or database of the same layout first, and give its certificate to the search as hints")
     parser.add_argument("rtl", nargs="+")
     args = parser.parse_args()
     level = args.top
@@ -162,30 +164,13 @@ def main():
     for line in loose:
         say(level, f"reference finding, which the netlist must meet for any value of its x: {line}")
 
-    # Copy the netlist
-    copy = os.path.join(inputs, "netlist.v")
-    if netlist.endswith(".odb"):
-        say(level, "writing the netlist from the database")
-        write_from_database(level, args, netlist, copy)
-        source = copy
-    else:
-        source = netlist
-    with open(source) as handle:
-        text = handle.read()
-
-    # Drop taps, fillers and decaps, which have no connections
-    # The job guesses nothing, so it would refuse cells without a function.
-    physical = re.compile(r"^\s*(?:TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\)\s*;[ \t]*\n", re.M)
-    text, dropped = physical.subn("", text)
-    if dropped:
-        say(level, f"dropping {dropped} taps, fillers and decaps from the netlist copy")
-
-    # Take the scan outputs off
-    if args.remove_port:
-        say(level, "taking " + ", ".join(args.remove_port) + " off the netlist copy")
-        text = remove_ports(level, text, args.top, args.remove_port)
-    with open(copy, "w") as handle:
-        handle.write(text)
+    # Copy the netlist, and the netlist that gives the hints
+    copy_netlist(level, args, netlist, os.path.join(inputs, "netlist.v"))
+    if args.hints_from:
+        if not os.path.isfile(args.hints_from):
+            fail(level, f"no netlist or database {args.hints_from} to give the hints")
+        say(level, f"the hints come from the proof of {args.hints_from} ({stamp(args.hints_from)})")
+        copy_netlist(level, args, args.hints_from, os.path.join(inputs, "hints.v"))
 
     # Write the job from the level's template
     with open(args.template) as handle:
@@ -201,26 +186,73 @@ def main():
     left = re.findall(r"@[A-Z]+@", job)
     if left:
         fail(level, f"the template {args.template} holds unknown fields {left}")
-    job_path = os.path.join(args.work, "job.yaml")
-    with open(job_path, "w") as handle:
-        handle.write(job)
+    if "'in/netlist.v'" not in job:
+        fail(level, f"the template {args.template} does not name in/netlist.v")
 
-    # Run the proof
-    say(level, f"running eqcheck on {args.threads} threads, at most {args.wall} s")
+    # Prove the netlist that gives the hints, and keep its certificate
+    # The search takes the certificate's relations between registers as
+    # hints only: nothing in them is believed, so the claim of the second
+    # proof is the same as without them.
+    if args.hints_from:
+        certificate = os.path.join(args.work, "hints")
+        write_job(args.work, "hints_job.yaml", job.replace("'in/netlist.v'", "'in/hints.v'").replace("'eqcheck.log'", "'hints.log'").replace("'report.json'", "'hints_report.json'"))
+        prove(level, args, "hints_job.yaml", "hints.out", args.hints_from, ["--keep", certificate])
+        job += f"\n# The certificate of the proof above, as hints for the search\nhints: ['{certificate}']\n"
+
+    # Prove the netlist
+    write_job(args.work, "job.yaml", job)
+    prove(level, args, "job.yaml", "eqcheck.out", netlist, [])
+
+
+# Write a job file into the working folder
+def write_job(work, name, text):
+    with open(os.path.join(work, name), "w") as handle:
+        handle.write(text)
+
+
+# Run one proof, and pass on exit 0 alone
+def prove(level, args, job_name, out_name, netlist, options):
+    say(level, f"running eqcheck on {args.threads} threads, at most {args.wall} s: {netlist}")
     start = time.time()
-    log_path = os.path.join(args.work, "eqcheck.out")
-    code = run(["eqcheck", "--config", "job.yaml"], log_path, cwd=args.work)
+    log_path = os.path.join(args.work, out_name)
+    code = run(["eqcheck", "--config", job_name] + options, log_path, cwd=args.work)
     seconds = time.time() - start
     verdict = [line.strip() for line in open(log_path, errors="replace") if "Verdict:" in line]
     if verdict:
         say(level, verdict[-1].split("Verdict:", 1)[1].strip())
 
-    # Pass on exit 0 alone, and fail with eqcheck's own exit
+    # Fail with eqcheck's own exit
     meaning = VERDICTS.get(code, f"unknown exit {code}")
     if code != 0:
         print(tail(log_path))
         fail(level, f"eqcheck exit {code}, {meaning}, after {seconds:.0f} s (see {args.work})", code if code > 0 else 5)
     say(level, f"PASS: {netlist} is {meaning} to the RTL ({seconds:.0f} s)")
+
+
+# Copy a netlist, or write one from a database, for the job
+def copy_netlist(level, args, netlist, copy):
+    if netlist.endswith(".odb"):
+        say(level, f"writing the netlist from the database {os.path.basename(netlist)}")
+        write_from_database(level, args, netlist, copy)
+        source = copy
+    else:
+        source = netlist
+    with open(source) as handle:
+        text = handle.read()
+
+    # Drop taps, fillers and decaps, which have no connections
+    # The job guesses nothing, so it would refuse cells without a function.
+    physical = re.compile(r"^\s*(?:TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\)\s*;[ \t]*\n", re.M)
+    text, dropped = physical.subn("", text)
+    if dropped:
+        say(level, f"dropping {dropped} taps, fillers and decaps from the copy of {os.path.basename(netlist)}")
+
+    # Take the scan outputs off
+    if args.remove_port:
+        say(level, "taking " + ", ".join(args.remove_port) + f" off the copy of {os.path.basename(netlist)}")
+        text = remove_ports(level, text, args.top, args.remove_port)
+    with open(copy, "w") as handle:
+        handle.write(text)
 
 
 if __name__ == "__main__":
