@@ -17,7 +17,7 @@ LEVELS := acl_port groningen_acl
 # release top's layout, beside its scan shift.
 CI_LANES ?= bench-groningen_acl \
 	eco-src,bench-acl_port,banks8+four-state-both+checks-bad+mutant-cases,bench-eco-ci+four-state-eco+four-state-eco-bad \
-	port-layout,early-acl_port+abstract-compare-bad+scan-shift-acl_port+scan-faults+equiv-acl_port+top-layout,scan-shift-groningen_acl+layout-acl_port+early-groningen_acl+layout-groningen_acl+floorplan-check+top-check-bad+check-top-ir-bad+equiv-groningen_acl+eco-ci
+	port-layout,early-acl_port+abstract-compare-bad+scan-shift-acl_port+scan-faults+equiv-acl_port+top-layout,scan-shift-groningen_acl+layout-acl_port+early-groningen_acl+layout-groningen_acl+floorplan-check+top-check-bad+check-top-ir-bad+equiv-groningen_acl+equiv-groningen_acl-hints-bad+eco-ci
 
 .PHONY: ci port-layout top-layout four-state-both $(addprefix layout-,$(LEVELS)) bench $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS)) signoff $(addprefix signoff-,$(LEVELS))
 
