@@ -42,7 +42,11 @@ ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(w
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(PARTITION_VIEWS)/acl_port_ss.lib views/acl_pll_ss.lib
 .PHONY: eco-patch
 eco-patch: $(ECO_PATCH)
-$(eval $(call stamp,$(ECO_STAMPS)/patch,$(ECO_STAMPS)/synth $(TOP_STAMPS)/synth scripts/eco/netlist_patch.py,$(PARTITION_HASH)))
+# The patch reuses only gates that the routed netlist still holds, so it
+# follows the release's layout too: with the final stage's stamp left out,
+# a top routed again kept the patch of the earlier layout, which reused a
+# gate that the new layout's repair had removed.
+$(eval $(call stamp,$(ECO_STAMPS)/patch,$(ECO_STAMPS)/synth $(TOP_STAMPS)/synth $(TOP_STAMPS)/final scripts/eco/netlist_patch.py,$(PARTITION_HASH)))
 $(ECO_PATCH): $(ECO_STAMPS)/patch | $(ECO_NETLIST) $(TOP_NETLIST)
 	@mkdir -p $(@D)
 	@echo "eco: patch from the release's netlist"
