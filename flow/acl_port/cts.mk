@@ -6,8 +6,9 @@
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 
 # SRAM clocks and repair after the tree
-# The hooks take the SRAM clock pins off before the tree is built, hang them
-# on it afterwards, read the constraints again with the tree built and repair.
+# The hooks take the SRAM clock gates off the clock net before the tree is
+# built and place each beside its SRAM clock pin, hang them on the register
+# tree afterwards, read the constraints again with the tree built and repair.
 export PRE_CTS_TCL = $(PORT_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(PORT_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
