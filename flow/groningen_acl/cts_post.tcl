@@ -20,9 +20,6 @@ proc read_constraints {} {
 estimate_parasitics -placement
 read_constraints
 
-# Balance the top's registers to the partitions' registers
-source $::env(TOP_FLOW_DIR)/branch_delay.tcl
-
 # Tap the forwarded clock at the link registers' latency
 # The tree builder hangs the forwarded clock's buffer on a leaf, so the port
 # switches two buffers after the link registers. The buffer's input moves up

@@ -69,7 +69,7 @@ $(TOP)/groute/groningen_acl.def: $(TOP_STAMPS)/groute | $(TOP_RESULTS)/3_place.o
 # stages before them, which are short.
 TOP_ROUTE_THREADS := 8
 TOP_ROUTE_VARIABLES := $(TOP_FLOW_VARIABLES) NUM_CORES=$(TOP_ROUTE_THREADS)
-TOP_CTS_FILES := $(addprefix flow/groningen_acl/,cts.mk cts_post.tcl branch_delay.tcl clock_figures.tcl scan_scope.tcl) flow/acl_port/count.tcl
+TOP_CTS_FILES := $(addprefix flow/groningen_acl/,cts.mk cts_post.tcl clock_figures.tcl scan_scope.tcl) flow/acl_port/count.tcl
 top-cts: $(TOP_RESULTS)/4_cts.odb
 $(eval $(call stamp,$(TOP_STAMPS)/cts,$(TOP_STAMPS)/place $(TOP_CTS_FILES),$(TOP_ROUTE_THREADS)))
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts | $(TOP_RESULTS)/3_place.odb
