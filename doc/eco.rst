@@ -166,6 +166,12 @@ of the stage's earlier versions had reported 1,256 and 1,362 cells added
   16 a buffer over two levels take 40, and 24 are left for setup repair on
   the decoders' select nets.
 
+From release 1.3 the ECO runs on t20, the top rebuilt with the gated
+partition's views, whose routing repair kept fewer of the release
+netlist's gates for the patch to reuse: the patch has 773 gates there (197
+reused), and the stage's repair added 42 buffers, 815 cells in all (e4).
+The goal follows the same derivation, 773 + 64 = 837.
+
 No start cell may move. The frozen table keeps ports, pins, pin order,
 outline, the clock tree and the placement of every start cell. The cells
 that the stage sweeps are its only exceptions: the stage writes them, with

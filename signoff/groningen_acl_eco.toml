@@ -113,11 +113,14 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.2 changes the north DMA station and the ID register on release 1.1's routed top; nothing else may move"
 
 # the ECO's own goals
-# Cells added: the patch's 745 gates and at most 64 buffers on the new and
-# newly loaded nets (doc/eco.rst derives each figure).
+# Cells added: the patch's gates and at most 64 buffers on the new and
+# newly loaded nets (doc/eco.rst derives each figure). On t19 the patch had
+# 745 gates (809 in all); on t20, the top rebuilt with the gated
+# partition's views in release 1.3, it has 773, since the patch reuses only
+# gates that the routed netlist still holds, so 837 in all.
 [[goal]]
 figure = "cells_added"
-max = 809
+max = 837
 
 [[goal]]
 figure = "cells_moved"
