@@ -6,7 +6,9 @@ requirements and the plan. Each finding below gives the case that fails, its
 severity, the fix now in the plan, and the test or run that covers it. The
 second table holds the cases of a second review of the plan, the third the
 review of the lock-step crossbar, and the fourth the review of the reset
-changes at the top, both of which changed the architecture.
+changes at the top, both of which changed the architecture. The review of
+release 1.3's SRAM clock gates, which changed the partition's clock
+structure, follows the release 1.2 ECO.
 
 First review
 ------------
@@ -239,6 +241,78 @@ no review of its own. The cases below were worked through for the change
      - low
      - The ID stands in the configuration decoder.
      - The shipped top's ``levels`` check in its whole sign-off run.
+
+Review of the SRAM clock gates
+------------------------------
+
+Release 1.3 gives each of the partition's 60 SRAM clock pins a clock gate
+enabled by its accesses (Design plan, section "SRAM clocks"). This changes
+the partition's clock structure, so the change was reviewed from the
+requirements and the revised plan, with the RTL and two layouts of the
+partition (that of commit 354d4c4, the first with gates to reach sign-off,
+and r18), by a reviewer who had no part in the change. The cases below were
+worked through; each holds unless a finding names it. Findings G1 to G3
+come from the review; G4 came from the project's own checks on the first
+shipped top built with r18's views.
+
+* Initialization sweep: in each of the 256 cycles every macro's write enable
+  equals its gate's enable, so each swept word gets its clock edge.
+* Configuration write and read-back: a field table or attribute write, and
+  a read-back in a free SRAM cycle, enable the gate of the macro they
+  address in the same cycle as the macro's own enable.
+* A scrub visit meeting an update: both read in their issue cycles; the
+  write gate is open for the update's write-back and for the visit whether
+  or not its word is stale.
+* Back-to-back updates to one entry with the write clock gated between
+  them: the second reads the first's result through the write-back
+  forwarding, and the write gate opens for each write-back.
+* Each reset alone in mid-traffic, and an access in the first cycle after
+  it: every gate enable is 0 while reset is held and known from the first
+  edge after it (the four-state check, ``make four-state``, and its case
+  with an unknown enable, ``make four-state-gate-bad``).
+* Shift mode and capture: ``scan_en`` holds each gate open in shift, so the
+  chains through the SRAM wrappers' registers shift as before; in capture the
+  enables come from scan flops like any other register.
+* Each enable's timing at its gate against the crossbar: the enables start
+  only at the ``issue_kind``, ``merge_kind`` and ``way_enable`` registers
+  (32, 16 and 12 gates), none on the crossbar's grant path. The least
+  enable setup slack is 134.0 ps at the slow corner, in the attribute gate
+  of bank 14 (``make port-gate-timing`` on r18, with the flow's extraction).
+* Hold at the gated macro pins at the fast corner: the least hold slack at
+  any gated SRAM's inputs is 22.4 ps (bank 6's attribute table, same run).
+  Each gate stands 1.7 to 6.4 um from its SRAM clock pin.
+* Insertion delay and skew: finding G1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - On the layout of commit 354d4c4 the partition's port skew, which sign-off's clock check takes over the port registers, was 37.5 ps against its limit of 35.7 ps. With the gates hung on the register tree, the leaves of some ungated port registers stood late.
+     - high
+     - The late leaves of ungated port registers are fed from higher up the tree (r18; partition clock tree, commit "Partition clock tree: late leaves of ungated port registers are fed from higher up").
+     - Sign-off's ``clocks`` check of the partition, which passes on r18.
+   * - G2
+     - The plan said that the SRAM clock pins lead the registers by about 80 ps. That is their lead over the nearest leaf buffer; over the registers that drive each SRAM the lead is smaller and uneven, and the hold buffers at the SRAM inputs grew from 46 (r16) to 308 (r18).
+     - low
+     - The plan states what the lead is measured against and that hold buffers at the SRAM inputs make up the rest.
+     - Hold at the fast corner in the partition's sign-off, and the SRAM input hold of ``make port-gate-timing`` (22.4 ps on r18).
+   * - G3
+     - The partition's clock tree settings said that its insertion delay stays under 300 ps, where the gated tree's mean arrival is 288.5 ps at the slow corner and its latest register later, and a comment there still had the SRAM clock pins, not their gates, hung on the tree; the partition's run record did not describe the gates.
+     - low
+     - The settings quote no insertion delay and name the gates; the run record has a section for release 1.3.
+     - The partition's run record, section "Release 1.3: gated SRAM clocks", and its sign-off ``clocks`` check (insertion within the 400 ps budget).
+
+   * - G4
+     - The partition's hold repair turned the port buffers of 28 of its 33 result outputs into ``HB1xp67`` delay cells, because the gated tree clocks the result registers about 33 ps before the partition's mean at FF and the outputs' minimum delay of 0 counts from that mean. The weak drivers slow the top's long wires from those pins, and the top takes 445.6 ps of the 428 ps budget on ``res_data`` (flat timing of e4 with r18), though each such path keeps 72.8 ps of setup across both levels. Delaying the top's own tree branch by one buffer (t21, e5) moved the miss only to -8.0 ps and broke flat setup (-8.5 ps) and shift-mode hold (-6.2 ps), so it was taken out.
+     - high
+     - None in release 1.3. The next step is to keep the partition's output port buffers from being resized into delay cells and to pad hold ahead of them instead, then lay out the partition and the top again.
+     - ``make check-budgets``, which fails on e4 with r18; open in the README and the integration notes.
 
 Status of the covering tests
 ----------------------------

@@ -25,6 +25,33 @@ signoff`` on a fresh clone of the release commit (run record Release 1.2).
 Timing, power and drop figures that pass through an SRAM or
 the PLL rest on typical-only or estimated views and are estimates.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 gates each SRAM clock pin inside the partition by its accesses
+(Design plan, section "SRAM clocks"). Nothing changes at the pins, the
+outline, the supplies, the pin layers or the ``ID`` register
+(``0x0ac10002``), and the top's RTL is release 1.2's with its ECO:
+
+* Power in the sign-off workload falls from 329.8 to 142.1 mW a partition
+  (r16, r18) and from 1,343.8 mW to @TOP_MW@ mW for the macro (e3, e4)
+  (power record of release 1.3).
+* The partition is r18 and the shipped top e4: release 1.2's ECO on t20,
+  the top rebuilt by its scripts with r18's views. The top's routing repair
+  on extracted wires now keeps functional setup while it pads shift-mode
+  hold (run record of the top's routing, section "Release 1.3"), so the
+  top's cells and wires differ from e3's throughout; its floorplan, pins,
+  grid and bumps are release 1.2's.
+* The core clock's insertion delay to the partitions' registers is at most
+  502.7 ps at SS (470.9 ps in release 1.2), and the skew across partitions
+  at most 85.7 ps (56.6 ps), both within the plan's 650 and 120 ps
+  (``make check-clocks`` on e4 with r18).
+* The partition's result outputs are driven by the weakest delay cells
+  (``HB1xp67``) on 28 of the 33 ``res_data`` and ``res_valid`` pins, where
+  r16 had ``BUFx2``: the partition's hold repair turned its port buffers into
+  delay cells. The top takes 445.6 ps of the 428 ps budget on ``res_data``
+  (flat timing of e4 with r18); see "Known weaknesses and open items".
+
 Changes in release 1.2
 ----------------------
 

@@ -220,7 +220,13 @@ The core clock tree starts at ``u_pll/clk_out``, passes the root clock mux
 just outside the PLL's ring and runs as a balanced tree to the four
 partitions' ``clk`` pins and to the top's stations. ``core_clk_out`` is
 tapped where the link registers are clocked, so that the NIC times the links
-against it.
+against it. The top's registers are balanced to the partitions' registers,
+whose tree delay the partition's views give behind each ``clk`` pin. The
+tree builder balances only within its skew limit, so after the tree the top
+delays its own branch by whole buffers until its link registers come
+nearest the partitions' registers at the slow corner; from release 1.3,
+whose gated partition clocks its registers 21 ps later than release 1.2's,
+one buffer does that.
 
 SRAM clocks (from release 1.3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -397,10 +403,15 @@ so that each rail has twelve rows, the outer ones 12 um from the core's
 edges. The two rows of cells along each link edge stay empty: the link pins
 stand on M5 there and keep the grid's M2 to M5 vias off those rails.
 
-The partitions draw about 330 mW each in the sign-off workload (partition
-sign-off r16: 329.8 mW), four times the macro figures below, because the SRAM
-views' own clock power comes on top of them. Over a partition that is about
-6 W/mm2, so every M7 strap takes its current from an M8 strap every 3 um.
+Through release 1.2 the partitions drew about 330 mW each in the sign-off
+workload (partition sign-off r16: 329.8 mW), four times the macro figures
+below, because the SRAM views charge their clock-pin energy on every edge,
+enabled or not. From release 1.3 each SRAM clock pin is gated by its
+accesses (section "SRAM clocks"), and a partition draws 142.1 mW (partition
+sign-off r18), of which 37.5 mW on the SRAM clock pins and 81.2 mW in the
+macro figures below (power record of release 1.3). The grid was sized for
+the 330 mW of release 1.2, about 6 W/mm2 over a partition, so every M7
+strap takes its current from an M8 strap every 3 um; it is kept.
 
 The 3% static drop of each core rail is split between the levels, because
 their drops add: 2.0% for the top (bumps to partition pins) and 1.0% for the

@@ -340,3 +340,87 @@ Not run
 IR figures of the section above are estimates with the plan's SRAM powers;
 sign-off's own is 0.65% on r14. The SRAM figures rest on typical-only
 views and are estimates.
+
+Release 1.3: gated SRAM clocks
+------------------------------
+
+From release 1.3 each of the 60 SRAM clock pins has a clock gate of its own
+(Design plan, section "SRAM clocks"). r18 is release 1.3's partition, built
+from that RTL by ``make port-layout``; the layout of commit 354d4c4 was the
+first with gates to reach sign-off and got no run name (r17 is release
+1.1's trial of wider pins). The
+floorplan, the placement scripts and the routing scripts are r16's.
+
+The gates take the place of the SRAM clock buffers in the clock tree
+hooks. Before the tree, ``cts_pre.tcl`` takes each gate off the clock net,
+sizes it to ``ICGx5_ASAP7_75t_SL`` and places it beside its SRAM's clock
+pin; after the tree, ``cts_post.tcl`` feeds it from the input net of the
+nearest leaf buffer of its own tree and then from higher up the tree until
+its SRAM clock pin leads that leaf by about ``SRAM_CLOCK_LEAD`` (80 ps) at the
+slow corner, as the SRAM buffers were fed through release 1.2. The SRAM
+clock pins of r18 lead their nearest leaf by 19.6 to 90 ps at the slow
+corner at the clock tree stage (``4_sram_clocks.txt``), and each gate stands
+1.7 to 6.4 um from its pin (``make port-gate-timing``).
+
+The port registers that a gate clocks are moved towards the mean of all
+registers as before. With the gates on the tree's upper nets, the first
+layout left chain 6's first flop, which sign-off holds to the port skew,
+38.6 ps after the port registers' mean in the flow's estimate; the scan
+chains' first flops now count as port registers (commit "Partition clock
+tree: the scan chains' first flops count as port registers"). That layout then
+failed sign-off's ``clocks`` check with a port skew of 37.5 ps against
+35.7 ps: three leaves of ungated port registers (``input_valid``,
+``desc_ready`` and the reset flops beside them) came 29 to 35 ps after the
+mean. In r18 each leaf whose port registers lie more than 10 ps after the
+mean moves up the tree, which took them to 5.7, 5.0 and 0.6 ps in the flow
+(design review, finding G1).
+
+.. list-table:: r16 and r18, sign-off runs and the flow's final reports
+   :header-rows: 1
+
+   * - Figure
+     - r16
+     - 354d4c4
+     - r18
+   * - Setup, slow corner (ps)
+     - +5.4
+     - +23.9
+     - +15.4
+   * - Hold, fast corner (ps)
+     - +13.2
+     - +12.5
+     - +12.1
+   * - Port skew (ps, limit 35.7)
+     - 28.0 (r15)
+     - 37.5, failed
+     - 30.0
+   * - Mean register clock arrival, slow corner (ps)
+     - 267.4 (r15)
+     -
+     - 288.5
+   * - Clock tree buffers, clock gates
+     - 591, 38
+     -
+     - 416, 98
+   * - Hold buffers (SRAM inputs, input ports, other)
+     - 3,478 (46, 478, 2,954)
+     -
+     - 4,299 (308, 438, 3,553)
+   * - Cells, area (flow, taps, ties and fill aside)
+     - 34,109, 5,245 um2
+     -
+     - 34,757, 5,328 um2
+   * - Power in the workload (mW)
+     - 329.8
+     - 142.0
+     - 142.1
+
+r16's flow figures come from its rebuild from release 1.2's commit
+(``make abstract-compare``), which gave r16's views again. The layout of commit
+354d4c4 was not kept beyond its sign-off figures. The mean arrival grew by 21 ps, and
+the tree has 175 fewer buffers; the cause of either was not traced. The
+SRAM clock pins are still clocked ahead of their
+registers, so the hold buffers at SRAM inputs rose from 46 to 308 and the
+worst hold slack at any SRAM input is 22.4 ps at the fast corner (design
+review, finding G2). The top's tree had to follow the later partition
+registers (run record of the top's routing, section "Release 1.3").

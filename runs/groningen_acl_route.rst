@@ -237,3 +237,71 @@ bump feed points in the sign-off configuration; the flow writes them to
 rests on their views, and the SRAM figures inside the partition on
 typical-only views, so these figures are estimates. Flat timing across
 both levels was not run.
+
+Release 1.3: the top on the gated partition's views
+----------------------------------------------------
+
+Release 1.3 rebuilds the top with the views of the gated partition r18 and
+runs release 1.2's ECO stage on it. t20 is that top and e4 the ECO on it,
+which ships. The partition's views give a longer tree delay than r16's
+(``max_clock_tree_path`` 329 to 360 ps at the slow corner against 291 to
+322), so the tree builder reached the partition pins 36 ps earlier and the
+whole top tree changed.
+
+With the release's routing script the first top of this kind missed
+functional setup by 8.3 ps at ``desc3_data[22]`` at sign-off: the two
+shift-mode hold rounds on extracted wires, which had no setup margin, padded
+the descriptor inputs to 0 ps of functional setup, and routing their
+buffers took 8 to 13 ps more. Each hold round now keeps 20 ps of setup, and
+a setup repair by sizing, with a margin of 8 ps, precedes the second round
+(``route_eco.tcl``). A margin of 15 ps was tried first: it sped up
+``desc0_data[39]``, whose window between functional setup at SS and
+shift-mode hold at FF had no room for both margins, and that input ended
+15.5 ps short of shift-mode hold in the final report. With 8 ps the repair
+resized one cell.
+
+.. list-table:: t20 and e4, the flow's final reports and sign-off (ps)
+   :header-rows: 1
+
+   * - Figure
+     - t20 flow
+     - t20 sign-off
+     - e4 flow
+     - e4 sign-off
+   * - Setup, func, SS
+     - +9.7
+     - +14.4
+     - +0.4
+     - +15.0
+   * - Hold, func, FF
+     - +13.6
+     - +13.4
+     - +13.6
+     - +13.4
+   * - Hold, shift, FF
+     - +11.6
+     - +13.4
+     - not reported
+     - +13.4
+
+The ECO costs the descriptor edge registers about 10 ps in the flow's
+reading, through the loads that the ID's gates add to the decoders' select
+nets (ECO record). Sign-off reads these paths 5 to 15 ps better than the
+flow, whose extraction serves both corners at once.
+
+A second attempt, t21 with its ECO e5, delayed the top's own branch of the
+core tree by one BUFx4 after the tree was built, to bring the top's link
+registers to the partitions' registers. The flow reckons the partitions'
+registers as their clk pin plus the view's ``max_clock_tree_path``, which is
+the latest register, not the mean; flat timing showed that the top's
+registers already stood about 28 ps after the partitions' mean in e4 and 48
+ps after it in e5. e5 failed flat timing (setup -8.5 ps on the die's result
+outputs, shift-mode hold -6.2 ps at ``res3_ready``) and moved the res_data
+budget only from -17.6 to -8.0 ps, so the delay was taken out again.
+
+The top's final netlist of t20 could not be proved equal to its RTL by
+eqcheck alone (exit 2, no answer, after 554 and 707 s), while the databases
+before the repair on extracted wires proved in 2 to 108 s; ``make
+equiv-groningen_acl`` now proves the final netlist with hints from the
+proof of the routed database before that repair (tools notes, section
+Equivalence). The shipped top's final netlist proves without hints.

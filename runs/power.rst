@@ -12,7 +12,8 @@ expect from release 1.3 before its layout is measured.
 
 Every figure names its run: r16 is release 1.2's partition sign-off run,
 e3 the shipped top's, and the count run is ``make power-counts`` on the
-release 1.3 RTL.
+release 1.3 RTL. r18 is release 1.3's partition, measured in its whole
+sign-off run, and e5 the shipped top rebuilt with r18's views.
 
 Breakdown of release 1.2
 ------------------------
@@ -277,3 +278,77 @@ SRAM clock arrival, and the gates' slew and load differ from the values
 assumed here. The enables come from existing registers, so little logic is
 added. Glitches are not counted by sign-off's power check. The top's own
 power is taken unchanged from e3.
+
+Measured, partition r18
+-----------------------
+
+``scripts/power/breakdown.py build/signoff/acl_port`` on r18's whole
+sign-off run (SIGNOFF PASS, ``power_mw`` 142.113 mW against the goal of at
+most 230 mW):
+
+.. list-table:: Partition, r16 and r18 (mW)
+   :header-rows: 1
+
+   * - Group
+     - r16
+     - r18
+     - Change
+   * - SRAM clock pins, ``fakeram_256x64`` ``clk`` (field tables)
+     - 44.740
+     - 19.354
+     - -25.386
+   * - SRAM clock pins, ``fakeram7_128x64`` ``clk`` (attribute tables)
+     - 59.654
+     - 7.153
+     - -52.501
+   * - SRAM clock pins, ``fakeregfile_64x64`` ``rclk``
+     - 59.654
+     - 3.841
+     - -55.813
+   * - SRAM clock pins, ``fakeregfile_64x64`` ``wclk``
+     - 59.654
+     - 7.111
+     - -52.543
+   * - SRAM instances, other pins
+     - 0.270
+     - 0.263
+     - -0.007
+   * - ``macro_mw`` of the limits
+     - 81.200
+     - 81.200
+     - 0
+   * - Clock buffers and inverters (r16 591 with 44 ``sram_clock``, r18 416)
+     - 6.613
+     - 4.822
+     - -1.791
+   * - Clock gates (r16 38, r18 98)
+     - 0.054
+     - 0.364
+     - +0.310
+   * - Other sequential cells
+     - 9.108
+     - 9.121
+     - +0.013
+   * - Combinational cells
+     - 3.085
+     - 3.161
+     - +0.076
+   * - Leakage
+     - 5.726
+     - 5.725
+     - -0.001
+   * - Sum, equal to ``power_mw``
+     - 329.758
+     - 142.113
+     - -187.645
+
+The gated pins toggle exactly as the count run derived: in r18's activity
+each field table clock pin has 4040 edges, each attribute table pin 1120,
+each accumulator ``rclk`` 601 and each ``wclk`` 1113 on average (twice the
+enabled cycles of the count run over the pins), so the kept clock-pin power
+is 37.458 mW, as derived, and the saving on the pins is 186.244 mW. The
+clock tree lost 175 buffers and 1.791 mW, more than the 1.596 mW of the 44
+``sram_clock`` buffers that the gates replaced, and the 60 gates take
+0.310 mW more than r16's 38 gates took, below the derivation's bound of
+0.447 mW. The measured partition is 142.113 mW against the 142.4 mW
+derived, a saving of 187.645 mW (56.9%) against 187.4 mW derived.
