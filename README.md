@@ -12,7 +12,7 @@ macros.
 
 <img src="runs/groningen_acl_floorplan.png" width="320" alt="groningen_acl floorplan">
 
-The floorplan of the shipped top (release 1.2, the ECO on t19), drawn by
+The floorplan of the shipped top (release 1.3, the ECO on t20), drawn by
 `make eco-picture-floorplan` from its merged GDS and DEF. M2 to M5 are grey,
 without the M5 supply straps and the layers above; the four partitions are
 outlined in navy with their field tables (blue), accumulator banks (orange)
@@ -20,23 +20,34 @@ and attribute tables (green). The PLL (red) stands in its hatched ring in
 the spine, the link stations and configuration decoders are purple, and the
 three DMA stations teal, with their fences outlined.
 
+Release 1.3 gates each of the partition's 60 SRAM clock pins by its accesses
+(`doc/plan.rst`, section "SRAM clocks"; `runs/power.rst`). The partition is
+r18 and the shipped top e4: release 1.2's ECO stage on t20, the top rebuilt
+by its scripts with r18's views. The pins, the outline and everything the
+chip sees at the pins are release 1.2's, and `ID` still reads `0x0ac10002`.
+In the sign-off workload a partition draws 142.1 mW (329.8 mW in r16) and
+the macro 593.7 mW (1,343.8 mW in e3), against the goals of 230 and 945 mW
+and the 142.4 and 594.2 mW derived before layout. Both levels' whole
+sign-off runs in the development checkout passed every check they ran
+(r18: SIGNOFF PASS with `--record`; e4: every check but DRC and mutants,
+with `--record`, and the goal on cells added after its renewal); the
+release run from a fresh clone is recorded in `runs/release_1.3.rst`.
+**One target is open**: the partition budget on `res_data`, where the top
+takes 445.6 ps against 428 ps (flat timing of e4 with r18; `make
+check-budgets` fails), because the partition's hold repair turned 28 of its
+result port buffers into the kit's weakest delay cells. Flat timing across
+both levels passes (setup +3.2 ps, hold +12.1 ps), each such path keeps
+72.8 ps across both levels, and the budget SDC renewed from e4 reads back on
+r18 in both modes. See "Known weaknesses".
+
 Release 1.2 is commit 3823b8427865931e7d15c57735cfeb78d64f7908 of main
-(`runs/release_1.2.rst`). It ships release 1.1's top with one functional
-ECO, made on release 1.1's routed database: the idle DMA bus at the north
-edge reads zero, and the `ID` register reads `0x0ac10002` (`doc/eco.rst`,
-`runs/groningen_acl_eco.rst`). The partition is r16 of release 1.1, and the
-shipped top is e3: t19 with 776 cells added, 61 swept and 1,749 nets routed
-again, no start cell moved. On a fresh clone of the release commit, with
-`build/` empty, `make signoff` built both levels, release 1.1's top and
-the ECO on it, and ended "every level passed sign-off and every check
-passed" (89 minutes). **Both levels of the shipped design are signed off**:
-the partition's and the shipped top's whole `signoff` runs ended in SIGNOFF
-PASS, the shipped top's with its frozen comparison against t19, and the scan
-shift, the four-state run and every own check passed on the shipped
-design. `make handoff handoff-check` wrote and read back the shipped top's
-views. The shipped top's release run (`--release --seed 2`) ended in SIGNOFF
-PASS. Release 1.1's top (t19) is still built by
-`make` and can be signed off by `make signoff-groningen_acl`.
+(`runs/release_1.2.rst`), and `make abstract-compare` rebuilds its
+partition from that commit to compare the abstracts. It shipped release
+1.1's top with one functional ECO, made on release 1.1's routed database:
+the idle DMA bus at the north edge reads zero, and the `ID` register reads
+`0x0ac10002` (`doc/eco.rst`, `runs/groningen_acl_eco.rst`). Its partition
+was r16 and its shipped top e3; both levels were signed off from a fresh
+clone of its commit.
 
 Release 1.1 is commit f9525d7b06876500a3cc07870cd10aba3f8cafa6 of main
 (`runs/release_1.1.rst`); both its levels were signed off on a fresh clone.
@@ -60,35 +71,36 @@ after freeze, in the top's link pacer, found by the bench run
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per port | at least 700 Mpps | 700 Mpps | sign-off bench, run `workload`, e3 |
-| Each update beyond two in one bank | adds one cycle | 1.000 cycles per update (0.999 over the whole run, stations' lag included) | sign-off bench, run `excess_hold`, e3 |
-| Descriptor to result, no bank conflict | at most 20 cycles | 18 cycles (20 under forced scrubs, 18 behind excess packets) | sign-off bench, runs `workload`, `scrub_latency`, `excess_hold`, e3 |
-| Setup at SS, partition | no negative slack | +5.4 ps | partition sign-off, r16 |
-| Hold at SS and FF, partition | no negative slack | +13.2 ps | partition sign-off, r16 |
-| Setup at SS, top, both modes | no negative slack | +14.8 ps (+20.1 ps before the ECO, t19) | top sign-off, e3 |
-| Hold at SS and FF, top, both modes | no negative slack | +14.4 ps | top sign-off, e3 |
-| SLVT share | at most 32% | 8.9% of all cells | `make check-slvt`, e3 and r16 |
-| Core insertion delay from the PLL pin | at most 650 ps | 470.9 ps at SS, 310.8 ps at FF | `make check-clocks`, flat on e3 and r16 |
-| Skew across partitions | at most 120 ps | 56.6 ps between registers of different partitions at SS (SRAM clock pins, early on purpose, reported apart) | `make check-clocks`, flat on e3 and r16 |
-| Static IR drop, partition share | at most 1.0% | 0.65% VDD, 0.62% VSS | partition sign-off, r16 |
-| Static IR drop, top share | at most 2.0% | 1.79% VDD, 1.68% VSS (own check: 0.898%, 0.917%) | top sign-off, e3; `make check-top-ir`, e3 |
-| Static IR drop, both levels | at most 3% | 2.439% VDD, 2.299% VSS on sign-off's figures (own check: 1.548%, 1.534%); the drop along a partition pin between two crossings, which neither counts, is at most 0.083% more | `make check-ir`, `make check-top-ir`, e3 and r16; `scripts/analysis/pin_drop.py` on t19, whose grid e3 keeps |
-| Static IR drop, PLL rail | at most 2.0% | 0.013% | top sign-off, e3 |
-| DRC and LVS, top | no class of error beyond a stock block's | both pass (DRC on two draws of 442 of 2,209 windows, nothing beyond a stock block's rules) | top sign-off and release run, e3 (fresh clone of 3823b84) |
-| DRC and LVS, partition | no class of error beyond a stock block's | both pass (DRC on two draws of 83 of 414 windows) | partition sign-off and release run, r16 |
-| Flat timing across both levels | no negative slack | setup +8.8 ps (SS), hold +13.2 ps, both modes | `make check-flat`, e3 and r16 |
-| Partition budgets at the partition pins | within 428 ps (357 ps for `res_ready`) | every group within, least margin 5.2 ps (`u_port2/res_data[30]`, func, SS) | `make check-budgets`, e3 and r16 |
-| Outline | partition at most 39,650 um2, top at most 216,800 um2 | 177.984 x 222.75 um (39,646 um2), 466.56 x 464.67 um (216,796 um2) | sign-off goals, r16 and e3 |
+| Throughput per port | at least 700 Mpps | 700 Mpps | sign-off bench, run `workload`, e4 and r18 |
+| Each update beyond two in one bank | adds one cycle | 1.000 cycles per update (0.999 over the whole run, stations' lag included) | sign-off bench, run `excess_hold`, e4 |
+| Descriptor to result, no bank conflict | at most 20 cycles | 18 cycles (20 under forced scrubs, 18 behind excess packets) | sign-off bench, runs `workload`, `scrub_latency`, `excess_hold`, e4 |
+| Power in the sign-off workload (the project's goals) | partition at most 230 mW, shipped top at most 945 mW | 142.1 mW (329.8 mW in r16), 593.7 mW (1,343.8 mW in e3) | sign-off `power`, r18 and e4 |
+| Setup at SS, partition | no negative slack | +15.4 ps | partition sign-off, r18 |
+| Hold at SS and FF, partition | no negative slack | +12.1 ps | partition sign-off, r18 |
+| Setup at SS, top, both modes | no negative slack | +15.0 ps (+14.4 ps before the ECO, t20) | top sign-off, e4 |
+| Hold at SS and FF, top, both modes | no negative slack | +13.4 ps | top sign-off, e4 |
+| SLVT share | at most 32% | 7.3% of all cells | `make check-slvt`, e4 and r18 |
+| Core insertion delay from the PLL pin | at most 650 ps | 502.7 ps at SS | `make check-clocks`, flat on e4 and r18 |
+| Skew across partitions | at most 120 ps | 85.7 ps between registers of different partitions (SRAM clock pins, early on purpose, reported apart) | `make check-clocks`, flat on e4 and r18 |
+| Static IR drop, partition share | at most 1.0% | 0.48% VDD, 0.46% VSS | partition sign-off, r18 |
+| Static IR drop, top share | at most 2.0% | 0.90% VDD, 0.98% VSS | top sign-off, e4 |
+| Static IR drop, both levels | at most 3% | 1.382% VDD, 1.440% VSS on sign-off's figures | `make check-ir`, e4 and r18 |
+| Static IR drop, PLL rail | at most 2.0% | 0.013% | top sign-off, e4 |
+| DRC and LVS, top | no class of error beyond a stock block's | see the release record | top sign-off, e4 (`runs/release_1.3.rst`) |
+| DRC and LVS, partition | no class of error beyond a stock block's | both pass (DRC on the default draw of 83 of 414 windows) | partition sign-off, r18 |
+| Flat timing across both levels | no negative slack | setup +3.2 ps (SS), hold +12.1 ps, both modes | `make check-flat`, e4 and r18 |
+| Partition budgets at the partition pins | within 428 ps (357 ps for `res_ready`) | **missed on `res_data`: the top takes 445.6 ps** (`u_port3/res_data[0]`, func, SS); every other group within, least margin 10.5 ps (`desc_ready`) | `make check-budgets`, e4 and r18 |
+| Outline | partition at most 39,650 um2, top at most 216,800 um2 | 177.984 x 222.75 um (39,646 um2), 466.56 x 464.67 um (216,796 um2) | sign-off goals, r18 and e4 |
 
-Size, from the sign-off runs of r16 and e3 (release 1.2), against the
+Size, from the sign-off runs of r18 and e4 (release 1.3), against the
 requirements' estimates. `NUM_BANKS` is 16, the top of its accepted range
 of 8 to 16.
 
 | Size | Estimate | Placed | Synthesized |
 |---|---|---|---|
-| Cells per partition | 65,000 | 35,293 | 27,419 |
-| Cells at the top | 20,000 | 29,335 | 13,167 |
-| Cells in all (four partitions and the top) | about 280,000 | 170,507 | 122,843 |
+| Cells per partition | 65,000 | 35,941 | 27,254 |
+| Cells at the top | 20,000 | 30,340 | 13,597 |
+| Cells in all (four partitions and the top) | about 280,000 | 174,104 | 122,613 |
 | Macros | 177 | 177: 44 SRAMs in each partition and the PLL | |
 
 The RTL gives fewer cells than the estimate, so the outline is smaller
@@ -96,6 +108,27 @@ than the plan's (see `runs/rtl_freeze.rst`).
 
 Known weaknesses:
 
+- Open target, release 1.3: the partition budget on `res_data`. The top
+  takes 445.6 ps of the 428 ps budget (flat timing of e4 with r18; 422.8 ps
+  in release 1.2). Cause: the gated partition's tree clocks its result
+  registers early against the mean that the outputs' minimum delay counts
+  from, so the partition's hold repair turned the port buffers of 28 result
+  outputs into `HB1xp67` delay cells (r16 had `BUFx2`), and those weak
+  drivers slow the top's long wires from the pins. One attempt, delaying
+  the top's own tree branch by a buffer (t21, e5), moved the miss to
+  -8.0 ps but broke flat setup and shift-mode hold, and was taken out
+  (`runs/groningen_acl_route.rst`, section "Release 1.3"). Not yet tried:
+  keeping the port buffers out of the partition's hold repair. Flat timing
+  across both levels passes, the path keeps 72.8 ps across both levels, and
+  the renewed budget SDC reads back on r18; `make check-budgets`, and so
+  `make signoff`'s last line, fails on it.
+- The top's final netlist of t20 is proved equal to its RTL only with hints
+  from the proof of its routed database before the repair on extracted
+  wires; eqcheck alone gave no answer (`tools/README.rst`, Equivalence).
+- The locked bench pending list (`tb/pending`) holds one line, given with
+  the lock, that lets any bench item stand open while this revision is
+  closed. Every bench run passed in the whole runs of r18 and e4, so no
+  bench item is open. The commit that added the file called it empty.
 - Yosys, which sign-off uses to read the RTL, now and then crashed, hung or
   read the top into a netlist without one port's result path when its
   `opt_clean` pass ran on several threads (7 of 100 reads). On one thread
@@ -125,16 +158,16 @@ Known weaknesses:
 - The top's hand-off Liberty has no arcs for the core-clock links, because
   `core_clk` starts inside the PLL: time the links with the netlist, the
   parasitics and the func SDC (`doc/integration.rst`).
-- DRC ran on samples of windows at each level, two draws each: 83 of 414
-  at the partition (r16, release 1.1) and 442 of 2,209 at the shipped
-  top (e3), the default draw in the whole run and a second in the release
-  run (`runs/release_1.2.rst`); the overlap of the draws was not compared.
+- DRC runs on samples of windows at each level: 83 of 414 at the partition
+  and 442 of 2,209 at the shipped top, the default draw in the whole run and
+  a second in the release run (`runs/release_1.3.rst`); the overlap of the
+  draws was not compared.
 - A whole sign-off of the top needs about 12 GB. `make signoff` runs one at
   a time; with two top runs, two partition runs and the scan shift side by
   side the kernel stopped one.
-- Margins are thin: partition setup +5.4 ps (r16), top setup +14.8 ps
-  (e3; +20.1 ps on t19), flat setup +8.8 ps, least budget margin 5.2 ps (e3
-  and r16). At the top the window between functional setup and shift-mode
+- Margins are thin: top setup +15.0 ps (e4; +14.4 ps on t20), partition
+  setup +15.4 ps (r18), flat setup +3.2 ps on the die's result outputs (e4
+  with r18). At the top the window between functional setup and shift-mode
   hold at the link inputs is narrow, and moved by 15 ps or more between
   layouts (`runs/groningen_acl_signoff.rst`, section t19).
 - The ECO's clear: no test catches with certainty a clock-gate enable of the
@@ -159,9 +192,9 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, bench, coverage and mutants at both levels, the NUM_BANKS = 8 simulation, the four-state check, both levels to GDS, the early and layout sign-off checks, the floorplan check, the scan shift through every chain and the equivalence of each level's final netlist, the mutant cases, and the ECO of release 1.2 (its bench and four-state runs on the patched design, the stage on the routed top, its layout checks with the frozen comparison, and the proofs of its netlist against the patched RTL and of release 1.1's against it, which must fail), in three lanes side by side (24 minutes, 25 of 25 steps, on a clean clone of commit 29d152c with nothing beside it; also 24 minutes on commit 337b1be beside the shipped top's sign-off) |
+| `make ci` | The test command: lock, bench, coverage and mutants at both levels, the NUM_BANKS = 8 simulation, the four-state check, both levels to GDS, the early and layout sign-off checks, the floorplan check, the scan shift through every chain and the equivalence of each level's final netlist, the mutant cases, the ECO of release 1.2 (its bench and four-state runs on the patched design, the stage on the routed top, its layout checks with the frozen comparison, and the proofs of its netlist against the patched RTL and of the unpatched top's against it, which must fail), the top's proof with hints and its bad case, and the moved-pin case of the abstract comparison, in three lanes side by side (@CI_FIGURE@) |
 | `make port-layout`, `make top-layout` | The partition to GDS and views, then the top to GDS |
-| `make signoff` | Both levels from the sources to GDS, release 1.1's top and then the ECO on it, the whole sign-off of the partition (beside the top's layout) and then of the shipped top with the ECO, the scan shift through every chain and the four-state run on the shipped design, and the own checks below on the signed-off layouts; one line a level and a check, and a failure unless every level says SIGNOFF PASS and every check passes (results in `build/signoff_run/`) |
+| `make signoff` | Both levels from the sources to GDS, the release top and then the ECO on it, the whole sign-off of the partition (beside the top's layout) and then of the shipped top with the ECO, the scan shift through every chain and the four-state run on the shipped design, the own checks below on the signed-off layouts, and the comparison of the partition's abstract with release 1.2's, built from its commit; one line a level and a check, and a failure unless every level says SIGNOFF PASS and every check passes (results in `build/signoff_run/`) |
 | `make signoff-acl_port`, `make signoff-groningen_acl_eco` | The whole sign-off of the partition or of the shipped top as it stands under `build/` |
 | `make signoff-groningen_acl` | The whole sign-off of release 1.1's top without the ECO, which is built on the way and not shipped |
 | `make eco-layout` | The ECO on release 1.1's routed top: the patched RTL's synthesis, the netlist patch, the stage on the routed database, then fill, final database, merged GDS and views (`doc/eco.rst`) |
@@ -170,6 +203,9 @@ off.
 | `make checks` | The project's own checks: flat timing, clock insertion and skew, SLVT share, IR drop of both levels, the top's drop with each partition fed over its supply pins (`check-top-ir`, the top's drop with each partition fed over its crossings, beside sign-off's), partition budgets, utilization |
 | `make handoff` | The hand-off views of both levels in `build/handoff/<level>/`: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session, without port drivers), final netlist, parasitics, the resolved SDC of each mode, the PLL's views and the SRAM models, with a manifest |
 | `make handoff-check` | Reads every hand-off view back in a fresh session (pins against the netlist, each Liberty's corner, FF below SS, each SDC at SS and FF); `make handoff-check-bad` must see it fail on three bad copies |
+| `make power-counts` | Counts, in the sign-off workload, the cycles in which each SRAM is read, written or idle, by kind (`runs/power.rst`); `scripts/power/breakdown.py FOLDER` breaks a sign-off run's power down by group |
+| `make port-gate-timing` | Each SRAM clock gate's enable setup at SS, the hold at its SRAM's inputs at FF and its distance from the pin, on the routed partition |
+| `make abstract-compare` | Builds release 1.2's partition from its commit under `build/release_1.2/` and compares the outline, pins, pin order and pin shapes of the two abstracts; `make abstract-compare-bad` must see a moved pin fail |
 | `make budget-sdc` | The partition's budget SDC (`constraints/budgets/acl_port.sdc`) from the top's flat timing |
 | `make budget-readback` | Times the routed partition alone with its budget SDC in both modes and fails on negative slack at a port group, a name that matches nothing or a group left untimed; `make budget-readback-bad` must see it fail on two bad copies (`doc/integration.rst`) |
 
@@ -189,10 +225,10 @@ and t18; 14 minutes for t19 on the loaded machine of release 1.1).
 | `flow/` | Floorplan, power grid, clock, scan, routing and check scripts by level, the ECO stage of release 1.2 (`flow/groningen_acl_eco/`), the hand-off views (`flow/handoff/`), CI and `make signoff` (`flow/checks/`) |
 | `scripts/checks/` | The project's own checks for targets that sign-off does not measure |
 | `scripts/eco/` | The functional patch between two synthesized netlists, for the ECO |
-| `scripts/budgets/`, `scripts/analysis/` | The partition budget SDC's generator; the drop path from sign-off's segment currents, and the drop along a partition pin between the top's crossings |
+| `scripts/budgets/`, `scripts/analysis/`, `scripts/power/` | The partition budget SDC's generator; the SRAM clock gates' timing (`make port-gate-timing`); the drop path from sign-off's segment currents, and the drop along a partition pin between the top's crossings; the power breakdown of a sign-off run and the SRAM access counts (`make power-counts`) |
 | `eco/` | The patches of release 1.2's ECO: the RTL, and the bench with the reference model |
 | `tools/` | Everything that names the four tools, with their versions |
 | `signoff/` | Sign-off configurations and the locked limits (the pending list was removed in release 1.1, with nothing open) |
 | `doc/` | Plan, interface specification, design review, verification, PLL views, scan, integration notes |
-| `runs/` | The table of runs (`runs.csv`) and a record of each run that decided something; `signoff.csv` is written by `signoff run ... --record` (last: partition r16, release 1.1's top t19, the shipped top e3), and sign-off's `record` check compares later runs with it |
+| `runs/` | The table of runs (`runs.csv`) and a record of each run that decided something; `signoff.csv` is written by `signoff run ... --record` (last: partition r18 and the shipped top e4 of release 1.3; release 1.1's top t19), and sign-off's `record` check compares later runs with it |
 | `tests/` | Own test cases and check harnesses |
