@@ -13,7 +13,8 @@ expect from release 1.3 before its layout is measured.
 Every figure names its run: r16 is release 1.2's partition sign-off run,
 e3 the shipped top's, and the count run is ``make power-counts`` on the
 release 1.3 RTL. r18 is release 1.3's partition, measured in its whole
-sign-off run, and e5 the shipped top rebuilt with r18's views.
+sign-off run, and e4 the shipped top: release 1.2's ECO on t20, the top
+rebuilt with r18's views.
 
 Breakdown of release 1.2
 ------------------------
@@ -352,3 +353,64 @@ clock tree lost 175 buffers and 1.791 mW, more than the 1.596 mW of the 44
 0.310 mW more than r16's 38 gates took, below the derivation's bound of
 0.447 mW. The measured partition is 142.113 mW against the 142.4 mW
 derived, a saving of 187.645 mW (56.9%) against 187.4 mW derived.
+
+Measured, shipped top e4
+------------------------
+
+``scripts/power/breakdown.py build/signoff/groningen_acl_eco`` on e4's
+sign-off run with ``--record`` (every check but DRC and mutants;
+``power_mw`` 593.730 mW against the goal of at most 945 mW):
+
+.. list-table:: Shipped top, e3 and e4 (mW)
+   :header-rows: 1
+
+   * - Group
+     - e3
+     - e4
+   * - Partitions, 4 x r16 and 4 x r18
+     - 1319.030
+     - 568.453
+   * - PLL instance and its ``macro_mw``
+     - 2.801
+     - 2.801
+   * - Clock buffers and inverters (e3 200, e4 284)
+     - 3.195
+     - 3.314
+   * - Clock gates and clock muxes
+     - 0.012
+     - 0.013
+   * - Other sequential cells
+     - 8.009
+     - 7.958
+   * - Combinational cells
+     - 10.718
+     - 11.168
+   * - Leakage
+     - 0.025
+     - 0.023
+   * - Sum, equal to ``power_mw``
+     - 1343.790
+     - 593.730
+
+The top's own power is 25.277 mW (24.760 mW in e3): t20's routing repair
+put in more buffers than t19's. The shipped top draws 593.7 mW against the
+594.2 mW derived, a saving of 750.1 mW (55.8%).
+
+.. list-table:: Derived and measured
+   :header-rows: 1
+
+   * - Level
+     - Release 1.2
+     - Derived
+     - Measured
+     - Goal
+   * - Partition
+     - 329.758 (r16)
+     - 142.4
+     - 142.113 (r18)
+     - at most 230
+   * - Shipped top
+     - 1343.790 (e3)
+     - 594.2
+     - 593.730 (e4)
+     - at most 945
