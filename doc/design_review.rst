@@ -339,3 +339,7 @@ Status of the covering tests
      - ``core_clk_out`` is tapped within 3.3 ps (SS) of the link registers' mean (top flow t12).
    * - A1, A3, A4, B2, B4, B5
      - Documents and checks changed as stated; the four-state check and its bad case pass.
+   * - G1 to G3
+     - Sign-off of r18 passes its ``clocks`` check (port skew 30.0 ps against 35.7 ps) and hold at FF (+12.1 ps); ``make port-gate-timing`` on r18 gives the least enable setup (134.0 ps) and SRAM input hold (22.4 ps); the plan, the tree settings and the partition's run record changed as stated.
+   * - G4
+     - Open: ``make check-budgets`` fails on e4 with r18 (-17.6 ps on ``res_data``); flat timing passes.
