@@ -236,14 +236,15 @@ sign-off runs. Times in ps, slack at each corner the worst of its mode.
 Hand-off views
 --------------
 
-``make handoff handoff-check`` was not run on the release clone: the
-session's time ran out while the whole runs ended. The hand-off targets
-are those of release 1.2 and were not changed.
+``make handoff handoff-check handoff-check-bad`` in the same clone, after
+``make signoff``, took 2.6 minutes. It wrote the partition's views and the
+shipped top's into ``build/handoff/``; the top's netlist there equals the
+ECO's final netlist, and ``handoff-check`` ended in ``handoff-check: PASS,
+31 views read back``. Each of the three bad copies failed as it must.
 
 What was not run
 ----------------
 
-* ``make handoff handoff-check`` on the release clone (see above).
 * The shipped top's release run with a second draw (``--release --seed 2``)
   was started beside ``make signoff`` and stopped by hand before its
   mutants and DRC, so that the whole run's DRC would end in time; the 26
