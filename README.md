@@ -27,11 +27,16 @@ by its scripts with r18's views. The pins, the outline and everything the
 chip sees at the pins are release 1.2's, and `ID` still reads `0x0ac10002`.
 In the sign-off workload a partition draws 142.1 mW (329.8 mW in r16) and
 the macro 593.7 mW (1,343.8 mW in e3), against the goals of 230 and 945 mW
-and the 142.4 and 594.2 mW derived before layout. Both levels' whole
-sign-off runs in the development checkout passed every check they ran
-(r18: SIGNOFF PASS with `--record`; e4: every check but DRC and mutants,
-with `--record`, and the goal on cells added after its renewal); the
-release run from a fresh clone is recorded in `runs/release_1.3.rst`.
+and the 142.4 and 594.2 mW derived before layout. Release 1.3 is commit e461ea070e79c3a556cda37bf59d5914bee02b80 of main (`runs/release_1.3.rst`). On a fresh
+clone of it, with `build/` empty, `make signoff` built both levels, the
+release top t20 and the ECO on it, and **both levels of the shipped design
+are signed off**: the partition's and the shipped top's whole `signoff`
+runs ended in SIGNOFF PASS, the top's with its frozen comparison, and the
+scan shift, the four-state run, the abstract comparison with release 1.2
+and every own check but one passed; `make signoff` ends "NOT signed off"
+on that one, the budget check below. The partition's release run with a
+second draw passed; the top's was stopped before its mutants and DRC.
+`make handoff handoff-check` wrote and read back both levels' views.
 **One target is open**: the partition budget on `res_data`, where the top
 takes 445.6 ps against 428 ps (flat timing of e4 with r18; `make
 check-budgets` fails), because the partition's hold repair turned 28 of its
@@ -192,7 +197,7 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, bench, coverage and mutants at both levels, the NUM_BANKS = 8 simulation, the four-state check, both levels to GDS, the early and layout sign-off checks, the floorplan check, the scan shift through every chain and the equivalence of each level's final netlist, the mutant cases, the ECO of release 1.2 (its bench and four-state runs on the patched design, the stage on the routed top, its layout checks with the frozen comparison, and the proofs of its netlist against the patched RTL and of the unpatched top's against it, which must fail), the top's proof with hints and its bad case, and the moved-pin case of the abstract comparison, in three lanes side by side (@CI_FIGURE@) |
+| `make ci` | The test command: lock, bench, coverage and mutants at both levels, the NUM_BANKS = 8 simulation, the four-state check, both levels to GDS, the early and layout sign-off checks, the floorplan check, the scan shift through every chain and the equivalence of each level's final netlist, the mutant cases, the ECO of release 1.2 (its bench and four-state runs on the patched design, the stage on the routed top, its layout checks with the frozen comparison, and the proofs of its netlist against the patched RTL and of the unpatched top's against it, which must fail), the top's proof with hints and its bad case, and the moved-pin case of the abstract comparison, in three lanes side by side (24 minutes, 25 of 25 steps, on a clean clone of release 1.2's sources; on release 1.3's final sources no run on this machine completed, because two runs beside the release runs ran out of memory, and every step that ran to its end passed) |
 | `make port-layout`, `make top-layout` | The partition to GDS and views, then the top to GDS |
 | `make signoff` | Both levels from the sources to GDS, the release top and then the ECO on it, the whole sign-off of the partition (beside the top's layout) and then of the shipped top with the ECO, the scan shift through every chain and the four-state run on the shipped design, the own checks below on the signed-off layouts, and the comparison of the partition's abstract with release 1.2's, built from its commit; one line a level and a check, and a failure unless every level says SIGNOFF PASS and every check passes (results in `build/signoff_run/`) |
 | `make signoff-acl_port`, `make signoff-groningen_acl_eco` | The whole sign-off of the partition or of the shipped top as it stands under `build/` |
