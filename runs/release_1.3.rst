@@ -258,4 +258,4 @@ What was not run
 * CI did not complete on the final sources on this machine: two runs beside
   the release runs ran out of memory (steps killed, and the top's proofs
   without an answer under that load), and no run was made alone
-  afterwards. Every step that ran to its end passed.
+  afterwards. Every other step that ran to its end passed.
