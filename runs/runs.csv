@@ -45,5 +45,5 @@ e2,groningen_acl,ECO final,,,16.5,0.0,14.4,,0,,,groningen_acl_eco.rst
 e3,groningen_acl,ECO final,,,14.8,0.0,14.4,,0,3800,29335,groningen_acl_eco.rst
 r18,acl_port,final,,,15.4,0.0,12.1,,0,5379,35941,acl_port_route.rst
 t20,groningen_acl,final,,,14.4,0.0,13.4,,,3766,,groningen_acl_route.rst
-e4,groningen_acl,ECO final,,,15.0,0.0,13.4,,,3829,30340,groningen_acl_route.rst
+e4,groningen_acl,ECO final,,,15.0,0.0,13.4,,0,3829,30340,groningen_acl_route.rst
 e5,groningen_acl,ECO final,,,3.9,0.0,8.1,,,,,groningen_acl_route.rst

@@ -91,7 +91,7 @@ after freeze, in the top's link pacer, found by the bench run
 | Static IR drop, top share | at most 2.0% | 0.90% VDD, 0.98% VSS | top sign-off, e4 |
 | Static IR drop, both levels | at most 3% | 1.382% VDD, 1.440% VSS on sign-off's figures | `make check-ir`, e4 and r18 |
 | Static IR drop, PLL rail | at most 2.0% | 0.013% | top sign-off, e4 |
-| DRC and LVS, top | no class of error beyond a stock block's | see the release record | top sign-off, e4 (`runs/release_1.3.rst`) |
+| DRC and LVS, top | no class of error beyond a stock block's | both pass (DRC on the default draw of 442 of 2,209 windows, nothing beyond a stock block's rules) | top sign-off on the release clone, e4 (`runs/release_1.3.rst`) |
 | DRC and LVS, partition | no class of error beyond a stock block's | both pass (DRC on the default draw of 83 of 414 windows) | partition sign-off, r18 |
 | Flat timing across both levels | no negative slack | setup +3.2 ps (SS), hold +12.1 ps, both modes | `make check-flat`, e4 and r18 |
 | Partition budgets at the partition pins | within 428 ps (357 ps for `res_ready`) | **missed on `res_data`: the top takes 445.6 ps** (`u_port3/res_data[0]`, func, SS); every other group within, least margin 10.5 ps (`desc_ready`) | `make check-budgets`, e4 and r18 |
@@ -164,9 +164,10 @@ Known weaknesses:
   `core_clk` starts inside the PLL: time the links with the netlist, the
   parasitics and the func SDC (`doc/integration.rst`).
 - DRC runs on samples of windows at each level: 83 of 414 at the partition
-  and 442 of 2,209 at the shipped top, the default draw in the whole run and
-  a second in the release run (`runs/release_1.3.rst`); the overlap of the
-  draws was not compared.
+  (r18: the default draw in the whole run and a second in the release run)
+  and 442 of 2,209 at the shipped top (e4: the default draw only, since the
+  top's release run was stopped before its DRC; `runs/release_1.3.rst`);
+  the overlap of the draws was not compared.
 - A whole sign-off of the top needs about 12 GB. `make signoff` runs one at
   a time; with two top runs, two partition runs and the scan shift side by
   side the kernel stopped one.
