@@ -392,8 +392,9 @@ sign-off run with ``--record`` (every check but DRC and mutants;
      - 1343.790
      - 593.730
 
-The top's own power is 25.277 mW (24.760 mW in e3): t20's routing repair
-put in more buffers than t19's. The shipped top draws 593.7 mW against the
+The top's own power is 25.277 mW (24.760 mW in e3), the difference in its
+combinational cells (+0.450 mW) and clock buffers (+0.119 mW); which cells
+add it was not traced. The shipped top draws 593.7 mW against the
 594.2 mW derived, a saving of 750.1 mW (55.8%).
 
 .. list-table:: Derived and measured
