@@ -38,27 +38,54 @@ equiv: equiv-acl_port equiv-groningen_acl
 equiv-acl_port:
 	@$(call prove,acl_port,$(EQUIV)/acl_port,$(if $(EQUIV_NETLIST),--netlist $(EQUIV_NETLIST)) $(PORT_EQUIV_INPUTS))
 
+# Inner stages of a top synthesis, as hints for its proofs
+# The synthesis runs again with the layout's own script, only writing its
+# stages beside the netlist, and prove.py checks that this netlist equals the
+# one the layout started from. 15 s. $(call top_stages,FOLDER,RTL,NETLIST)
+top_stages = rm -rf $(1) && mkdir -p $(1) && \
+	$(SYNTHESIS) tools/equiv/stages.tcl $(abspath $(1))/stages $(1)/synth $(TOP_SDC) $(TOP_THREADS) $(PARTITION_VIEWS)/acl_port_ss.lib \
+		views/acl_pll_ss.lib $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+TOP_STAGES := $(EQUIV)/stages/groningen_acl
+ECO_STAGES := $(EQUIV)/stages/groningen_acl_eco
+TOP_STAGE_HINTS = --stages $(TOP_STAGES)/stages --stages-netlist $(TOP_STAGES)/synth/groningen_acl.v
+ECO_STAGE_HINTS = --stages $(ECO_STAGES)/stages --stages-netlist $(ECO_STAGES)/synth/groningen_acl.v
+
+.PHONY: equiv-stages-groningen_acl equiv-stages-groningen_acl_eco
+equiv-stages-groningen_acl: $(TOP_NETLIST)
+	@echo "equiv: writing the stages of the top's synthesis"
+	@$(call top_stages,$(TOP_STAGES),$(TOP_RTL))
+equiv-stages-groningen_acl_eco: $(ECO_NETLIST)
+	@echo "equiv: writing the stages of the synthesis of the top with the ECO"
+	@$(call top_stages,$(ECO_STAGES),$(ECO_RTL))
+
+# Stages whose synthesis gave another netlist must be refused
+.PHONY: equiv-stages-bad
+equiv-stages-bad: equiv-stages-groningen_acl
+	@mkdir -p $(EQUIV)/stages_bad
+	{ cat $(TOP_STAGES)/synth/groningen_acl.v; echo "// changed"; } > $(EQUIV)/stages_bad/groningen_acl.v
+	@if $(call prove,groningen_acl,$(EQUIV)/stages_bad/work,--stages $(TOP_STAGES)/stages --stages-netlist $(EQUIV)/stages_bad/groningen_acl.v $(TOP_EQUIV_INPUTS)) \
+		> $(EQUIV)/stages_bad/prove.log 2>&1; then echo "equiv: the stages of another netlist were taken"; exit 1; fi
+	@grep -q "gave another netlist" $(EQUIV)/stages_bad/prove.log || { tail -5 $(EQUIV)/stages_bad/prove.log; echo "equiv: the proof failed for another reason"; exit 1; }
+	@echo "equiv: the stages of another netlist were refused, as they must be"
+
 # Top, with the partitions and the PLL compared at their pins
-# The routed netlist is proved with hints from the proof of the routed
-# database before the repair on extracted wires (route_eco.tcl), which adds
-# only buffers and resizes cells. On the top rebuilt with release 1.3's
-# partition views, eqcheck 0.14.0 found no relation between the registers of
-# the final netlist alone and gave exit 2 after 554 to 707 s, where the
-# database before the repair passed in 108 s; with that proof's certificate
-# as hints the final netlist passed in 90 s. The hints guide the search and
-# are not believed, so the claim is the same.
-TOP_EQUIV_HINTS = $(TOP_ECO)/5_2_route_router.odb
-equiv-groningen_acl:
-	@$(call prove,groningen_acl,$(EQUIV)/groningen_acl,$(if $(EQUIV_NETLIST),--netlist $(EQUIV_NETLIST),$(if $(wildcard $(TOP_EQUIV_HINTS)),--hints-from $(TOP_EQUIV_HINTS))) $(TOP_EQUIV_INPUTS))
+# The search takes the stages of the top's synthesis as hints. On the top
+# rebuilt with release 1.3's partition views, eqcheck 0.14.0 found no
+# relation between the registers of the final netlist alone, and gave exit 2
+# after 554 to 707 s; with the stages as hints the same netlist passed in
+# 6 s. The hints guide the search and are not believed, so the claim is the
+# same.
+equiv-groningen_acl: equiv-stages-groningen_acl
+	@$(call prove,groningen_acl,$(EQUIV)/groningen_acl,$(if $(EQUIV_NETLIST),--netlist $(EQUIV_NETLIST)) $(TOP_STAGE_HINTS) $(TOP_EQUIV_INPUTS))
 
 # The top's final netlist with one AND gate turned into an OR, proved with
 # the hints, which must fail: the hints must not hide a difference
-equiv-groningen_acl-hints-bad:
+equiv-groningen_acl-hints-bad: equiv-stages-groningen_acl
 	@mkdir -p $(EQUIV)/hints_bad
 	sed '0,/^\( *\)AND2x2_ASAP7_75t_\([A-Z]*\) /s//\1OR2x2_ASAP7_75t_\2 /' $(TOP_FINAL)/groningen_acl.v > $(EQUIV)/hints_bad/groningen_acl.v
 	@if cmp -s $(TOP_FINAL)/groningen_acl.v $(EQUIV)/hints_bad/groningen_acl.v; then echo "equiv: no AND gate to change"; exit 1; fi
 	@echo "equiv: the top with one gate changed, proved with the hints, expected to fail"
-	@$(call prove,groningen_acl,$(EQUIV)/hints_bad/work,--netlist $(EQUIV)/hints_bad/groningen_acl.v --hints-from $(TOP_EQUIV_HINTS) $(TOP_EQUIV_INPUTS)); \
+	@$(call prove,groningen_acl,$(EQUIV)/hints_bad/work,--netlist $(EQUIV)/hints_bad/groningen_acl.v $(TOP_STAGE_HINTS) $(TOP_EQUIV_INPUTS)); \
 	status=$$?; \
 	if [ $$status -eq 1 ]; then echo "equiv: the changed netlist failed with the hints, as it must"; \
 	else echo "equiv: the changed netlist gave exit $$status with the hints, not a difference"; exit 1; fi
@@ -80,13 +107,13 @@ ECO_EQUIV_INPUTS = --synth $(ECO_NETLIST) --results $(ECO_RESULTS) --final $(ECO
 	$(addprefix --lib ,$(EQUIV_CELL_LIBS)) --blackbox acl_port $(ECO_RTL) $(ECO_SRC)/rtl/port/acl_port.sv
 
 .PHONY: equiv-groningen_acl_eco equiv-groningen_acl_eco-bad
-equiv-groningen_acl_eco:
-	@$(call prove,groningen_acl,$(EQUIV)/groningen_acl_eco,$(if $(EQUIV_NETLIST),--netlist $(EQUIV_NETLIST)) $(ECO_EQUIV_INPUTS))
+equiv-groningen_acl_eco: equiv-stages-groningen_acl_eco
+	@$(call prove,groningen_acl,$(EQUIV)/groningen_acl_eco,$(if $(EQUIV_NETLIST),--netlist $(EQUIV_NETLIST)) $(ECO_STAGE_HINTS) $(ECO_EQUIV_INPUTS))
 
 # The release's final netlist, without the ECO, against the patched RTL, which must fail
-equiv-groningen_acl_eco-bad:
+equiv-groningen_acl_eco-bad: equiv-stages-groningen_acl_eco
 	@echo "equiv: release 1.1's top against the patched RTL, expected to fail"
-	@$(call prove,groningen_acl,$(EQUIV)/groningen_acl_eco_bad,--netlist $(TOP_FINAL)/groningen_acl.v $(ECO_EQUIV_INPUTS)); \
+	@$(call prove,groningen_acl,$(EQUIV)/groningen_acl_eco_bad,--netlist $(TOP_FINAL)/groningen_acl.v $(ECO_STAGE_HINTS) $(ECO_EQUIV_INPUTS)); \
 	status=$$?; \
 	if [ $$status -eq 1 ]; then echo "equiv: release 1.1's top failed against the patched RTL, as it must"; \
 	else echo "equiv: release 1.1's top gave exit $$status, not a difference"; exit 1; fi

@@ -1,6 +1,7 @@
 # Equivalence of a level's last netlist with its RTL
 
 import argparse
+import filecmp
 import os
 import re
 import shutil
@@ -113,6 +114,10 @@ def main():
     parser.add_argument("--wall", type=int, default=1200)
     parser.add_argument("--hints-from", default="",
                         help="prove this earlier netlist or database of the same layout first, and give its certificate to the search as hints")
+    parser.add_argument("--stages", default="",
+                        help="the inner stages of a synthesis run, given to the search as hints")
+    parser.add_argument("--stages-netlist", default="",
+                        help="the netlist of the run that wrote --stages, which must equal --synth")
     parser.add_argument("rtl", nargs="+")
     args = parser.parse_args()
     level = args.top
@@ -172,6 +177,37 @@ def main():
         say(level, f"the hints come from the proof of {args.hints_from} ({stamp(args.hints_from)})")
         copy_netlist(level, args, args.hints_from, os.path.join(inputs, "hints.v"))
 
+    # Copy the synthesis stages, with the black boxes' ports in each file
+    # The stages instantiate the boxes, which they do not define, and the
+    # search reads each file alone. They guide only if they come from the
+    # synthesis whose netlist the layout started from.
+    if args.stages:
+        if not os.path.isdir(args.stages):
+            fail(level, f"no synthesis stages {args.stages}")
+        if not args.stages_netlist or not os.path.isfile(args.stages_netlist) or not os.path.isfile(args.synth):
+            fail(level, "the stages need --stages-netlist and --synth to compare")
+        if not filecmp.cmp(args.stages_netlist, args.synth, shallow=False):
+            fail(level, f"the run that wrote the stages gave another netlist than {args.synth}")
+        with open(reference + ".boxes") as handle:
+            boxes = handle.read()
+        stages = os.path.join(args.work, "stages")
+        os.makedirs(stages)
+        files = 0
+        for name in sorted(os.listdir(args.stages)):
+            source = os.path.join(args.stages, name)
+            if not os.path.isfile(source):
+                continue
+            with open(source, errors="replace") as handle:
+                text = handle.read()
+            if name.endswith(".v"):
+                text += "\n" + boxes
+                files += 1
+            with open(os.path.join(stages, name), "w") as handle:
+                handle.write(text)
+        if files == 0:
+            fail(level, f"the stages folder {args.stages} holds no Verilog")
+        say(level, f"the hints come from {files} stages of the synthesis of {args.synth}")
+
     # Write the job from the level's template
     with open(args.template) as handle:
         job = handle.read()
@@ -189,6 +225,8 @@ def main():
     if "'in/netlist.v'" not in job:
         fail(level, f"the template {args.template} does not name in/netlist.v")
 
+    hints = []
+
     # Prove the netlist that gives the hints, and keep its certificate
     # The search takes the certificate's relations between registers as
     # hints only: nothing in them is believed, so the claim of the second
@@ -197,7 +235,13 @@ def main():
         certificate = os.path.join(args.work, "hints")
         write_job(args.work, "hints_job.yaml", job.replace("'in/netlist.v'", "'in/hints.v'").replace("'eqcheck.log'", "'hints.log'").replace("'report.json'", "'hints_report.json'"))
         prove(level, args, "hints_job.yaml", "hints.out", args.hints_from, ["--keep", certificate])
-        job += f"\n# The certificate of the proof above, as hints for the search\nhints: ['{certificate}']\n"
+        hints.append(certificate)
+
+    if args.stages:
+        hints.append(stages)
+    if hints:
+        job += "\n# Hints for the search, none of which is believed\n"
+        job += "hints: [" + ", ".join(f"'{path}'" for path in hints) + "]\n"
 
     # Prove the netlist
     write_job(args.work, "job.yaml", job)
