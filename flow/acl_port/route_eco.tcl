@@ -19,6 +19,46 @@ report_worst_slack -max -digits 1 > $out/route_eco.txt
 report_tns -digits 1 >> $out/route_eco.txt
 report_worst_slack -min -digits 1 >> $out/route_eco.txt
 
+# Give every output port a strong buffer and keep it from later sizing
+# The repair after placement sizes all cells for slack and area together,
+# and on r18 it turned the port buffers of 28 of the 33 result outputs into
+# HB1xp67 delay cells. Those weak drivers slow the top's long wires from the
+# pins, so the top took more than its share of the res_data budget. Setting
+# the buffers earlier, before that repair, changed the placement and the
+# clock tree's branches, and global routing then read 370 ps of setup
+# misses on the SRAM gates' long feeds; here the routed layout stays as it
+# is but for the swapped buffers, whose neighbours move a few sites and whose
+# nets are routed again. A hold miss at an output is then padded ahead of
+# its buffer.
+set port_driver BUFx4_ASAP7_75t_R
+proc keep_port_drivers {} {
+  set master [[ord::get_db] findMaster $::port_driver]
+  if {$master eq "NULL"} {
+    error "route eco: no cell $::port_driver"
+  }
+  set swapped 0
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL"} {
+      error "route eco: output [$bterm getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match HB* $cell] || [regexp {^BUFx[23]_} $cell]} {
+      $inst swapMaster $master
+      incr swapped
+    } elseif {![string match BUF* $cell]} {
+      error "route eco: output [$bterm getName] is driven by $cell, not by a port buffer"
+    }
+    $inst setDoNotTouch 1
+    incr kept
+  }
+  puts "route eco: $swapped output buffers set to $::port_driver, $kept kept from sizing"
+}
+
 # Repair on extracted wires and route the changed nets
 # Rerouting the changed nets moves their timing a little, and hold repair
 # can take setup slack from paths that it resizes, so the repair runs twice.
@@ -30,6 +70,9 @@ proc repair_round {round} {
 
   # Note each cell's master and place
   set cells_before [note_cells]
+  if {$round == 1} {
+    keep_port_drivers
+  }
 
   # Repair slew and load, then setup and hold
   # Routed wires can be longer than their estimates, and the repairs below
