@@ -170,7 +170,11 @@ From release 1.3 the ECO runs on t20, the top rebuilt with the gated
 partition's views, whose routing repair kept fewer of the release
 netlist's gates for the patch to reuse: the patch has 773 gates there (197
 reused), and the stage's repair added 42 buffers, 815 cells in all (e4).
-The goal follows the same derivation, 773 + 64 = 837.
+The goal followed the same derivation, 773 + 64 = 837. On t22, the top
+rebuilt with r19's views (the partition's output port buffers kept strong),
+the patch has 778 gates (201 reused) and one inverter where only the
+inverse ran nearby, and the stage's repair added 29 buffers (17 on the
+clear, 12 for setup), 808 cells in all (e6); the goal is 778 + 1 + 64 = 843.
 
 No start cell may move. The frozen table keeps ports, pins, pin order,
 outline, the clock tree and the placement of every start cell. The cells
