@@ -424,3 +424,77 @@ registers, so the hold buffers at SRAM inputs rose from 46 to 308 and the
 worst hold slack at any SRAM input is 22.4 ps at the fast corner (design
 review, finding G2). The top's tree had to follow the later partition
 registers (run record of the top's routing, section "Release 1.3").
+
+Release 1.3: strong output port buffers (r19)
+---------------------------------------------
+
+With r18's views the top took 445.6 ps of the partition's 428 ps budget on
+``res_data`` (design review, finding G4). The cause lay in the partition:
+the repair after placement (``3_6_place_repair_timing``), which sizes every
+cell for slack and area together, had turned the port buffers of 28 of the
+33 result outputs into ``HB1xp67`` delay cells. The cells were already
+delay cells in ``3_6_place_repair_timing.odb``, with ideal clocks, and
+stayed so to the end; r16 had ``BUFx2`` there. Their weak drive slows the
+top's long wires from the pins, and the top's share is measured from the
+pin.
+
+A first attempt, r19a, set every output's buffer to ``BUFx4_ASAP7_75t_R``
+and kept it, in a hook ahead of that placement repair. The repair then
+placed and sized other cells differently, the tree builder built other
+branches, and the hook after the tree hung six SRAM clock gates 46 to 89 um
+from the branch buffer that feeds them. Global routing put those feeds on
+M2 to M5: the input slew of one leaf buffer reached 585 ps, its delay 248
+ps, and the repair at global routing started from -369.8 ps of setup and
+-207.5 ps of hold on 1,010 and 498 endpoints. The repair on extracted wires
+inserted 2,417 hold buffers and still left -119.4 ps, so the run was stopped
+before the final stage, and the hook was taken out. The estimate that
+places the gates prices clock wires on M5 (``set_wire_rc -clock -layer
+M5``), so the gates' distance from their feeding branch costs nothing in
+it; that weakness of the tree hooks is open.
+
+r19 makes the change on the routed layout instead: the first round of the
+repair on extracted wires (``route_eco.tcl``) swaps each output's buffer
+that is a delay cell, a ``BUFx2`` or a ``BUFx3`` for a ``BUFx4_ASAP7_75t_R``
+(37 of 42), marks all 42 so that no later sizing touches them, and the
+round's legalization and rerouting take the neighbours along. Placement,
+tree and global routing are r18's: on the release clone ``make
+port-layout`` rebuilt ``3_place.odb`` and ``5_1_grt.odb`` byte for byte
+equal to r18's.
+
+.. list-table:: r18 and r19, sign-off runs (release clone) and the flow
+   :header-rows: 1
+
+   * - Figure
+     - r18
+     - r19
+   * - Setup, slow corner (ps)
+     - +15.4
+     - +12.7
+   * - Hold, fast corner (ps)
+     - +12.1
+     - +12.3
+   * - Port skew (ps, limit 35.7)
+     - 30.0
+     - 30.0
+   * - Hold buffers (SRAM inputs, input ports, other)
+     - 4,299 (308, 438, 3,553)
+     - 4,304 (307, 430, 3,567)
+   * - Placed cells, cell area (sign-off)
+     - 35,941, 5,379 um2
+     - 35,946, 5,381 um2
+   * - Power in the workload (mW)
+     - 142.1
+     - 142.1
+   * - Static IR drop (sign-off)
+     - 0.48% VDD
+     - 0.48% VDD
+   * - Mutants, control mutants (default draw)
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+
+r19's figures come from its whole sign-off on the release clone of commit
+ced34d7 (SIGNOFF PASS, 28 checks). The flow's repair on extracted wires
+ended at +12.7 ps of setup and +12.4 ps of hold. What r19 gains shows at
+the top: flat timing of e6 with r19 gives the top 392.7 ps on ``res_data``,
+a margin of +35.3 ps (run record of the top's routing, section "Release
+1.3, r19's views").

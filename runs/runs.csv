@@ -47,3 +47,7 @@ r18,acl_port,final,,,15.4,0.0,12.1,,0,5379,35941,acl_port_route.rst
 t20,groningen_acl,final,,,14.4,0.0,13.4,,,3766,,groningen_acl_route.rst
 e4,groningen_acl,ECO final,,,15.0,0.0,13.4,,0,3829,30340,groningen_acl_route.rst
 e5,groningen_acl,ECO final,,,3.9,0.0,8.1,,,,,groningen_acl_route.rst
+r19a,acl_port,global route,,,-369.8,-68200.0,-207.5,,,,,acl_port_route.rst
+r19,acl_port,final,,,12.7,0.0,12.3,,0,5381,35946,acl_port_route.rst
+t22,groningen_acl,final,,,16.5,0.0,9.9,,,,,groningen_acl_route.rst
+e6,groningen_acl,ECO final,,,14.2,0.0,12.5,,0,3831,29784,groningen_acl_route.rst
