@@ -305,3 +305,67 @@ before the repair on extracted wires proved in 2 to 108 s; ``make
 equiv-groningen_acl`` now proves the final netlist with hints from the
 proof of the routed database before that repair (tools notes, section
 Equivalence). The shipped top's final netlist proves without hints.
+
+Release 1.3, r19's views: t22 and e6
+------------------------------------
+
+t22 is the top rebuilt by its scripts with the views of r19, whose output
+port buffers are ``BUFx4`` cells kept from sizing (run record of the
+partition's routing, section "Release 1.3: strong output port buffers"),
+and e6 is release 1.2's ECO stage on t22, which ships. The top's RTL,
+scripts and floorplan are those of t20. The patch has 778 gates (201
+reused) and one inverter, and the stage's repair added 29 buffers; 57
+start cells were swept, and the frozen table's exceptions were copied from
+the stage (ECO notes).
+
+.. list-table:: t20/e4 and t22/e6 (ps)
+   :header-rows: 1
+
+   * - Figure
+     - e4
+     - t22 flow
+     - e6 flow
+     - e6 sign-off
+   * - Setup, func, SS
+     - +15.0
+     - +16.5
+     - +12.6
+     - +14.2
+   * - Hold, func, FF
+     - +13.4
+     - +14.9
+     - +14.9
+     - +14.5
+   * - Hold, shift, FF
+     - +13.4
+     - +9.9
+     - +10.0
+     - +12.5
+   * - Flat setup across both levels, SS
+     - +3.2 (with r18)
+     -
+     -
+     - +14.2 (with r19)
+   * - Flat hold across both levels
+     - +12.1 (with r18)
+     -
+     -
+     - +12.3 (with r19)
+   * - Top's share of ``res_data`` (budget 428)
+     - 445.6 (with r18)
+     -
+     -
+     - 392.7 (with r19)
+
+On e4 with r18 the die's result outputs set flat setup at +3.2 ps. With
+r19's buffers flat setup equals the top's own worst path (+14.2 ps), and
+the least setup slack of a path across the boundary is 55.5 ps (into
+``u_link3``'s result spine). The flat and budget figures come from ``make
+check-flat check-budgets`` on the release clone of commit ced34d7, on e6's
+and r19's sign-off parasitics.
+
+The top's proofs now take the stages of the top's synthesis as hints
+(tools notes, section Equivalence): the final netlists of t22 and e6 passed
+in 5 and 100 s, where the final netlist of t20 had given no answer in CI
+without hints and, in two CI runs, with the hints of the routed database
+before the repair.
