@@ -311,8 +311,8 @@ shipped top built with r18's views.
    * - G4
      - The partition's hold repair turned the port buffers of 28 of its 33 result outputs into ``HB1xp67`` delay cells, because the gated tree clocks the result registers about 33 ps before the partition's mean at FF and the outputs' minimum delay of 0 counts from that mean. The weak drivers slow the top's long wires from those pins, and the top takes 445.6 ps of the 428 ps budget on ``res_data`` (flat timing of e4 with r18), though each such path keeps 72.8 ps of setup across both levels. Delaying the top's own tree branch by one buffer (t21, e5) moved the miss only to -8.0 ps and broke flat setup (-8.5 ps) and shift-mode hold (-6.2 ps), so it was taken out.
      - high
-     - None in release 1.3. The next step is to keep the partition's output port buffers from being resized into delay cells and to pad hold ahead of them instead, then lay out the partition and the top again.
-     - ``make check-budgets``, which fails on e4 with r18; open in the README and the integration notes.
+     - The delay cells came from the repair after placement, which sizes all cells for slack and area together, not from hold repair. From r19 the first round of the partition's repair on extracted wires swaps each output's buffer for a ``BUFx4`` and keeps all 42 from later sizing (run record of the partition's routing, section "Release 1.3: strong output port buffers"). Fixing them ahead of the placement repair instead (r19a) changed the tree and was stopped at global routing.
+     - ``make check-budgets``: on e4 with r18 it failed (-17.6 ps); on e6 with r19 the top takes 392.7 ps on ``res_data`` (+35.3 ps) and every group passes.
 
 Status of the covering tests
 ----------------------------
@@ -342,4 +342,4 @@ Status of the covering tests
    * - G1 to G3
      - Sign-off of r18 passes its ``clocks`` check (port skew 30.0 ps against 35.7 ps) and hold at FF (+12.1 ps); ``make port-gate-timing`` on r18 gives the least enable setup (134.0 ps) and SRAM input hold (22.4 ps); the plan, the tree settings and the partition's run record changed as stated.
    * - G4
-     - Open: ``make check-budgets`` fails on e4 with r18 (-17.6 ps on ``res_data``); flat timing passes.
+     - Closed in r19 and e6: ``make check-budgets`` passes on the release clone of commit ced34d7 (``res_data`` +35.3 ps, least margin of all groups +27.4 ps); it failed on e4 with r18 (-17.6 ps).

@@ -408,7 +408,7 @@ workload (partition sign-off r16: 329.8 mW), four times the macro figures
 below, because the SRAM views charge their clock-pin energy on every edge,
 enabled or not. From release 1.3 each SRAM clock pin is gated by its
 accesses (section "SRAM clocks"), and a partition draws 142.1 mW (partition
-sign-off r18), of which 37.5 mW on the SRAM clock pins and 81.2 mW in the
+sign-off r18, and r19 as released), of which 37.5 mW on the SRAM clock pins and 81.2 mW in the
 macro figures below (power record of release 1.3). The grid was sized for
 the 330 mW of release 1.2, about 6 W/mm2 over a partition, so every M7
 strap takes its current from an M8 strap every 3 um; it is kept.

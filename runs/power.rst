@@ -12,9 +12,10 @@ expect from release 1.3 before its layout is measured.
 
 Every figure names its run: r16 is release 1.2's partition sign-off run,
 e3 the shipped top's, and the count run is ``make power-counts`` on the
-release 1.3 RTL. r18 is release 1.3's partition, measured in its whole
-sign-off run, and e4 the shipped top: release 1.2's ECO on t20, the top
-rebuilt with r18's views.
+release 1.3 RTL. r18 is the partition of release 1.3's first build,
+measured in its whole sign-off run, and e4 its shipped top: release 1.2's
+ECO on t20, the top rebuilt with r18's views. The release ships r19 and e6,
+measured in the last section.
 
 Breakdown of release 1.2
 ------------------------
@@ -415,3 +416,33 @@ add it was not traced. The shipped top draws 593.7 mW against the
      - 594.2
      - 593.730 (e4)
      - at most 945
+
+Release 1.3 as released: r19 and e6
+-----------------------------------
+
+Release 1.3 ships r19 and e6 (release record): r18 with every output port
+buffer set to a ``BUFx4`` in the routing repair, and release 1.2's ECO on
+t22, the top rebuilt with r19's views. ``scripts/power/breakdown.py`` on
+their whole sign-off runs, on the release clone of commit ced34d7:
+
+.. list-table:: Derived and measured, r19 and e6 (mW)
+   :header-rows: 1
+
+   * - Level
+     - Derived
+     - Measured
+     - Goal
+   * - Partition
+     - 142.4
+     - 142.118 (r19; 142.113 on r18)
+     - at most 230
+   * - Shipped top
+     - 594.2
+     - 594.148 (e6; 593.730 on e4)
+     - at most 945
+
+The top's own power is 25.674 mW (25.277 mW in e4): clock buffers and
+inverters 3.571 mW (262), other sequential cells 7.921 mW, combinational
+cells 11.332 mW, leakage 0.038 mW and the PLL's 2.8 mW. The saving against
+release 1.2 is 187.6 mW a partition (56.9%) and 749.6 mW for the macro
+(55.8%).
