@@ -12,7 +12,7 @@ macros.
 
 <img src="runs/groningen_acl_floorplan.png" width="320" alt="groningen_acl floorplan">
 
-The floorplan of the shipped top (release 1.3, the ECO on t20), drawn by
+The floorplan of the shipped top (release 1.3, the ECO on t22), drawn by
 `make eco-picture-floorplan` from its merged GDS and DEF. M2 to M5 are grey,
 without the M5 supply straps and the layers above; the four partitions are
 outlined in navy with their field tables (blue), accumulator banks (orange)
@@ -22,28 +22,28 @@ three DMA stations teal, with their fences outlined.
 
 Release 1.3 gates each of the partition's 60 SRAM clock pins by its accesses
 (`doc/plan.rst`, section "SRAM clocks"; `runs/power.rst`). The partition is
-r18 and the shipped top e4: release 1.2's ECO stage on t20, the top rebuilt
-by its scripts with r18's views. The pins, the outline and everything the
+r19 and the shipped top e6: release 1.2's ECO stage on t22, the top rebuilt
+by its scripts with r19's views. The pins, the outline and everything the
 chip sees at the pins are release 1.2's, and `ID` still reads `0x0ac10002`.
 In the sign-off workload a partition draws 142.1 mW (329.8 mW in r16) and
-the macro 593.7 mW (1,343.8 mW in e3), against the goals of 230 and 945 mW
-and the 142.4 and 594.2 mW derived before layout. Release 1.3 is commit e461ea070e79c3a556cda37bf59d5914bee02b80 of main (`runs/release_1.3.rst`). On a fresh
-clone of it, with `build/` empty, `make signoff` built both levels, the
-release top t20 and the ECO on it, and **both levels of the shipped design
-are signed off**: the partition's and the shipped top's whole `signoff`
-runs ended in SIGNOFF PASS, the top's with its frozen comparison, and the
-scan shift, the four-state run, the abstract comparison with release 1.2
-and every own check but one passed; `make signoff` ends "NOT signed off"
-on that one, the budget check below. The partition's release run with a
-second draw passed; the top's was stopped before its mutants and DRC.
-`make handoff handoff-check` wrote and read back both levels' views.
-**One target is open**: the partition budget on `res_data`, where the top
-takes 445.6 ps against 428 ps (flat timing of e4 with r18; `make
-check-budgets` fails), because the partition's hold repair turned 28 of its
-result port buffers into the kit's weakest delay cells. Flat timing across
-both levels passes (setup +3.2 ps, hold +12.1 ps), each such path keeps
-72.8 ps across both levels, and the budget SDC renewed from e4 reads back on
-r18 in both modes. See "Known weaknesses".
+the macro 594.1 mW (1,343.8 mW in e3), against the goals of 230 and 945 mW
+and the 142.4 and 594.2 mW derived before layout. Release 1.3 is commit
+ced34d7d5f721e8002d2d8d8cfd15fabfc43ded0 of main (`runs/release_1.3.rst`).
+On a fresh clone of it, with `build/` empty, `make signoff` built both
+levels, the release top t22 and the ECO on it, and **release 1.3 is signed
+off**: the partition's and the shipped top's whole `signoff` runs ended in
+SIGNOFF PASS, the top's with its frozen comparison, and the scan shift, the
+four-state run, every own check and the abstract comparison with release
+1.2 passed; `make signoff` ended "every level passed sign-off and every
+check passed", and `make handoff handoff-check` wrote and read back both
+levels' views (31). Every target of the
+table below is met. A first build of release 1.3, commit e461ea0 (r18,
+e4), missed the partition budget on `res_data` (the top took 445.6 ps of
+428 ps), because the partition's placement repair had sized 28 of its
+result port buffers down to the kit's weakest delay cells; the partition's
+routing repair now sets every output buffer to a `BUFx4` and keeps it, and
+the top takes 392.7 ps (flat timing of e6 with r19). The release runs with a
+second draw were not run on this commit; see "Known weaknesses".
 
 Release 1.2 is commit 3823b8427865931e7d15c57735cfeb78d64f7908 of main
 (`runs/release_1.2.rst`), and `make abstract-compare` rebuilds its
@@ -76,36 +76,36 @@ after freeze, in the top's link pacer, found by the bench run
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per port | at least 700 Mpps | 700 Mpps | sign-off bench, run `workload`, e4 and r18 |
-| Each update beyond two in one bank | adds one cycle | 1.000 cycles per update (0.999 over the whole run, stations' lag included) | sign-off bench, run `excess_hold`, e4 |
-| Descriptor to result, no bank conflict | at most 20 cycles | 18 cycles (20 under forced scrubs, 18 behind excess packets) | sign-off bench, runs `workload`, `scrub_latency`, `excess_hold`, e4 |
-| Power in the sign-off workload (the project's goals) | partition at most 230 mW, shipped top at most 945 mW | 142.1 mW (329.8 mW in r16), 593.7 mW (1,343.8 mW in e3) | sign-off `power`, r18 and e4 |
-| Setup at SS, partition | no negative slack | +15.4 ps | partition sign-off, r18 |
-| Hold at SS and FF, partition | no negative slack | +12.1 ps | partition sign-off, r18 |
-| Setup at SS, top, both modes | no negative slack | +15.0 ps (+14.4 ps before the ECO, t20) | top sign-off, e4 |
-| Hold at SS and FF, top, both modes | no negative slack | +13.4 ps | top sign-off, e4 |
-| SLVT share | at most 32% | 7.3% of all cells | `make check-slvt`, e4 and r18 |
-| Core insertion delay from the PLL pin | at most 650 ps | 502.7 ps at SS | `make check-clocks`, flat on e4 and r18 |
-| Skew across partitions | at most 120 ps | 85.7 ps between registers of different partitions (SRAM clock pins, early on purpose, reported apart) | `make check-clocks`, flat on e4 and r18 |
-| Static IR drop, partition share | at most 1.0% | 0.48% VDD, 0.46% VSS | partition sign-off, r18 |
-| Static IR drop, top share | at most 2.0% | 0.90% VDD, 0.98% VSS | top sign-off, e4 |
-| Static IR drop, both levels | at most 3% | 1.382% VDD, 1.440% VSS on sign-off's figures | `make check-ir`, e4 and r18 |
-| Static IR drop, PLL rail | at most 2.0% | 0.013% | top sign-off, e4 |
-| DRC and LVS, top | no class of error beyond a stock block's | both pass (DRC on the default draw of 442 of 2,209 windows, nothing beyond a stock block's rules) | top sign-off on the release clone, e4 (`runs/release_1.3.rst`) |
-| DRC and LVS, partition | no class of error beyond a stock block's | both pass (DRC on the default draw of 83 of 414 windows) | partition sign-off, r18 |
-| Flat timing across both levels | no negative slack | setup +3.2 ps (SS), hold +12.1 ps, both modes | `make check-flat`, e4 and r18 |
-| Partition budgets at the partition pins | within 428 ps (357 ps for `res_ready`) | **missed on `res_data`: the top takes 445.6 ps** (`u_port3/res_data[0]`, func, SS); every other group within, least margin 10.5 ps (`desc_ready`) | `make check-budgets`, e4 and r18 |
-| Outline | partition at most 39,650 um2, top at most 216,800 um2 | 177.984 x 222.75 um (39,646 um2), 466.56 x 464.67 um (216,796 um2) | sign-off goals, r18 and e4 |
+| Throughput per port | at least 700 Mpps | 700 Mpps | sign-off bench, run `workload`, e6 and r19 |
+| Each update beyond two in one bank | adds one cycle | 1.000 cycles per update (0.999 over the whole run, stations' lag included) | sign-off bench, run `excess_hold`, e6 |
+| Descriptor to result, no bank conflict | at most 20 cycles | 18 cycles (20 under forced scrubs, 18 behind excess packets) | sign-off bench, runs `workload`, `scrub_latency`, `excess_hold`, e6 |
+| Power in the sign-off workload (the project's goals) | partition at most 230 mW, shipped top at most 945 mW | 142.1 mW (329.8 mW in r16), 594.1 mW (1,343.8 mW in e3) | sign-off `power`, r19 and e6 |
+| Setup at SS, partition | no negative slack | +12.7 ps | partition sign-off, r19 |
+| Hold at SS and FF, partition | no negative slack | +12.3 ps | partition sign-off, r19 |
+| Setup at SS, top, both modes | no negative slack | +14.2 ps | top sign-off, e6 |
+| Hold at SS and FF, top, both modes | no negative slack | +12.5 ps | top sign-off, e6 |
+| SLVT share | at most 32% | 7.7% of all cells | `make check-slvt`, e6 and r19 |
+| Core insertion delay from the PLL pin | at most 650 ps | 502.7 ps at SS | `make check-clocks`, flat on e6 and r19 |
+| Skew across partitions | at most 120 ps | 90.8 ps between registers of different partitions (SRAM clock pins, early on purpose, reported apart) | `make check-clocks`, flat on e6 and r19 |
+| Static IR drop, partition share | at most 1.0% | 0.48% VDD, 0.46% VSS | partition sign-off, r19 |
+| Static IR drop, top share | at most 2.0% | 0.77% VDD, 0.73% VSS | top sign-off, e6 |
+| Static IR drop, both levels | at most 3% | 1.253% VDD, 1.189% VSS on sign-off's figures | `make check-ir`, e6 and r19 |
+| Static IR drop, PLL rail | at most 2.0% | 0.013% | top sign-off, e6 |
+| DRC and LVS, top | no class of error beyond a stock block's | both pass (DRC on the default draw of 442 of 2,209 windows, nothing beyond a stock block's rules) | top sign-off on the release clone, e6 (`runs/release_1.3.rst`) |
+| DRC and LVS, partition | no class of error beyond a stock block's | both pass (DRC on the default draw of 83 of 414 windows) | partition sign-off, r19 |
+| Flat timing across both levels | no negative slack | setup +14.2 ps (SS), hold +12.3 ps, both modes | `make check-flat`, e6 and r19 |
+| Partition budgets at the partition pins | within 428 ps (357 ps for `res_ready`) | every group within; `res_data` 392.7 ps (445.6 ps on e4 with r18), least margin 27.4 ps (`res_data` hold, FF) | `make check-budgets`, e6 and r19 |
+| Outline | partition at most 39,650 um2, top at most 216,800 um2 | 177.984 x 222.75 um (39,646 um2), 466.56 x 464.67 um (216,796 um2) | sign-off goals, r19 and e6 |
 
-Size, from the sign-off runs of r18 and e4 (release 1.3), against the
+Size, from the sign-off runs of r19 and e6 (release 1.3), against the
 requirements' estimates. `NUM_BANKS` is 16, the top of its accepted range
 of 8 to 16.
 
 | Size | Estimate | Placed | Synthesized |
 |---|---|---|---|
-| Cells per partition | 65,000 | 35,941 | 27,254 |
-| Cells at the top | 20,000 | 30,340 | 13,597 |
-| Cells in all (four partitions and the top) | about 280,000 | 174,104 | 122,613 |
+| Cells per partition | 65,000 | 35,946 | 27,254 |
+| Cells at the top | 20,000 | 29,784 | 13,676 |
+| Cells in all (four partitions and the top) | about 280,000 | 173,568 | 122,692 |
 | Macros | 177 | 177: 44 SRAMs in each partition and the PLL | |
 
 The RTL gives fewer cells than the estimate, so the outline is smaller
@@ -113,26 +113,32 @@ than the plan's (see `runs/rtl_freeze.rst`).
 
 Known weaknesses:
 
-- Open target, release 1.3: the partition budget on `res_data`. The top
-  takes 445.6 ps of the 428 ps budget (flat timing of e4 with r18; 422.8 ps
-  in release 1.2). Cause: the gated partition's tree clocks its result
-  registers early against the mean that the outputs' minimum delay counts
-  from, so the partition's hold repair turned the port buffers of 28 result
-  outputs into `HB1xp67` delay cells (r16 had `BUFx2`), and those weak
-  drivers slow the top's long wires from the pins. One attempt, delaying
-  the top's own tree branch by a buffer (t21, e5), moved the miss to
-  -8.0 ps but broke flat setup and shift-mode hold, and was taken out
-  (`runs/groningen_acl_route.rst`, section "Release 1.3"). Not yet tried:
-  keeping the port buffers out of the partition's hold repair. Flat timing
-  across both levels passes, the path keeps 72.8 ps across both levels, and
-  the renewed budget SDC reads back on r18; `make check-budgets`, and so
-  `make signoff`'s last line, fails on it.
-- The top's final netlist of t20 is proved equal to its RTL only with hints
-  from the proof of its routed database before the repair on extracted
-  wires; eqcheck alone gave no answer (`tools/README.rst`, Equivalence).
+- The partition's clock tree hooks are fragile. Setting the output port
+  buffers ahead of the placement repair (r19a) changed the placement and
+  the tree, and the hook that hangs the SRAM clock gates on the register
+  tree then fed six of them from a branch 46 to 89 um away: global routing
+  read -369.8 ps of setup, and the run was stopped. The hook prices clock
+  wires on M5 alone, so the distance costs nothing in its estimate. r19
+  makes the change on the routed layout instead, and its placement and tree
+  are r18's byte for byte (`runs/acl_port_route.rst`, section "Release 1.3:
+  strong output port buffers"). A change ahead of the tree may meet this
+  again.
+- Release 1.3's runs with a second draw (`signoff run ... --release --seed
+  2`) were not made on r19 or e6. In the first build the partition's passed
+  on r18 (30 of 30 mutants, DRC on a second draw of 83 windows) and the
+  top's was stopped by hand on e4 before its mutants and DRC
+  (`runs/release_1.3.rst`).
+- The partition's placement repair sizes port buffers for area; r19's
+  routing repair restores a `BUFx4` on every output afterwards. Input port
+  buffers are left as the repair sized them.
+- The top's proofs need the synthesis stages as hints: without them
+  eqcheck gave no answer on t20's final netlist (exit 2 after 554 to
+  707 s), and hints from an earlier database's proof failed the same way in
+  two CI runs. With the stages every top proof of the release passed in 5
+  to 100 s (`tools/README.rst`, Equivalence).
 - The locked bench pending list (`tb/pending`) holds one line, given with
   the lock, that lets any bench item stand open while this revision is
-  closed. Every bench run passed in the whole runs of r18 and e4, so no
+  closed. Every bench run passed in the whole runs of r19 and e6, so no
   bench item is open. The commit that added the file called it empty.
 - Yosys, which sign-off uses to read the RTL, now and then crashed, hung or
   read the top into a netlist without one port's result path when its
@@ -164,16 +170,16 @@ Known weaknesses:
   `core_clk` starts inside the PLL: time the links with the netlist, the
   parasitics and the func SDC (`doc/integration.rst`).
 - DRC runs on samples of windows at each level: 83 of 414 at the partition
-  (r18: the default draw in the whole run and a second in the release run)
-  and 442 of 2,209 at the shipped top (e4: the default draw only, since the
-  top's release run was stopped before its DRC; `runs/release_1.3.rst`);
-  the overlap of the draws was not compared.
+  and 442 of 2,209 at the shipped top, the default draws on r19 and e6
+  (`runs/release_1.3.rst`); a second draw ran on r18 in the first build of
+  release 1.3, none on e4 or e6, and the overlap of the draws was not
+  compared.
 - A whole sign-off of the top needs about 12 GB. `make signoff` runs one at
   a time; with two top runs, two partition runs and the scan shift side by
   side the kernel stopped one.
-- Margins are thin: top setup +15.0 ps (e4; +14.4 ps on t20), partition
-  setup +15.4 ps (r18), flat setup +3.2 ps on the die's result outputs (e4
-  with r18). At the top the window between functional setup and shift-mode
+- Margins are thin: top setup +14.2 ps and shift-mode hold +12.5 ps (e6),
+  partition setup +12.7 ps and hold +12.3 ps (r19), flat setup +14.2 ps
+  and hold +12.3 ps (e6 with r19). At the top the window between functional setup and shift-mode
   hold at the link inputs is narrow, and moved by 15 ps or more between
   layouts (`runs/groningen_acl_signoff.rst`, section t19).
 - The ECO's clear: no test catches with certainty a clock-gate enable of the
@@ -236,5 +242,5 @@ and t18; 14 minutes for t19 on the loaded machine of release 1.1).
 | `tools/` | Everything that names the four tools, with their versions |
 | `signoff/` | Sign-off configurations and the locked limits (the pending list was removed in release 1.1, with nothing open) |
 | `doc/` | Plan, interface specification, design review, verification, PLL views, scan, integration notes |
-| `runs/` | The table of runs (`runs.csv`) and a record of each run that decided something; `signoff.csv` is written by `signoff run ... --record` (last: partition r18 and the shipped top e4 of release 1.3; release 1.1's top t19), and sign-off's `record` check compares later runs with it |
+| `runs/` | The table of runs (`runs.csv`) and a record of each run that decided something; `signoff.csv` is written by `signoff run ... --record` (last: partition r18 and the shipped top e4 of release 1.3's first build, against which r19's and e6's `record` checks passed; release 1.1's top t19), and sign-off's `record` check compares later runs with it |
 | `tests/` | Own test cases and check harnesses |
