@@ -70,6 +70,15 @@ stuck at 1 in field 0's ``read_way``, and the control survivors in bank
 14's ``acc_read_enable`` and bank 10's ``issue_scrub``, each argued in the
 verification notes.
 
+``signoff run signoff/acl_port.toml --release --seed 2`` on the same clone,
+after ``make signoff`` and beside CI and the runs below, ended in SIGNOFF
+PASS (28 checks; not applicable: lock, frozen, antenna, rebuilt, levels,
+faults). Its DRC ran on a second draw of 83 of the 414 windows, with 38,797
+markers in 11 rules that stock blocks break too and nothing else; its
+mutants caught 30 of 30 and 18 of 20 control mutants, whose survivors are
+those of r18's second draw (the stuck-at-1 terms of ``attr_enable`` in bank
+11 and ``acc_read_enable`` in bank 14, argued in the verification notes).
+
 The shipped top (e6)
 --------------------
 
@@ -228,6 +237,12 @@ release's, from their whole sign-off runs on the clone. Times in ps.
      - 815 (837)
      - 808 (843)
 
+``runs/signoff.csv`` was renewed on the same clone by ``signoff run ...
+--record --only design,size,placement,routing,parasitics,slack,corners,
+electrical,exceptions,constrained,sdc,power,bench`` at each level (r19 and
+e6, 13 checks passed each, the figures equal to the whole runs'); the whole
+runs' ``record`` checks had passed against r18's and e4's figures.
+
 Hand-off views
 --------------
 
@@ -240,13 +255,14 @@ each of the three bad copies failed as it must.
 What was not run
 ----------------
 
-* The release runs with a second draw (``signoff run ... --release --seed
-  2``) were not made on r19 or e6, for want of time in the session; the
-  first build's partition release run on r18 passed, whose RTL and views
-  but for the output buffers are r19's.
-* ``runs/signoff.csv`` was not renewed with ``--record``; it holds r18's
-  and e4's figures, and the ``record`` checks of r19 and e6 passed against
-  them.
+* The shipped top's release run with a second draw (``signoff run ...
+  --release --seed 2`` on e6) was started on the clone after ``make
+  signoff`` and had passed 23 checks when the records were committed
+  (rebuilt, placement, size, structure, equiv, design, frozen, rtl,
+  parasitics, electrical, slack, corners, crossings, grid, lvs, macros,
+  power, bench, exceptions, clocks, constrained, sdc, coverage), none
+  failed; gatesim, ir, routing, mutants and DRC had not ended, and the
+  session ended before them.
 * DRC covers samples only: 83 of the partition's 414 windows and 442 of
   the top's 2,209, default draws.
 * The top's release top t22 without the ECO was not signed off; its

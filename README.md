@@ -43,7 +43,8 @@ e4), missed the partition budget on `res_data` (the top took 445.6 ps of
 result port buffers down to the kit's weakest delay cells; the partition's
 routing repair now sets every output buffer to a `BUFx4` and keeps it, and
 the top takes 392.7 ps (flat timing of e6 with r19). The release runs with a
-second draw were not run on this commit; see "Known weaknesses".
+second draw passed on the partition; the top's had not completed when the
+session ended (see "Known weaknesses").
 
 Release 1.2 is commit 3823b8427865931e7d15c57735cfeb78d64f7908 of main
 (`runs/release_1.2.rst`), and `make abstract-compare` rebuilds its
@@ -123,11 +124,12 @@ Known weaknesses:
   are r18's byte for byte (`runs/acl_port_route.rst`, section "Release 1.3:
   strong output port buffers"). A change ahead of the tree may meet this
   again.
-- Release 1.3's runs with a second draw (`signoff run ... --release --seed
-  2`) were not made on r19 or e6. In the first build the partition's passed
-  on r18 (30 of 30 mutants, DRC on a second draw of 83 windows) and the
-  top's was stopped by hand on e4 before its mutants and DRC
-  (`runs/release_1.3.rst`).
+- The shipped top's release run with a second draw (`signoff run ...
+  --release --seed 2`) has not completed in release 1.3: on e6 it had
+  passed 23 checks, none failed, when the session ended before its
+  gatesim, drop, routing, mutants and DRC; on e4 it was stopped by hand.
+  The partition's passed on r19 (30 of 30 mutants, 18 of 20 control, DRC
+  on a second draw of 83 windows; `runs/release_1.3.rst`).
 - The partition's placement repair sizes port buffers for area; r19's
   routing repair restores a `BUFx4` on every output afterwards. Input port
   buffers are left as the repair sized them.
@@ -171,8 +173,8 @@ Known weaknesses:
   parasitics and the func SDC (`doc/integration.rst`).
 - DRC runs on samples of windows at each level: 83 of 414 at the partition
   and 442 of 2,209 at the shipped top, the default draws on r19 and e6
-  (`runs/release_1.3.rst`); a second draw ran on r18 in the first build of
-  release 1.3, none on e4 or e6, and the overlap of the draws was not
+  (`runs/release_1.3.rst`); a second draw ran on r19 (and on r18 in the
+  first build), none on e4 or e6, and the overlap of the draws was not
   compared.
 - A whole sign-off of the top needs about 12 GB. `make signoff` runs one at
   a time; with two top runs, two partition runs and the scan shift side by
@@ -242,5 +244,5 @@ and t18; 14 minutes for t19 on the loaded machine of release 1.1).
 | `tools/` | Everything that names the four tools, with their versions |
 | `signoff/` | Sign-off configurations and the locked limits (the pending list was removed in release 1.1, with nothing open) |
 | `doc/` | Plan, interface specification, design review, verification, PLL views, scan, integration notes |
-| `runs/` | The table of runs (`runs.csv`) and a record of each run that decided something; `signoff.csv` is written by `signoff run ... --record` (last: partition r18 and the shipped top e4 of release 1.3's first build, against which r19's and e6's `record` checks passed; release 1.1's top t19), and sign-off's `record` check compares later runs with it |
+| `runs/` | The table of runs (`runs.csv`) and a record of each run that decided something; `signoff.csv` is written by `signoff run ... --record` (last: partition r19 and the shipped top e6 of release 1.3, from runs with `--only` on the release clone; release 1.1's top t19), and sign-off's `record` check compares later runs with it |
 | `tests/` | Own test cases and check harnesses |
