@@ -300,7 +300,7 @@ outputs, shift-mode hold -6.2 ps at ``res3_ready``) and moved the res_data
 budget only from -17.6 to -8.0 ps, so the delay was taken out again.
 
 The top's final netlist of t20 could not be proved equal to its RTL by
-eqcheck alone (exit 2, no answer, after 554 and 707 s), while the databases
+the equivalence checker alone (exit 2, no answer, after 554 and 707 s), while the databases
 before the repair on extracted wires proved in 2 to 108 s; ``make
 equiv-groningen_acl`` now proves the final netlist with hints from the
 proof of the routed database before that repair (tools notes, section

@@ -134,7 +134,7 @@ Known weaknesses:
   routing repair restores a `BUFx4` on every output afterwards. Input port
   buffers are left as the repair sized them.
 - The top's proofs need the synthesis stages as hints: without them
-  eqcheck gave no answer on t20's final netlist (exit 2 after 554 to
+  the equivalence checker gave no answer on t20's final netlist (exit 2 after 554 to
   707 s), and hints from an earlier database's proof failed the same way in
   two CI runs. With the stages every top proof of the release passed in 5
   to 100 s (`tools/README.rst`, Equivalence).
