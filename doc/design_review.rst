@@ -311,7 +311,7 @@ shipped top built with r18's views.
    * - G4
      - The partition's hold repair turned the port buffers of 28 of its 33 result outputs into ``HB1xp67`` delay cells, because the gated tree clocks the result registers about 33 ps before the partition's mean at FF and the outputs' minimum delay of 0 counts from that mean. The weak drivers slow the top's long wires from those pins, and the top takes 445.6 ps of the 428 ps budget on ``res_data`` (flat timing of e4 with r18), though each such path keeps 72.8 ps of setup across both levels. Delaying the top's own tree branch by one buffer (t21, e5) moved the miss only to -8.0 ps and broke flat setup (-8.5 ps) and shift-mode hold (-6.2 ps), so it was taken out.
      - high
-     - The delay cells came from the repair after placement, which sizes all cells for slack and area together, not from hold repair. From r19 the first round of the partition's repair on extracted wires swaps each output's buffer for a ``BUFx4`` and keeps all 42 from later sizing (run record of the partition's routing, section "Release 1.3: strong output port buffers"). Fixing them ahead of the placement repair instead (r19a) changed the tree and was stopped at global routing.
+     - The cause stated in the finding was wrong on two counts: the delay cells came from the repair after placement, which sizes all cells for slack and area together, not from hold repair, and on r18's final layout the result registers are clocked 4.4 to 7.6 ps before the partition's mean at FF, not about 33 ps. From r19 the first round of the partition's repair on extracted wires swaps each output's buffer for a ``BUFx4`` and keeps all 42 from later sizing (run record of the partition's routing, section "Release 1.3: strong output port buffers"). Fixing them ahead of the placement repair instead (r19a) changed the tree and was stopped at global routing.
      - ``make check-budgets``: on e4 with r18 it failed (-17.6 ps); on e6 with r19 the top takes 392.7 ps on ``res_data`` (+35.3 ps) and every group passes.
 
 Status of the covering tests
