@@ -28,13 +28,12 @@ report_worst_slack -min -digits 1 >> $out/route_eco.txt
 # clock tree's branches, and global routing then read 370 ps of setup
 # misses on the SRAM gates' long feeds; here the routed layout stays as it
 # is but for the swapped buffers, whose neighbours move a few sites and whose
-# nets are routed again. A hold miss at an output is then padded ahead of
-# its buffer.
-set port_driver BUFx4_ASAP7_75t_R
-proc keep_port_drivers {} {
-  set master [[ord::get_db] findMaster $::port_driver]
+# nets are routed again. r19 needed no hold buffer at an output; on which
+# side of a kept buffer the repair would put one has not been seen.
+proc keep_port_drivers {port_driver} {
+  set master [[ord::get_db] findMaster $port_driver]
   if {$master eq "NULL"} {
-    error "route eco: no cell $::port_driver"
+    error "route eco: no cell $port_driver"
   }
   set swapped 0
   set kept 0
@@ -56,7 +55,7 @@ proc keep_port_drivers {} {
     $inst setDoNotTouch 1
     incr kept
   }
-  puts "route eco: $swapped output buffers set to $::port_driver, $kept kept from sizing"
+  puts "route eco: $swapped output buffers set to $port_driver, $kept kept from sizing"
 }
 
 # Repair on extracted wires and route the changed nets
@@ -71,7 +70,7 @@ proc repair_round {round} {
   # Note each cell's master and place
   set cells_before [note_cells]
   if {$round == 1} {
-    keep_port_drivers
+    keep_port_drivers BUFx4_ASAP7_75t_R
   }
 
   # Repair slew and load, then setup and hold
