@@ -24,7 +24,10 @@ The release was built and judged on a fresh clone of ced34d7 with
 ``build/`` empty, with ``YOSYS_MAX_THREADS=1`` and an empty HOME for each
 command. Its partition's DEF and views and the shipped top's DEF are byte
 for byte those of the development checkout's r19 and e6, and its
-partition's placement and global routing those of r18.
+partition's placement and global routing those of r18. Later commits change
+records and documents, and the partition's routing repair script only in
+form (the port driver cell passed as an argument, a comment): rebuilt with
+it, r19's final DEF and fast view are byte for byte the clone's.
 
 ``make signoff`` took 169 minutes (01:55 to 04:44), alone on the machine
 but for a CI run from its 132nd minute on:
