@@ -8,8 +8,11 @@ THREADS := 8
 export TMPDIR := /tmp
 
 # Cells the flow never uses
-# DFFHQx4 has no scan twin, and the scan swap turns DFFHQN into SDFH.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# Every stage that sizes or inserts cells sets this list. DFFHQx4 has no scan
+# twin, and SDFL flops clock on the falling edge. The scan swap places SDFH
+# flops and the clock gates are the kit's ICG cells, chosen by the scripts and
+# the RTL, so neither is on the list and the repairs may size them.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4*
 
 .PHONY: FORCE
 FORCE:
