@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] count.tcl]
 set out $env(OUT_DIR)
 set block [ord::get_db_block]
+set_dont_use $env(DONT_USE_CELLS)
 
 # Extract the routed wires and read the constraints on them
 # The estimates of the earlier stages put more load on the clock tree than
@@ -20,16 +21,12 @@ report_tns -digits 1 >> $out/route_eco.txt
 report_worst_slack -min -digits 1 >> $out/route_eco.txt
 
 # Give every output port a strong buffer and keep it from later sizing
-# The repair after placement sizes all cells for slack and area together,
-# and on r18 it turned the port buffers of 28 of the 33 result outputs into
-# HB1xp67 delay cells. Those weak drivers slow the top's long wires from the
-# pins, so the top took more than its share of the res_data budget. Setting
-# the buffers earlier, before that repair, changed the placement and the
-# clock tree's branches, and global routing then read 370 ps of setup
-# misses on the SRAM gates' long feeds; here the routed layout stays as it
-# is but for the swapped buffers, whose neighbours move a few sites and whose
-# nets are routed again. r19 needed no hold buffer at an output; on which
-# side of a kept buffer the repair would put one has not been seen.
+# The placement repair sizes port buffers for slack and area together and can
+# leave a weak one at a pin, which slows the top's long wires from the pins
+# and takes the top's share of the res_data budget. The buffers are set on
+# the routed layout: set ahead of the placement repair, they moved the
+# placement and the clock tree's branches, and the SRAM gates' long feeds
+# then missed setup.
 proc keep_port_drivers {port_driver} {
   set master [[ord::get_db] findMaster $port_driver]
   if {$master eq "NULL"} {

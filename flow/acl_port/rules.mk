@@ -20,7 +20,7 @@ include flow/acl_port/margins.mk
 
 PORT_FINAL := $(PORT)/final
 PORT_ECO := $(PORT)/eco
-PORT_LOAD := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DERATE_SDC=constraints/acl_port.derate.sdc
+PORT_LOAD := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DERATE_SDC=constraints/acl_port.derate.sdc DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: port-synth port-floorplan port-place port-groute port-abstract port-picture port-cts port-grt port-route port-final port-picture-route
 
