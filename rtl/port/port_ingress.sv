@@ -183,14 +183,8 @@ module port_ingress
   assign register_data = data[31:0];
   assign register_value = address[0] ? scrub_interval : epoch;
 
-  // Return a quarter of the register as a 64-bit word
-  always_comb begin
-    case (part)
-      2'd0: register_part = register_value[15:0];
-      2'd1: register_part = register_value[31:16];
-      default: register_part = 16'd0;
-    endcase
-  end
+  // Return a half of the register by bit 98 alone
+  assign register_part = part[0] ? register_value[31:16] : register_value[15:0];
 
   // Build the slot header
   always_comb begin
