@@ -1,6 +1,6 @@
 --- a/rtl/top/cfg_decoder.sv
 +++ b/rtl/top/cfg_decoder.sv
-@@ -66,6 +66,10 @@
+@@ -64,6 +64,10 @@
    logic        response_pop;
    logic [21:0] head_response;
  
@@ -11,7 +11,7 @@
    // Keep top register commands here
    assign top_write = in_opcode == OP_TOP_WRITE;
    assign top_command = (in_kind == KIND_COMMAND) & (top_write | (in_opcode == OP_TOP_READ));
-@@ -92,7 +96,7 @@
+@@ -90,7 +94,7 @@
    // Read the addressed register
    always_comb begin
      case (in_register)
@@ -73,7 +73,7 @@
  endmodule
 --- a/rtl/top/groningen_acl.sv
 +++ b/rtl/top/groningen_acl.sv
-@@ -343,7 +343,9 @@
+@@ -345,7 +345,9 @@
      .out_data  (dma_data[2])
    );
  

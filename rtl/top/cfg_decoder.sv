@@ -36,7 +36,6 @@ module cfg_decoder
 );
 
   localparam int ORDER_DEPTH = 16;
-  localparam int RESPONSE_DEPTH = 4;
 
   logic        top_command;
   logic        top_write;
@@ -59,10 +58,9 @@ module cfg_decoder
   logic        head_top;
   logic        merge_pop;
 
-  logic [21:0] response_entry [RESPONSE_DEPTH];
-  logic [1:0]  response_write;
-  logic [1:0]  response_read;
-  logic [2:0]  response_count;
+  logic [21:0] response_entry [ORDER_DEPTH];
+  logic [3:0]  response_write;
+  logic [3:0]  response_read;
   logic        response_pop;
   logic [21:0] head_response;
 
@@ -120,21 +118,11 @@ module cfg_decoder
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      response_write <= 2'd0;
-      response_read <= 2'd0;
+      response_write <= 4'd0;
+      response_read <= 4'd0;
     end else begin
-      response_write <= response_write + {1'b0, execute};
-      response_read <= response_read + {1'b0, response_pop};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      response_count <= 3'd0;
-    end else if (execute & ~response_pop) begin
-      response_count <= response_count + 3'd1;
-    end else if (response_pop & ~execute) begin
-      response_count <= response_count - 3'd1;
+      response_write <= response_write + {3'd0, execute};
+      response_read <= response_read + {3'd0, response_pop};
     end
   end
 
@@ -165,9 +153,10 @@ module cfg_decoder
     end
   end
 
-  // Hold the port while a queue nears full
+  // Hold the port while the order queue nears full
   // Two entries are kept free, one for the word leaving the edge station now and one for the word that the open port takes.
-  assign queue_room = (order_count <= 5'(ORDER_DEPTH - 2)) & (response_count <= 3'(RESPONSE_DEPTH - 2));
+  // Every waiting response also holds an order entry, and the response queue is as deep, so it can't fill first.
+  assign queue_room = order_count <= 5'(ORDER_DEPTH - 2);
 
   // Merge responses into the result stream
   assign order_pending = order_count != 5'd0;
