@@ -61,6 +61,7 @@ module groningen_acl (
   logic         dma_root_clk;
   logic [11:0]  divider;
   logic         pll_locked;
+  logic         core_release_n;
   logic         core_rst_sync_n;
   logic [3:0]   partition_rst;
   logic [3:0]   station_rst;
@@ -128,6 +129,7 @@ module groningen_acl (
     .pll_locked      (pll_locked),
     .divider         (divider),
     .pll_lock        (pll_lock),
+    .core_release_n  (core_release_n),
     .core_rst_sync_n (core_rst_sync_n)
   );
 
@@ -145,7 +147,7 @@ module groningen_acl (
     .clk                  (core_clk),
     .rst                  (station_rst[0]),
     .link_open            (link_open[0]),
-    .core_rst_n           (core_rst_n),
+    .core_release_n       (core_release_n),
     .test_mode            (test_mode),
     .desc_valid           (desc0_valid),
     .desc_data            (desc0_data),
@@ -168,7 +170,7 @@ module groningen_acl (
     .clk                  (core_clk),
     .rst                  (station_rst[1]),
     .link_open            (link_open[1]),
-    .core_rst_n           (core_rst_n),
+    .core_release_n       (core_release_n),
     .test_mode            (test_mode),
     .desc_valid           (desc1_valid),
     .desc_data            (desc1_data),
@@ -191,7 +193,7 @@ module groningen_acl (
     .clk                  (core_clk),
     .rst                  (station_rst[2]),
     .link_open            (link_open[2]),
-    .core_rst_n           (core_rst_n),
+    .core_release_n       (core_release_n),
     .test_mode            (test_mode),
     .desc_valid           (desc2_valid),
     .desc_data            (desc2_data),
@@ -214,7 +216,7 @@ module groningen_acl (
     .clk                  (core_clk),
     .rst                  (station_rst[3]),
     .link_open            (link_open[3]),
-    .core_rst_n           (core_rst_n),
+    .core_release_n       (core_release_n),
     .test_mode            (test_mode),
     .desc_valid           (desc3_valid),
     .desc_data            (desc3_data),

@@ -4,7 +4,7 @@ module port_link (
   input  logic         clk,
   input  logic         rst,
   input  logic         link_open,
-  input  logic         core_rst_n,
+  input  logic         core_release_n,
   input  logic         test_mode,
 
   // descriptor link at the die edge
@@ -54,12 +54,13 @@ module port_link (
   logic         decoder_scratch_write;
   logic [31:0]  decoder_scratch_data;
 
-  // Close the port at once on core_rst_n
-  // This synchronizer stands beside the port pins and is cleared straight from the reset pin, so the ports close within the
-  // reset's bound. It releases before the distributed reset does, which keeps the port closed until every stage has released.
+  // Close the port at once on core_rst_n or a loss of lock
+  // This synchronizer is cleared straight from the reset pin and the PLL's lock, so the ports close within the reset's
+  // bound, ahead of the registered reset stages. It releases before the distributed reset does, which keeps the port
+  // closed until every stage has released.
   reset_sync u_port_gate (
     .clk         (clk),
-    .async_rst_n (core_rst_n),
+    .async_rst_n (core_release_n),
     .test_mode   (test_mode),
     .rst_n       (port_open)
   );
