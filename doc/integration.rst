@@ -276,7 +276,7 @@ core's M8 straps stop 1 um short of the box. Sign-off reads a drop of
 0.013% (0.09 mV) on ``VDD_PLL`` against 2.0% (t19).
 
 At its pins the PLL asks for at most 30 ps of transition on ``ref_clk``, at
-most 10 fF on ``clk_out``, and 150 ps of setup and 100 ps of hold of
+most 10 fF on ``clk_out`` and on ``lock``, and 150 ps of setup and 100 ps of hold of
 ``div[11:0]`` to ``ref_clk`` (see PLL and memory views). The top meets them:
 sign-off's electrical and slack checks pass on t18, in the top's whole run
 and in its release run. ``pll_div`` = 14 gives 1.4 GHz from a 100 MHz

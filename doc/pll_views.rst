@@ -165,8 +165,8 @@ so that the 30 ps limit on ``ref_clk`` means the same as their slews.
      - none
    * - ``lock``
      -
-     - 20 fF maximum load
-     - ``ref_clk`` rising to ``lock``: 304 to 388 ps (SS), 203 to 260 ps (TT), 152 to 198 ps (FF)
+     - 10 fF maximum load
+     - ``ref_clk`` rising to ``lock``: 304 to 348 ps (SS), 203 to 234 ps (TT), 152 to 178 ps (FF), tabled from 1 to 10 fF
 
 ``clk_out`` has no arc. The constraints create ``core_clk`` on
 ``u_pll/clk_out``, so the pin is the clock's source. Note that the timer then

@@ -46,11 +46,11 @@ library (acl_pll_ff) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
     index_1 ("5, 30");
-    index_2 ("1, 10, 20");
+    index_2 ("1, 5.5, 10");
   }
   lu_table_template (pll_slew_template) {
     variable_1 : total_output_net_capacitance;
-    index_1 ("1, 10, 20");
+    index_1 ("1, 5.5, 10");
   }
   type (pll_div_bus) {
     base_type : array;
@@ -131,7 +131,7 @@ library (acl_pll_ff) {
        it is used, because no setup window is guaranteed at its receivers. */
     pin (lock) {
       direction : output;
-      max_capacitance : 20;
+      max_capacitance : 10;
       related_power_pin : VDDA;
       related_ground_pin : VSS;
       timing () {
@@ -140,21 +140,21 @@ library (acl_pll_ff) {
         timing_sense : non_unate;
         cell_rise (pll_delay_template) {
           values ( \
-          "152, 170, 190", \
-          "159.5, 177.5, 197.5" \
+          "152, 161, 170", \
+          "159.5, 168.5, 177.5" \
           );
         }
         cell_fall (pll_delay_template) {
           values ( \
-          "152, 170, 190", \
-          "159.5, 177.5, 197.5" \
+          "152, 161, 170", \
+          "159.5, 168.5, 177.5" \
           );
         }
         rise_transition (pll_slew_template) {
-          values ("13.6, 37, 63");
+          values ("13.6, 25.3, 37");
         }
         fall_transition (pll_slew_template) {
-          values ("13.6, 37, 63");
+          values ("13.6, 25.3, 37");
         }
       }
     }

@@ -46,11 +46,11 @@ library (acl_pll_ss) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
     index_1 ("5, 30");
-    index_2 ("1, 10, 20");
+    index_2 ("1, 5.5, 10");
   }
   lu_table_template (pll_slew_template) {
     variable_1 : total_output_net_capacitance;
-    index_1 ("1, 10, 20");
+    index_1 ("1, 5.5, 10");
   }
   type (pll_div_bus) {
     base_type : array;
@@ -131,7 +131,7 @@ library (acl_pll_ss) {
        it is used, because no setup window is guaranteed at its receivers. */
     pin (lock) {
       direction : output;
-      max_capacitance : 20;
+      max_capacitance : 10;
       related_power_pin : VDDA;
       related_ground_pin : VSS;
       timing () {
@@ -140,21 +140,21 @@ library (acl_pll_ss) {
         timing_sense : non_unate;
         cell_rise (pll_delay_template) {
           values ( \
-          "304, 340, 380", \
-          "311.5, 347.5, 387.5" \
+          "304, 322, 340", \
+          "311.5, 329.5, 347.5" \
           );
         }
         cell_fall (pll_delay_template) {
           values ( \
-          "304, 340, 380", \
-          "311.5, 347.5, 387.5" \
+          "304, 322, 340", \
+          "311.5, 329.5, 347.5" \
           );
         }
         rise_transition (pll_slew_template) {
-          values ("25, 70, 120");
+          values ("25, 47.5, 70");
         }
         fall_transition (pll_slew_template) {
-          values ("25, 70, 120");
+          values ("25, 47.5, 70");
         }
       }
     }
