@@ -63,7 +63,7 @@ fi
 top_checks="CHECKS_TOP_RUN=build/signoff/groningen_acl_eco CHECKS_TOP_DB=build/groningen_acl_eco/flow/results/asap7/groningen_acl/base/6_final.odb"
 if grep -q '^signoff-groningen_acl_eco ' "$results" && grep -q '^signoff-acl_port ' "$results"; then
   rm -rf build/checks/flat
-  for check in check-flat check-clocks check-budgets check-slvt check-ir check-top-ir check-utilization; do
+  for check in check-flat check-clocks check-budgets check-slvt check-dont-use check-ir check-top-ir check-utilization; do
     run "$check" "$check" $top_checks
   done
 fi
@@ -76,7 +76,7 @@ fi
 # Report one line a level and a script
 echo "signoff: results"
 expected="layout-acl_port signoff-acl_port layout-groningen_acl layout-groningen_acl_eco signoff-groningen_acl_eco \
-  scan-shift-acl_port scan-shift-groningen_acl_eco four-state-eco check-flat check-clocks check-budgets check-slvt check-ir \
+  scan-shift-acl_port scan-shift-groningen_acl_eco four-state-eco check-flat check-clocks check-budgets check-slvt check-dont-use check-ir \
   check-top-ir check-utilization abstract-compare"
 status=0
 for name in $expected; do

@@ -24,6 +24,7 @@ def flat(name, sdc=f"{tiny}/tiny.MODE.sdc", partition_spef=f"{tiny}/tiny_part.sp
 
 
 flat_check = ["--setup", "func:SS", "--hold", "func:SS func:FF"]
+dont_use = os.environ.get("DONT_USE", "*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4*")
 tiny_partitions = ["--partitions", "u_port0 u_port1"]
 
 # Each case: name, commands to run first, the check, and what its failure must say
@@ -54,6 +55,11 @@ cases = [
      ["python3", "-B", f"{scripts}/check_slvt.py", "heavy=tests/cases/slvt_heavy/heavy.v:1"], "SLVT 66.7%"),
     ("slvt_unparsable", [],
      ["python3", "-B", f"{scripts}/check_slvt.py", "broken=tests/cases/slvt_unparsable/broken.v:1"], "cannot parse"),
+    ("dont_use_clean (good)", [],
+     ["python3", "-B", f"{scripts}/check_dont_use.py", "clean=tests/cases/dont_use_barred/clean.v", "--dont-use", dont_use], None),
+    ("dont_use_barred", [],
+     ["python3", "-B", f"{scripts}/check_dont_use.py", "barred=tests/cases/dont_use_barred/barred.v", "--dont-use", dont_use],
+     "barred masters 1 HB1xp67_ASAP7_75t_R"),
     ("ir_over_limit", [],
      ["python3", "-B", f"{scripts}/check_ir.py", "acl_port=tests/cases/ir_over_limit/acl_port",
       "groningen_acl=tests/cases/ir_over_limit/groningen_acl"], "VDD: 3.100% in all"),

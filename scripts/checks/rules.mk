@@ -16,10 +16,10 @@ CHECKS_MACROS := fakeram_256x64 fakeregfile_64x64 fakeram7_128x64
 CHECKS_SESSIONS := func:SS func:TT func:FF shift:SS shift:FF
 CHECKS_FLAT_INPUTS := $(wildcard $(CHECKS_PORT_NETLIST) $(CHECKS_TOP_NETLIST) $(subst CORNER,*,$(CHECKS_PORT_SPEF) $(CHECKS_TOP_SPEF)))
 
-.PHONY: checks checks-bad check-flat check-clocks check-budgets check-slvt check-ir check-top-ir check-top-ir-bad check-utilization
+.PHONY: checks checks-bad check-flat check-clocks check-budgets check-slvt check-dont-use check-ir check-top-ir check-top-ir-bad check-utilization
 
 # Every check; run with -k to see them all
-checks: check-flat check-clocks check-budgets check-slvt check-ir check-top-ir check-utilization
+checks: check-flat check-clocks check-budgets check-slvt check-dont-use check-ir check-top-ir check-utilization
 
 # Flat sessions, one a mode and corner
 $(CHECKS)/flat/sessions.txt: $(CHECKS_FLAT_INPUTS) $(wildcard constraints/groningen_acl.*.sdc) \
@@ -46,6 +46,10 @@ check-budgets: $(CHECKS)/flat/sessions.txt
 # SLVT share, four partitions and the top
 check-slvt:
 	python3 -B scripts/checks/check_slvt.py acl_port=$(CHECKS_PORT_NETLIST):4 groningen_acl=$(CHECKS_TOP_NETLIST):1 --limit-pct 32
+
+# No cell of the flow's barred list in the final netlists
+check-dont-use:
+	python3 -B scripts/checks/check_dont_use.py acl_port=$(CHECKS_PORT_NETLIST) groningen_acl=$(CHECKS_TOP_NETLIST) --dont-use '$(DONT_USE)'
 
 # Static IR drop of both levels added per rail
 check-ir:
@@ -81,7 +85,7 @@ check-utilization:
 
 # The checks on bad inputs, each of which must fail
 checks-bad:
-	CHECKS_BUILD=$(CHECKS) python3 -B scripts/checks/bad_cases.py
+	CHECKS_BUILD=$(CHECKS) DONT_USE='$(DONT_USE)' python3 -B scripts/checks/bad_cases.py
 
 # Scan shift through every chain of the final netlists
 .PHONY: scan-shift-acl_port scan-shift-groningen_acl scan-faults
