@@ -17,3 +17,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The SRAMs are clocked about this much ahead of the registers around them,
 # which eases their 50 ps hold for as much setup time into them.
 export SRAM_CLOCK_LEAD = 80
+
+# Reach of a clock feed, in um
+# The hooks move a clock gate or a leaf buffer up the tree only to a net
+# whose driver stands within this distance of it.
+export CLOCK_FEED_REACH = 40

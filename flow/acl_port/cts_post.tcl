@@ -67,9 +67,21 @@ proc late_arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
 }
 
+# Find the distance between two cells in um
+proc cell_distance {first second} {
+  set a [$first getBBox]
+  set b [$second getBBox]
+  set dx [expr {abs(([$a xMin] + [$a xMax]) - ([$b xMin] + [$b xMax])) / 2}]
+  set dy [expr {abs(([$a yMin] + [$a yMax]) - ([$b yMin] + [$b yMax])) / 2}]
+  return [expr {($dx + $dy) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 # Feed a clock input from higher up the tree
 # The input moves to the net at which the predicted offset of the cells
-# behind it comes nearest the target.
+# behind it comes nearest the target. It never moves to a net whose driver
+# stands more than CLOCK_FEED_REACH um away: the placement estimate prices
+# clock wires as straight M5, but routed round the SRAMs a far feed came out
+# hundreds of ps late, which the estimate here cannot see.
 proc feed_from_above {inst pin_name offset target} {
   set iterm [$inst findITerm $pin_name]
   set input_arrival [late_arrival [$inst getName]/$pin_name]
@@ -77,6 +89,7 @@ proc feed_from_above {inst pin_name offset target} {
   set gap [expr {abs($offset - $target)}]
   set driver [clock_buffer_driver [$iterm getNet]]
   while {$driver ne ""} {
+    if {[cell_distance $inst $driver] > $::env(CLOCK_FEED_REACH)} break
     set predicted [expr {$offset - ($input_arrival - [late_arrival [$driver getName]/A])}]
     if {abs($predicted - $target) >= $gap} break
     set gap [expr {abs($predicted - $target)}]
