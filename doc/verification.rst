@@ -33,13 +33,13 @@ Bench runs
    * - ``conflicts``
      - Three to twelve references in one bank followed by packets at full rate, and one bank kept busy while forced scrubs happen (R5, R7, S3)
    * - ``back_to_back``
-     - Each of the 66 pairs of reference positions as the only two updates in one bank; updates to one entry and one accumulator word, within a packet and across packets, in every bank pair; every bitmap bit of one word in every bank, read back after each packet; two updates in each of four banks at random positions (the four banks of one group, then two lanes of two groups), every packet taken in exactly two cycles
+     - Each of the 66 pairs of reference positions as the only two updates in one bank; updates to one entry and one accumulator word, within a packet and across packets, in every bank pair; every bitmap bit of one word in every bank, read back after each packet; two updates in each of four banks at random positions (the four banks of one group, then two lanes of two groups), every packet taken in exactly two cycles. Then the phase ``command_rate``: runs of 3 to 7 top commands (``TOP_READ`` of ``ID``, ``TOP_WRITE`` of ``SCRATCH``, erroneous top commands, and the three mixed with reads of ``SCRATCH`` and ``DESC_COUNT``) after four packets and before eight, from an idle link with valid held high and the result link ready, on all four ports, then all twenty runs again in unbroken traffic among conflict-free packets that hit; every word must be taken exactly two cycles after the one before, and every result is checked
    * - ``config``
-     - Field value 0 in every field and way (R3), rewrites (R2), three keys sharing both buckets of every field table with the looked-up one stored in neither way, rule changes in both orders (R4), error commands and missing banks (R9), read-back of every part of every table, register writes around idle gaps, top registers
+     - Field value 0 in every field and way (R3), rewrites (R2), three keys sharing both buckets of every field table with the looked-up one stored in neither way, rule changes in both orders (R4), error commands and missing banks (R9), read-back of every part of every table, register writes around idle gaps, top registers. Then the phase ``register_halves``: on every port ``EPOCH`` written with ``0x12345678`` (tag 1) and read in parts 0 to 3 (tag 2), each result compared with the word that the Interface specification gives (``0x14000000``, then ``0x24005678``, ``0x24001234``, ``0x24005678``, ``0x24001234``); ``SCRUB_INTERVAL`` at its reset value, after a write and after the reset value again, and ``ID``, read in every part the same way; then reads of every part of every partition and top register among packets and writes of ``EPOCH`` and ``SCRATCH``, checked by the model
    * - ``epoch``
      - Epoch preset near the wrap with old words in place, epochs with high bits set, accumulator read-back, the upper tag half of a word in every bank after scrub visits (R8); a core reset after epochs of 2^31 and above, with word 0 of every bank read after it
    * - ``resets``
-     - Ten core resets, five reference resets and DMA resets in mid-traffic at phases from 5 ps to 713 ps after an edge and widths from 20 ps to 20 ns, each followed by a word in the first open cycle; three divider changes with the links idle across them, with the fall and rise of ``pll_lock`` checked at their exact reference edges; a core reset across a single ``test_clk`` edge in test mode, with traffic on ``test_clk`` (R6, S2, S4, B1, B3). With ``eco/bench.patch`` (release 1.2) the core and reference resets run beside DMA traffic with gaps, and a DMA word is offered at the first DMA edge after each reset ends: after a core or reference reset it must leave three edges later, unchanged, and after a DMA reset it is lost, as the Interface specification states
+     - Ten core resets, five reference resets and DMA resets in mid-traffic at phases from 5 ps to 713 ps after an edge and widths from 20 ps to 20 ns, each followed by a word in the first open cycle; three divider changes with the links idle across them, the links closed from the reference edge at which the PLL loses lock, with the fall and rise of ``pll_lock`` checked at their exact reference edges; a core reset across a single ``test_clk`` edge in test mode, with traffic on ``test_clk`` (R6, S2, S4, B1, B3). Then the phase ``lock_traffic``: the PLL loses lock under traffic on all four ports with valid held high, in four divider changes (14 to 12 and back, twice) within the divider's input delay and in eight reference periods stretched to 10.5 ns; from the reference edge that loses the lock until the links reopen after the sweep, no ``desc<n>_ready`` or ``res<n>_valid`` may be high at any core edge, ``pll_lock`` must fall three reference edges after that edge, and every word accepted after the reopening must give its result (B1). With ``eco/bench.patch`` (release 1.2) the core and reference resets run beside DMA traffic with gaps, and a DMA word is offered at the first DMA edge after each reset ends: after a core or reference reset it must leave three edges later, unchanged, and after a DMA reset it is lost, as the Interface specification states
    * - ``back_pressure``
      - ``res<n>_ready`` toggling every cycle, random and long stalls (R1)
    * - ``dma``
@@ -152,6 +152,80 @@ On a copy of the frozen RTL whose ingress ignores the excess count, the run
 fails the other way. The pins run 10 to 31 cycles ahead of the rule, packets
 in two and three banks show fewer held cycles than their excess (5 for 6+6),
 and the latency behind excess packets reaches 47 cycles.
+
+Register halves, command slots and loss of lock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The phases ``register_halves``, ``command_rate`` and ``lock_traffic``
+cover three faults of the RTL of commit 64a75d0 that the twelve runs
+passed. Sign-off allows twelve runs a bench, so each phase ends one run
+(``config``, ``back_to_back`` and ``resets``), and each can also be run alone
+by name (``+test=register_halves`` and so on). A ``REG_READ`` of part 2 or 3 returned zero, where the section
+"Descriptor word" of the Interface specification has a register read take
+bit 98 alone. The third top command in a row closed the port, where the
+section "Flow control and latency" has commands take one slot each like
+packets. A loss of lock left the links open at the next core edge, where the
+section "Resets" closes them at once, as a fall of ``core_rst_n`` does.
+
+The model now returns the half that bit 98 selects for every ``REG_READ``
+and ``TOP_READ`` and compares all of its bits. Before, it left the data of
+parts 2 and 3 unchecked. The random commands that the ``config``,
+``resets``, ``back_pressure``, ``dma`` and ``lock_traffic`` runs mix into
+their traffic now read all four parts. The bench takes the time of a loss of
+lock from its own stimulus, because a sign-off bench does not look inside
+the design. The PLL drops its lock at the reference edge at which the
+divider register takes a new value, or at the edge that ends a stretched
+period, and ``pll_lock``, which follows the PLL's lock three reference edges
+later, must fall three edges after that edge. After a stretched period the
+PLL model also stops the core clock for two reference periods, so the first
+core edge after such a loss comes about 20 ns after it.
+
+Each phase was first run alone, as a bench run of its own with seed 13, 14
+or 15, on the RTL of commit 64a75d0, in a scratch copy of the repository
+with this bench, model and design description copied in (``signoff run
+signoff/groningen_acl.toml --only design,bench``), and on the current RTL
+(the same with ``lock`` added). The figures below come from those runs, and
+where a run stopped at its twentieth error, from the same run in the
+simulator with ``+max_errors=1000``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL of commit 64a75d0
+     - Current RTL
+   * - ``register_halves`` (``test=register_halves,seed=13``)
+     - FAIL, 165 errors. ``EPOCH`` written with ``0x12345678`` read back ``0x24005678``, ``0x24001234``, ``0x24000000`` and ``0x24000000`` in parts 0 to 3 on every port, and ``SCRUB_INTERVAL`` read zero in parts 2 and 3 the same way. ``ID`` read right in every part (``0x0001``, ``0x0ac1``, ``0x0001``, ``0x0ac1``), because ``TOP_READ`` already took bit 98 alone. The first message was ``port 0 word 3 (12700008000000000000000000000000, accepted in cycle 469): result 24000000 (tag 2 done hit 0 prio 0 data 0000), expected 24005678 (tag 2 done hit 0 prio 0 data 5678) under mask ffffffff``
+     - PASS
+   * - ``command_rate`` (``test=command_rate,seed=14``)
+     - FAIL, 84 errors. With packets taken at edges 0, 2, 4 and 6 and three ``TOP_READ`` of ``ID`` at edges 8, 10 and 12, the next packet was taken at edge 14 and the one after it at edge 24 (``port 0: 3 TOP_READ of ID: word 8 taken at edge 24, 10 cycles after word 7, where one word every two cycles gives edge 16``). Runs of 4 to 7 commands gave that word at edge 25. Every kind of command and every port did the same. From an idle link a run of three took 36 cycles for its 15 words where the rule gives 28, and runs of 4 to 7 took 9 cycles more than the rule. In unbroken traffic ports 0 to 3 took 562, 573, 558 and 560 cycles where the rule gives 370, 382, 370 and 366
+     - PASS, every word taken exactly two cycles after the one before
+   * - ``lock_traffic`` (``test=lock_traffic,seed=15``)
+     - FAIL, 125 errors. ``desc<n>_ready`` and ``res<n>_valid`` stayed high after the loss. At the first core edge after it (0.161 to 0.729 ns after a divider change, 20.357 ns after a stretched period) the ports took 4, 4, 3 and 2 words in the four divider changes and 2, 1, 0, 1, 0, 1, 1 and 1 in the eight stretched periods, 20 of the 48 words offered, and none of them gave a result. At the first loss the run reported ``desc0_ready is 1 at once after the PLL lost lock`` and then ``port 0: word taken during reset, core edge 1 after the loss of lock, 0.161 ns after it``
+     - PASS. 48 words offered at the first core edges after the 12 losses, none taken, and no ready or result valid high until the links reopened
+
+On commit 64a75d0 the ``lock_traffic`` run also fails on reads of parts 2
+and 3 among its random commands, ahead of its first loss of lock, and so do
+``config``, ``resets``, ``back_pressure`` and ``dma``. All of them pass on
+the current RTL. To tell the faults apart, each of the three mends was also
+taken out of the current RTL alone, in three more scratch copies, and the
+three runs were run on each in the simulator. Each run failed only without
+its own mend, except that ``lock_traffic`` also failed without the register
+read mend, on those reads (8 errors, with no word taken at a loss of lock).
+Without the link gate mend alone it took 22 words at the first core edges
+after the losses.
+
+With the phases at the ends of ``config``, ``back_to_back`` and
+``resets``, the sign-off bench keeps its twelve runs. On the current RTL all
+twelve pass at the top level (``signoff run signoff/groningen_acl.toml
+--only lock,design,bench``, 17 of 17 bench items). On the RTL of commit
+64a75d0, with the same bench, five fail: ``back_to_back`` in its
+``command_rate`` phase (``port 0: 3 TOP_READ of ID: word 8 taken at edge 24,
+10 cycles after word 7, where one word every two cycles gives edge 16``),
+and ``config``, ``resets``, ``back_pressure`` and ``dma`` on reads of parts 2
+and 3, which stop ``resets`` at its twentieth error before its lock phase;
+the ``lock_traffic`` phase alone, without the link gate mend, took 22 words
+at the first core edges after the losses, as above.
 
 Coverage and mutants
 --------------------
@@ -441,10 +515,15 @@ not run on the release 1.3 RTL.
 Known weaknesses
 ----------------
 
-* A spontaneous loss of lock under traffic closes the links one core edge
-  late, so each port can take one word that is then lost (review finding B1).
-  A divider change is safe when the links are idle across it, as the
-  specification asks.
+* The ``lock_traffic`` run holds the links closed from the time step of a
+  loss of lock, as the RTL closes them in a simulation without delays. The
+  0.7 ns within which the specification lets silicon see the loss only at
+  the next edge is not exercised. Nor is a loss that the bench does not cause
+  itself with a divider change or a stretched reference period, because the
+  bench takes the time of the loss from its own stimulus.
+* After a stretched reference period the rise of ``pll_lock`` is only
+  bounded (21 to 46 reference edges after the loss), because the
+  specification gives its timing after a divider change only.
 * The bench sees a partition only through the top's stations, because a
   sign-off bench does not look inside the design. The ``excess_hold`` run
   therefore judges the partition's held cycles at the top's pins, with a lag

@@ -30,7 +30,7 @@
      .dma_s_data   (dma_s_data),
      .dma_n_valid  (dma_n_valid),
      .dma_n_data   (dma_n_data),
-@@ -262,9 +269,13 @@
+@@ -279,9 +286,13 @@
    longint dma_either_taken = 0;
    longint dma_either_lost = 0;
    longint dma_reopen_checks = 0;
@@ -47,7 +47,7 @@
  
    // reset episodes
    int core_resets_exact = 0;
-@@ -302,8 +313,13 @@
+@@ -323,8 +334,13 @@
      dma_received = 0;
      dma_lost = 0;
      dma_checking = 1'b0;
@@ -63,7 +63,7 @@
      dma_mode = DMA_IDLE;
      gate_scrub_latency = 1'b0;
      scrub_latency_count = 0;
-@@ -396,12 +412,15 @@
+@@ -429,12 +445,15 @@
      end
      $display("latency over %0d conflict-free packets: %0d to %0d cycles; after conflicts %0d packets, at most %0d",
               latency_count, latency_min, latency_max, after_conflict_count, after_conflict_max);
@@ -80,7 +80,7 @@
      end
      if (inexact_count > 0) $display("note: %0d packets met an epoch alias and were checked for type only", inexact_count);
      if (errors == 0) begin
-@@ -704,12 +723,18 @@
+@@ -759,12 +778,18 @@
      dma_fell = 1'b0;
      dma_rose = 1'b0;
  
@@ -101,7 +101,7 @@
  
      // Check the word taken three edges ago
      if (dma_checking) begin
-@@ -720,31 +745,36 @@
+@@ -775,31 +800,36 @@
          else begin
            dma_received++;
            if (dma_rise_edge >= 0 && dma_cycle - 3 == dma_rise_edge + 2 + dma_rise_late) dma_reopen_checks++;
@@ -147,7 +147,7 @@
        DMA_ONES, DMA_WALKING: dma_s_valid <= 1'b1;
        default: dma_s_valid <= 1'b0;
      endcase
-@@ -752,6 +782,7 @@
+@@ -807,6 +837,7 @@
      case (dma_mode)
        DMA_ONES: dma_s_data <= (dma_cycle % 2 == 0) ? '1 : '0;
        DMA_WALKING: dma_s_data <= 576'd1 << (dma_cycle % 576);
@@ -155,7 +155,7 @@
        default: dma_s_data <= dma_word();
      endcase
    end
-@@ -768,6 +799,14 @@
+@@ -823,6 +854,14 @@
      return TAKE_MUST;
    endfunction
  
@@ -170,7 +170,7 @@
    // Tell whether a reset change falls within 0.7 ns of the next DMA edge
    function bit dma_change_late();
      return DMA_PERIOD_NS - ($realtime - dma_last_edge) < EDGE_MARGIN_NS;
-@@ -778,7 +817,6 @@
+@@ -833,7 +872,6 @@
    // taken, and no word is taken while the reset is low, so the per-edge check
    // above also shows dma_n_valid low from the fourth edge after the fall.
    always @(negedge dma_rst_n) begin
@@ -178,7 +178,7 @@
      dma_fell = 1'b1;
      dma_fell_late = dma_change_late();
      dma_rose = 1'b0;
-@@ -969,6 +1007,7 @@
+@@ -1040,6 +1078,7 @@
    // take a word (lost) and give a result.
    task automatic core_reset(real phase_ns, real low_ns, bit [127:0] first_words [4], bit offer_on_open = 1'b0);
      bit late;
@@ -186,7 +186,7 @@
      @(posedge core_clk_out);
      #(phase_ns);
      late = CORE_PERIOD_NS - ($realtime - last_core_edge) < EDGE_MARGIN_NS;
-@@ -989,8 +1028,11 @@
+@@ -1060,8 +1099,11 @@
      release_cycle = core_cycle;
      core_released = 1'b1;
      $display("[%0t] core_rst_n released after %0.3f ns", $realtime, low_ns);
@@ -198,7 +198,7 @@
    endtask
  
    // Install rules on every port
-@@ -1463,7 +1505,9 @@
+@@ -1534,7 +1576,9 @@
      int dividers [2];
      int divider_cycles [2];
      bit divider_drains [2];
@@ -209,7 +209,7 @@
  
      // Reset the core in mid-traffic at several phases and widths
      // The first four fall at least 0.7 ns before the next edge, so the links must close at once. The first is 20 ns long
-@@ -1484,7 +1528,7 @@
+@@ -1555,7 +1599,7 @@
      dma_widths = '{4.0 * DMA_PERIOD_NS, 0.05, 0.1, 2.0 * DMA_PERIOD_NS, 0.3, 1.2, 0.3, DMA_PERIOD_NS, 10.0, 0.1};
      dma_modes = '{DMA_STREAM, DMA_STREAM, DMA_GAPS, DMA_STREAM, DMA_STREAM, DMA_STREAM, DMA_GAPS, DMA_GAPS, DMA_STREAM, DMA_STREAM};
      foreach (dma_phases[k]) dma_reset(dma_phases[k], dma_widths[k], dma_modes[k]);
@@ -218,7 +218,7 @@
      if (!links_busy()) fail("core traffic ended before the DMA resets did");
  
      // Reset the reference domain in mid-traffic at several phases and widths
-@@ -1546,6 +1590,7 @@
+@@ -1617,6 +1661,7 @@
      bit fall_late;
      bit rise_late;
      longint reopened;
@@ -226,7 +226,7 @@
      dma_mode = mode;
      repeat (8) @(posedge dma_clk);
      #(phase_ns);
-@@ -1554,6 +1599,8 @@
+@@ -1625,6 +1670,8 @@
      #(low_ns);
      rise_late = dma_change_late();
      dma_rst_n = 1'b1;
@@ -235,7 +235,7 @@
      reopened = dma_reopen_checks;
      $display("[%0t] resets: dma_rst_n low %0.3f ns after a DMA edge for %0.3f ns, fall %s, rise %s", $realtime, phase_ns, low_ns,
               fall_late ? "either edge" : "exact", rise_late ? "either edge" : "exact");
-@@ -1561,6 +1608,7 @@
+@@ -1632,6 +1679,7 @@
      else dma_resets_exact++;
      repeat (10) @(posedge dma_clk);
      if (dma_reopen_checks != reopened + 1) fail("no word seen from the first edge at which the DMA bus takes words again");
@@ -243,7 +243,7 @@
    endtask
  
    // Pulse ref_rst_n at a phase after a reference edge
-@@ -1575,6 +1623,7 @@
+@@ -1646,6 +1694,7 @@
      real rise_edge;
      real fall_late;
      real rise_late;
@@ -251,7 +251,7 @@
      @(posedge ref_clk);
      fall_edge = $realtime + REF_PERIOD_NS;
      rise_edge = $realtime + REF_PERIOD_NS * ($floor((phase_ns + low_ns) / REF_PERIOD_NS) + 1.0);
-@@ -1589,6 +1638,8 @@
+@@ -1660,6 +1709,8 @@
      #(low_ns);
      if (phase_ns + low_ns > REF_PERIOD_NS && pll_lock !== 1'b0) fail($sformatf("pll_lock is %b at the end of the reference reset", pll_lock));
      ref_rst_n = 1'b1;
@@ -260,7 +260,7 @@
      if ($realtime < fall_edge + 0.01) #(fall_edge + 0.01 - $realtime);
      wait_lock(20 * REF_PERIOD_NS);
      if (pll_lock !== 1'b1) fail("pll_lock did not rise within 20 reference cycles after ref_rst_n");
-@@ -1597,6 +1648,7 @@
+@@ -1668,6 +1719,7 @@
      check_lock_watch("ref_rst_n", fall_edge + REF_PERIOD_NS, fall_edge + REF_PERIOD_NS + fall_late,
                       rise_edge + 3 * REF_PERIOD_NS, rise_edge + 3 * REF_PERIOD_NS + rise_late);
      lock_expected = 1'b1;
@@ -268,7 +268,7 @@
      ref_resets++;
    endtask
  
-@@ -2254,11 +2306,11 @@
+@@ -2309,11 +2361,11 @@
      ready_mode = '{READY_HIGH, READY_HIGH, READY_HIGH, READY_HIGH};
    endtask
  
@@ -283,7 +283,7 @@
      install_rules(8, 2);
      for (int p = 0; p < 4; p++) gap_percent[p] = 50;
      plan_mixed_traffic(300);
-@@ -2269,6 +2321,8 @@
+@@ -2324,6 +2376,8 @@
      end
      dma_mode = DMA_GAPS;
      drain();
@@ -291,7 +291,7 @@
 +    if (dma_zero_checks == 0) fail("no idle DMA cycle checked");
    endtask
  
- 
+   // register_halves: a register read takes bit 98 alone
 --- a/model/acl_ref_pkg.sv
 +++ b/model/acl_ref_pkg.sv
 @@ -39,7 +39,7 @@

@@ -442,8 +442,9 @@ package acl_ref_pkg;
             REG_SCRUB_INTERVAL: value = scrub_interval;
             default: return 1'b0;
           endcase
-          expect_result.data[15:0] = word_part({32'd0, value}, part);
-          if (part > 1) expect_result.care = 32'hf000_0000;
+
+          // Take the half that bit 98 selects
+          expect_result.data[15:0] = word_part({32'd0, value}, {1'b0, part[0]});
           return 1'b1;
         end
         default: begin
@@ -528,8 +529,7 @@ package acl_ref_pkg;
             default: ok = 1'b0;
           endcase
           if (ok) begin
-            expect_result.data[15:0] = word_part({32'd0, value}, word[99:98]);
-            if (word[99:98] > 1) expect_result.care = 32'hf000_0000;
+            expect_result.data[15:0] = word_part({32'd0, value}, {1'b0, word[98]});
             if (register_number == TOP_SCRATCH) begin
               if (scratch_write_port != port && cycle - scratch_write_cycle <= SCRATCH_GUARD_CYCLES) expect_result.care[15:0] = 16'd0;
               scratch_reads.push_back(expect_result);

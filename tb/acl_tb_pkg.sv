@@ -1039,8 +1039,8 @@ package acl_tb_pkg;
           if (choice == 2) add(attr_read(conjunction, 2'(random.range(0, 3))));
           else add(acc_read(conjunction, 2'(random.range(0, 3))));
         end
-        4: add(reg_read(4'(random.range(0, 1)), 2'(random.range(0, 1))));
-        5: add(top_read(4'(random.range(0, 2)), 2'(random.range(0, 1))));
+        4: add(reg_read(4'(random.range(0, 1)), 2'(random.range(0, 3))));
+        5: add(top_read(4'(random.range(0, 2)), 2'(random.range(0, 3))));
         6: add(top_write(TOP_SCRATCH, random.next32()));
         7: begin
           case (random.range(0, 5))

@@ -144,7 +144,17 @@ module groningen_acl_tb;
   assign link_data[3] = offer_valid[3] ? offer_data[3] : desc_data[3];
 
   // clock sources
-  always #5.0 ref_clk = ~ref_clk;
+  // A stretch set while ref_clk is low lengthens the next high phase, and so
+  // one reference period, once.
+  real ref_stretch_ns = 0.0;
+
+  always begin
+    #(REF_PERIOD_NS / 2.0);
+    ref_clk = 1'b1;
+    #(REF_PERIOD_NS / 2.0 + ref_stretch_ns);
+    ref_stretch_ns = 0.0;
+    ref_clk = 1'b0;
+  end
 
   // Run test_clk only for the test-mode reset
   bit test_clock_run = 1'b0;
@@ -191,11 +201,18 @@ module groningen_acl_tb;
   bit [127:0] offer_word [4];
   bit [3:0] probe_due = '0;
   bit core_grace = 1'b0;
+  real grace_until;
   acl_expect grace_expected [4][$];
-  bit lock_loss_pending = 1'b0;
-  real lock_loss_time;
-  bit [127:0] lock_loss_words [4];
+  bit lock_lost = 1'b0;
+  real lock_lost_time;
+  longint lock_lost_cycle;
+  real core_period_ns = CORE_PERIOD_NS;
   bit [3:0] traffic_hold = '0;
+  bit [3:0] keep_tag = '0;
+  bit capture_results = 1'b0;
+  bit [31:0] captured [4][$];
+  bit record_words = 1'b0;
+  longint word_accepts [4][$];
   int tag_counter [4];
   int gap_percent [4];
   int ready_mode [4];
@@ -278,6 +295,10 @@ module groningen_acl_tb;
   int ref_resets = 0;
   int divider_changes = 0;
   int outstanding_at_fall = 0;
+  int lock_losses = 0;
+  int lock_first_offers = 0;
+  int lock_first_edges = 0;
+  int reset_words_taken = 0;
 
   // PLL lock flag as sampled at reference edges
   bit lock_watch = 1'b0;
@@ -326,9 +347,15 @@ module groningen_acl_tb;
     offer_valid = '0;
     probe_due = '0;
     core_grace = 1'b0;
-    lock_loss_pending = 1'b0;
+    grace_until = 0.0;
+    lock_lost = 1'b0;
+    core_period_ns = CORE_PERIOD_NS;
     lock_watch = 1'b0;
     traffic_hold = '0;
+    keep_tag = '0;
+    capture_results = 1'b0;
+    record_words = 1'b0;
+    ref_stretch_ns = 0.0;
     seen_conflict = '0;
     measure_latency = 1'b1;
     window_open = 1'b0;
@@ -355,6 +382,10 @@ module groningen_acl_tb;
     ref_resets = 0;
     divider_changes = 0;
     outstanding_at_fall = 0;
+    lock_losses = 0;
+    lock_first_offers = 0;
+    lock_first_edges = 0;
+    reset_words_taken = 0;
     for (int p = 0; p < 4; p++) begin
       tag_counter[p] = 0;
       gap_percent[p] = 0;
@@ -375,6 +406,8 @@ module groningen_acl_tb;
       conflict_count[p] = 0;
       port_mpps[p] = 0.0;
       desc_data[p] = '0;
+      captured[p].delete();
+      word_accepts[p].delete();
     end
   endfunction
 
@@ -417,7 +450,7 @@ module groningen_acl_tb;
   function void check_core_period();
     real period;
     period = $realtime - last_core_edge;
-    if (period_check && (period < CORE_PERIOD_NS - 0.004 || period > CORE_PERIOD_NS + 0.004)) fail($sformatf("core clock period %0.4f ns", period));
+    if (period_check && (period < core_period_ns - 0.004 || period > core_period_ns + 0.004)) fail($sformatf("core clock period %0.4f ns", period));
     last_core_edge = $realtime;
   endfunction
 
@@ -456,6 +489,7 @@ module groningen_acl_tb;
       if (!result.exact) inexact_count++;
     end
     expected[port].push_back(result);
+    if (record_words) word_accepts[port].push_back(core_cycle);
     if (port == trace_port) $display("[%0t] port %0d accepts word %0d in cycle %0d: %032h, expects %08h", $realtime, port, result.serial, core_cycle, link_data[port], result.data);
   endfunction
 
@@ -474,6 +508,7 @@ module groningen_acl_tb;
     result = expected[port].pop_front();
     result_count[port]++;
     last_progress[port] = core_cycle;
+    if (capture_results) captured[port].push_back(res_data[port]);
     if (!result.agrees(res_data[port])) begin
       fail($sformatf("port %0d word %0d (%032h, accepted in cycle %0d): result %s, expected %s under mask %08h",
                      port, result.serial, result.word, result.accept_cycle, result_text(res_data[port]), result_text(result.data), result.care));
@@ -528,6 +563,29 @@ module groningen_acl_tb;
     end
   endfunction
 
+  // Drop the results kept for an edge that may see a reset late
+  function void end_grace();
+    core_grace = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      lost_results += grace_expected[p].size();
+      grace_expected[p].delete();
+    end
+  endfunction
+
+  // Name the loss of lock that closed the links, for messages
+  function string closed_text();
+    if (!lock_lost) return "";
+    return $sformatf(", core edge %0d after the loss of lock, %0.3f ns after it", core_cycle - lock_lost_cycle, $realtime - lock_lost_time);
+  endfunction
+
+  // Report what the first core edge after a loss of lock offers
+  function void note_first_edge();
+    lock_first_edges++;
+    for (int p = 0; p < 4; p++) if (link_valid[p]) lock_first_offers++;
+    $display("[%0t] first core edge after the loss of lock, %0.3f ns after it: desc valid %b, desc ready %b, res valid %b",
+             $realtime, $realtime - lock_lost_time, link_valid, desc_ready, res_valid);
+  endfunction
+
   // Sample one link at a core edge
   function void watch_link(int port);
 
@@ -537,10 +595,10 @@ module groningen_acl_tb;
     ready_before[port] = desc_ready[port] === 1'b1;
 
     // Close the reset window when ready rises after the sweep
-    // At the edge that may still see a late core_rst_n fall, ready may be high.
+    // At the edge that may still see a late core_rst_n fall, ready may be high. A word taken in reset is reported below.
     if (core_window[port] && desc_ready[port] === 1'b1 && !core_grace) begin
       if (!core_released) begin
-        fail($sformatf("desc%0d_ready high during reset", port));
+        if (!link_valid[port]) fail($sformatf("desc%0d_ready high during reset%s", port, closed_text()));
       end else begin
         if (core_cycle - release_cycle < sweep_minimum) fail($sformatf("desc%0d_ready rose %0d cycles after reset, inside the sweep", port, core_cycle - release_cycle));
         $display("[%0t] port %0d ready %0d cycles after reset release", $realtime, port, core_cycle - release_cycle);
@@ -554,7 +612,10 @@ module groningen_acl_tb;
       if (offer_valid[port]) offer_taken[port] = 1'b1;
       if (core_grace && core_window[port]) begin
         core_grace_words++;
-        $display("[%0t] port %0d: word taken at the edge after a late core_rst_n fall, lost", $realtime, port);
+        $display("[%0t] port %0d: word taken at the edge %s, lost", $realtime, port, lock_lost ? "in the time step of the loss of lock" : "after a late core_rst_n fall");
+      end else if (core_window[port] && !core_released) begin
+        reset_words_taken++;
+        fail($sformatf("port %0d: word taken during reset%s", port, closed_text()));
       end else begin
         if (probe_due[port] && (core_window[port] || core_cycle != open_cycle[port])) begin
           fail($sformatf("port %0d: first word after reset accepted in cycle %0d, link opened in cycle %0d", port, core_cycle, open_cycle[port]));
@@ -566,7 +627,7 @@ module groningen_acl_tb;
     end
 
     // Take a result
-    if (res_valid[port] === 1'b1 && core_window[port] && !core_released && !core_grace) fail($sformatf("res%0d_valid high during reset", port));
+    if (res_valid[port] === 1'b1 && core_window[port] && !core_released && !core_grace) fail($sformatf("res%0d_valid high during reset%s", port, closed_text()));
     if (res_ready[port] && res_valid[port] === 1'b1) begin
       if (core_grace && core_window[port]) take_grace_result(port);
       else take_result(port);
@@ -597,8 +658,10 @@ module groningen_acl_tb;
     end else if (!presenting[port]) begin
       if (!traffic_hold[port] && send_queue[port].size() > 0 && !random.chance(gap_percent[port])) begin
         word = send_queue[port].pop_front();
-        word[123:120] = tag_counter[port][3:0];
-        tag_counter[port]++;
+        if (!keep_tag[port]) begin
+          word[123:120] = tag_counter[port][3:0];
+          tag_counter[port]++;
+        end
         desc_data[port] <= word;
         desc_valid[port] <= 1'b1;
         presenting[port] = 1'b1;
@@ -628,24 +691,16 @@ module groningen_acl_tb;
 
   // core links
   always @(posedge core_clk_out) begin : core_edge
-    bit closing;
     core_cycle++;
     check_core_period();
     if (period_check && scan_out !== '0) fail($sformatf("scan_out is %h in functional mode", scan_out));
 
-    // Close the links at the first edge after the PLL lost lock
-    closing = lock_loss_pending && $realtime > lock_loss_time;
+    // Judge every edge after a loss of lock as closed
+    // Only an edge in the same time step as the loss may still find the links open.
+    if (core_grace && $realtime > grace_until) end_grace();
+    if (lock_lost && core_window != 4'b0000 && core_cycle == lock_lost_cycle + 1) note_first_edge();
     for (int p = 0; p < 4; p++) watch_link(p);
-    core_grace = 1'b0;
-    for (int p = 0; p < 4; p++) begin
-      lost_results += grace_expected[p].size();
-      grace_expected[p].delete();
-    end
-    if (closing) begin
-      lock_loss_pending = 1'b0;
-      $display("[%0t] links close at the first core edge after the loss of lock, %0d results lost", $realtime, outstanding_results());
-      core_domain_reset(lock_loss_words, 1'b0, 1'b1);
-    end
+    end_grace();
     for (int p = 0; p < 4; p++) drive_link(p);
     if (core_cycle % 2000 == 0) begin
       $display("[%0t] cycle %0d: words %0d %0d %0d %0d, results %0d %0d %0d %0d", $realtime, core_cycle,
@@ -943,9 +998,25 @@ module groningen_acl_tb;
       conflict_until[p] = 0;
     end
     core_grace = late;
+    grace_until = 1.0e15;
+    lock_lost = 1'b0;
     probe_due = 4'b1111;
     core_window = 4'b1111;
     core_released = 1'b0;
+  endfunction
+
+  // Close the bench's links at a loss of lock
+  // The links close at once, as for a fall of core_rst_n. A core edge in the same time step may still find them open, and a
+  // word taken there is lost.
+  function void lose_lock(bit [127:0] first_words [4], bit offer_on_open);
+    outstanding_at_fall = outstanding_results();
+    $display("[%0t] the PLL loses lock and the links close at once, %0d results outstanding", $realtime, outstanding_at_fall);
+    core_domain_reset(first_words, 1'b1, offer_on_open);
+    grace_until = $realtime;
+    lock_lost = 1'b1;
+    lock_lost_time = $realtime;
+    lock_lost_cycle = core_cycle;
+    lock_losses++;
   endfunction
 
   // Check that every link closed at once
@@ -1602,7 +1673,7 @@ module groningen_acl_tb;
 
   // Change pll_div under traffic with every desc<n>_valid held low until the links reopen
   // The PLL sees the divider at the next reference edge and drops its lock there,
-  // and the links close at the first core edge after it. It locks no sooner
+  // which closes the links at once. It locks no sooner
   // than 16 reference cycles after the divider is stable again. With the
   // simulation model pll_lock falls at the fourth reference edge after the
   // change and rises at the 21st after the last one, and this process samples
@@ -1639,9 +1710,9 @@ module groningen_acl_tb;
     @(posedge ref_clk);
     lost_time = $realtime;
     lock_expected = 1'b0;
-    lock_loss_words = first_words;
-    lock_loss_time = lost_time;
-    lock_loss_pending = 1'b1;
+    lose_lock(first_words, 1'b1);
+    #0.005;
+    check_links_closed("the PLL lost lock");
     repeat (hold_cycles - 1) @(posedge ref_clk);
     #1.0;
     pll_div = 12'd14;
@@ -1650,7 +1721,6 @@ module groningen_acl_tb;
 
     // Count the sweep from the earliest time the PLL can lock
     #(16 * REF_PERIOD_NS);
-    if (lock_loss_pending) fail("no core edge after the loss of lock");
     release_cycle = core_cycle;
     core_released = 1'b1;
     wait_lock(10 * REF_PERIOD_NS);
@@ -1679,17 +1749,10 @@ module groningen_acl_tb;
     pll_div = 12'd15;
     @(posedge ref_clk);
     lost_time = $realtime;
+    lose_lock(first_words, 1'b0);
     #1.0;
-    model.reset();
-    for (int p = 0; p < 4; p++) planner[p].reset();
     check_links_closed("the divider changed");
-    core_window = 4'b1111;
-    core_released = 1'b0;
     pll_div = 12'd14;
-    for (int p = 0; p < 4; p++) begin
-      replace_word[p] = first_words[p];
-      replace_pending[p] = 1'b1;
-    end
     traffic_hold = 4'b0000;
     fork
       begin
@@ -2263,6 +2326,309 @@ module groningen_acl_tb;
     drain();
   endtask
 
+  // register_halves: a register read takes bit 98 alone
+
+  // Send the same words on every port with their own tags, and keep the results
+  task automatic send_tagged(bit [127:0] words [$]);
+    for (int p = 0; p < 4; p++) begin
+      gap_percent[p] = 0;
+      captured[p].delete();
+      foreach (words[n]) send_queue[p].push_back(words[n]);
+    end
+    keep_tag = 4'b1111;
+    capture_results = 1'b1;
+    drain();
+    capture_results = 1'b0;
+    keep_tag = 4'b0000;
+  endtask
+
+  // Compare the kept results of every port with the values of the specification
+  function void check_captured(string what, bit [31:0] values [$]);
+    string seen;
+    for (int p = 0; p < 4; p++) begin
+      seen = "";
+      foreach (captured[p][n]) seen = {seen, $sformatf(" %08h", captured[p][n])};
+      if (p == 0) $display("[%0t] register_halves: %s on port 0:%s", $realtime, what, seen);
+      if (captured[p].size() != values.size()) begin
+        fail($sformatf("port %0d: %s gave %0d results, expected %0d", p, what, captured[p].size(), values.size()));
+        continue;
+      end
+      foreach (values[n]) begin
+        if (captured[p][n] !== values[n]) fail($sformatf("port %0d: %s, result %0d is %08h, expected %08h", p, what, n, captured[p][n], values[n]));
+      end
+    end
+  endfunction
+
+  // Give a word its tag
+  function bit [127:0] with_tag(bit [127:0] word, bit [3:0] tag);
+    word[123:120] = tag;
+    return word;
+  endfunction
+
+  // Build the result of a command that is done
+  function bit [31:0] done_result(bit [3:0] tag, bit [15:0] value);
+    return result_word(tag, TYPE_DONE, 1'b0, 8'd0, value);
+  endfunction
+
+  task automatic test_register_halves();
+    bit [127:0] words [$];
+    bit [31:0] values [$];
+
+    // Write EPOCH and read each part
+    $display("[%0t] register_halves: EPOCH written with 12345678, then parts 0 to 3 read", $realtime);
+    words.push_back(with_tag(reg_write(REG_EPOCH, 32'h1234_5678), 4'd1));
+    values.push_back(done_result(4'd1, 16'h0000));
+    for (int part = 0; part < 4; part++) begin
+      words.push_back(with_tag(reg_read(REG_EPOCH, 2'(part)), 4'd2));
+      values.push_back(done_result(4'd2, part[0] ? 16'h1234 : 16'h5678));
+    end
+    send_tagged(words);
+    check_captured("EPOCH", values);
+
+    // Read SCRUB_INTERVAL at its reset value, after a write, and after the reset value is written back
+    $display("[%0t] register_halves: SCRUB_INTERVAL parts 0 to 3 at reset, after a write, and after the reset value again", $realtime);
+    words.delete();
+    values.delete();
+    for (int part = 0; part < 4; part++) begin
+      words.push_back(with_tag(reg_read(REG_SCRUB_INTERVAL, 2'(part)), 4'd3));
+      values.push_back(done_result(4'd3, part[0] ? SCRUB_INTERVAL_RESET[31:16] : SCRUB_INTERVAL_RESET[15:0]));
+    end
+    words.push_back(with_tag(reg_write(REG_SCRUB_INTERVAL, 32'h9abc_def0), 4'd4));
+    values.push_back(done_result(4'd4, 16'h0000));
+    for (int part = 3; part >= 0; part--) begin
+      words.push_back(with_tag(reg_read(REG_SCRUB_INTERVAL, 2'(part)), 4'd5));
+      values.push_back(done_result(4'd5, part[0] ? 16'h9abc : 16'hdef0));
+    end
+    words.push_back(with_tag(reg_write(REG_SCRUB_INTERVAL, SCRUB_INTERVAL_RESET), 4'd6));
+    values.push_back(done_result(4'd6, 16'h0000));
+    words.push_back(with_tag(reg_read(REG_SCRUB_INTERVAL, 2'd3), 4'd7));
+    values.push_back(done_result(4'd7, SCRUB_INTERVAL_RESET[31:16]));
+    send_tagged(words);
+    check_captured("SCRUB_INTERVAL", values);
+
+    // Read each part of ID
+    $display("[%0t] register_halves: ID parts 0 to 3", $realtime);
+    words.delete();
+    values.delete();
+    for (int part = 0; part < 4; part++) begin
+      words.push_back(with_tag(top_read(TOP_ID, 2'(part)), 4'(8 + part)));
+      values.push_back(done_result(4'(8 + part), part[0] ? ID_VALUE[31:16] : ID_VALUE[15:0]));
+    end
+    send_tagged(words);
+    check_captured("ID", values);
+
+    // Mix reads of every part with packets and writes
+    // The model checks these, the reads of SCRATCH and DESC_COUNT among them.
+    install_rules(16, 2);
+    $display("[%0t] register_halves: reads of every part of every register among packets and writes", $realtime);
+    for (int p = 0; p < 4; p++) begin
+      gap_percent[p] = 10;
+      repeat (400) begin
+        case (planner[p].random.range(0, 9))
+          0, 1: planner[p].add(reg_read(4'(planner[p].random.range(0, 1)), 2'(planner[p].random.range(0, 3))));
+          2, 3: planner[p].add(top_read(4'(planner[p].random.range(0, 2)), 2'(planner[p].random.range(0, 3))));
+          4: planner[p].add(reg_write(REG_EPOCH, planner[p].plan.epoch + 32'h0001_0000 * planner[p].random.range(1, 255) + planner[p].random.range(0, 1000)));
+          5: planner[p].add(top_write(TOP_SCRATCH, planner[p].random.next32()));
+          default: planner[p].add_packet(60, 50, 12);
+        endcase
+      end
+    end
+    send_all_planned();
+    drain();
+  endtask
+
+  // command_rate: runs of top commands among packets, one word every two cycles
+
+  // Draw a top command: a read of ID, a write of SCRATCH, an erroneous one, or any of them
+  function bit [127:0] top_command(int port, int kind);
+    acl_random draw;
+    int register_number;
+    draw = planner[port].random;
+    case (kind)
+      0: return top_read(TOP_ID, 2'(draw.range(0, 3)));
+      1: return top_write(TOP_SCRATCH, draw.next32());
+      2: begin
+        if (draw.chance(50)) return top_read(4'(draw.range(TOP_DESC_COUNT + 1, 15)), 2'(draw.range(0, 3)));
+
+        // Write any register but SCRATCH, ID among them
+        register_number = draw.range(TOP_SCRATCH + 1, 16);
+        return top_write(4'(register_number % 16), draw.next32());
+      end
+      default: begin
+        if (draw.chance(25)) return top_read(4'(draw.range(TOP_SCRATCH, TOP_DESC_COUNT)), 2'(draw.range(0, 3)));
+        return top_command(port, draw.range(0, 2));
+      end
+    endcase
+  endfunction
+
+  function string command_kind_text(int kind);
+    case (kind)
+      0: return "TOP_READ of ID";
+      1: return "TOP_WRITE of SCRATCH";
+      2: return "erroneous top commands";
+      default: return "mixed top commands";
+    endcase
+  endfunction
+
+  // Check that every port took its words one every two cycles
+  function void check_word_rate(string what, int words [4]);
+    string spans;
+    spans = "";
+    for (int p = 0; p < 4; p++) begin
+      int count;
+      count = word_accepts[p].size();
+      if (count != words[p]) begin
+        fail($sformatf("port %0d: %s: %0d words accepted, expected %0d", p, what, count, words[p]));
+        continue;
+      end
+      spans = {spans, $sformatf(" %0d/%0d", word_accepts[p][count - 1] - word_accepts[p][0], 2 * (count - 1))};
+      for (int n = 1; n < count; n++) begin
+        if (word_accepts[p][n] - word_accepts[p][n - 1] != 2) begin
+          fail($sformatf("port %0d: %s: word %0d taken at edge %0d, %0d cycles after word %0d, where one word every two cycles gives edge %0d",
+                         p, what, n, word_accepts[p][n] - word_accepts[p][0], word_accepts[p][n] - word_accepts[p][n - 1], n - 1, 2 * n));
+          break;
+        end
+      end
+    end
+    $display("[%0t] command_rate: %s: cycles from the first word to the last on ports 0 to 3, taken and expected:%s", $realtime, what, spans);
+  endfunction
+
+  task automatic test_command_rate();
+    int words [4];
+    int runs [$];
+
+    // Send each run from an idle link between packets that match nothing
+    $display("[%0t] command_rate: 3 to 7 top commands of each kind after four packets and before eight, from an idle link", $realtime);
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int count = 3; count <= 7; count++) begin
+        for (int p = 0; p < 4; p++) begin
+          gap_percent[p] = 0;
+          word_accepts[p].delete();
+          repeat (4) planner[p].add(planner[p].packet(0, 0, 2));
+          repeat (count) planner[p].add(top_command(p, kind));
+          repeat (8) planner[p].add(planner[p].packet(0, 0, 2));
+          words[p] = 12 + count;
+        end
+        record_words = 1'b1;
+        send_all_planned();
+        drain();
+        record_words = 1'b0;
+        check_word_rate($sformatf("%0d %s", count, command_kind_text(kind)), words);
+      end
+    end
+
+    // Send every run again in unbroken traffic, among packets that hit
+    install_rules(24, 2);
+    $display("[%0t] command_rate: every run again in unbroken traffic, among conflict-free packets that hit", $realtime);
+    for (int count = 3; count <= 7; count++) for (int kind = 0; kind < 4; kind++) runs.push_back(4 * count + kind);
+    for (int p = 0; p < 4; p++) begin
+      word_accepts[p].delete();
+      words[p] = 0;
+      foreach (runs[k]) begin
+        int packets;
+        packets = planner[p].random.range(2, 6);
+        repeat (packets) planner[p].add_packet(60, 50, 2);
+        repeat (runs[k] / 4) planner[p].add(top_command(p, runs[k] % 4));
+        words[p] += packets + runs[k] / 4;
+      end
+      repeat (8) planner[p].add_packet(60, 50, 2);
+      words[p] += 8;
+    end
+    record_words = 1'b1;
+    send_all_planned();
+    drain();
+    record_words = 1'b0;
+    check_word_rate("unbroken traffic", words);
+  endtask
+
+  // lock_traffic: the PLL loses lock under traffic
+
+  // Lose lock under traffic by a divider change or a stretched reference period
+  // The PLL drops its lock at the reference edge that first shows the change: the edge at which the divider register takes
+  // the new value, or the edge that ends the long period. pll_lock falls three reference edges later, which shows that the
+  // lock fell at that edge. The links must close there at once and stay closed until they reopen after the sweep.
+  task automatic lock_loss_in_traffic(int divider, real stretch_ns);
+    bit [127:0] first_words [4];
+    real lost_time;
+    reset_probe_words(first_words);
+    if (!links_sending()) fail("lock lost with no word waiting on any port");
+
+    // Change the divider within its input delay, or stretch the next reference period
+    if (divider > 0) begin
+      @(posedge ref_clk);
+      #(1.0 + 0.001 * random.range(0, 3000));
+      $display("[%0t] lock_traffic: pll_div from %0d to %0d under traffic", $realtime, pll_div, divider);
+      start_lock_watch();
+      period_check = 1'b0;
+      pll_div = 12'(divider);
+      @(posedge ref_clk);
+    end else begin
+      @(negedge ref_clk);
+      #(1.0 + 0.001 * random.range(0, 3000));
+      $display("[%0t] lock_traffic: the next reference period stretched to %0.3f ns under traffic", $realtime, REF_PERIOD_NS + stretch_ns);
+      start_lock_watch();
+      period_check = 1'b0;
+      ref_stretch_ns = stretch_ns;
+      @(posedge ref_clk);
+      @(posedge ref_clk);
+    end
+
+    // Close the bench's links at the edge that loses the lock
+    lost_time = $realtime;
+    lock_expected = 1'b0;
+    lose_lock(first_words, 1'b0);
+    #0.005;
+    check_links_closed("the PLL lost lock");
+
+    // Count the sweep from the earliest time the PLL can lock again
+    #(16 * REF_PERIOD_NS - 0.005);
+    release_cycle = core_cycle;
+    core_released = 1'b1;
+    wait_lock(30 * REF_PERIOD_NS);
+    if (pll_lock !== 1'b1) fail("pll_lock did not return within 46 reference cycles after the loss of lock");
+    @(posedge ref_clk);
+    #0.01;
+
+    // Check pll_lock at its edges
+    // The specification gives the rise after a divider change only, so after a stretched period the rise is only bounded.
+    if (divider > 0) check_lock_watch("divider change under traffic", lost_time + 4 * REF_PERIOD_NS, lost_time + 4 * REF_PERIOD_NS, lost_time + 21 * REF_PERIOD_NS, lost_time + 21 * REF_PERIOD_NS);
+    else check_lock_watch("stretched reference period", lost_time + 4 * REF_PERIOD_NS, lost_time + 4 * REF_PERIOD_NS, lost_time + 21 * REF_PERIOD_NS, lost_time + 46 * REF_PERIOD_NS);
+    lock_expected = 1'b1;
+    wait_links_up();
+    core_period_ns = REF_PERIOD_NS / real'(pll_div);
+    period_check = 1'b1;
+  endtask
+
+  task automatic test_lock_traffic();
+    int dividers [4];
+    dividers = '{12, 14, 12, 14};
+    for (int p = 0; p < 4; p++) gap_percent[p] = 0;
+
+    $display("[%0t] lock_traffic: four divider changes under traffic on every port, desc valid held high", $realtime);
+    foreach (dividers[k]) begin
+      install_rules(16, 2);
+      plan_mixed_traffic(200);
+      cycles(60 + random.range(0, 40));
+      lock_loss_in_traffic(dividers[k], 0.0);
+    end
+
+    $display("[%0t] lock_traffic: eight reference periods stretched to 10.5 ns under traffic on every port", $realtime);
+    repeat (8) begin
+      install_rules(16, 2);
+      plan_mixed_traffic(200);
+      cycles(60 + random.range(0, 40));
+      lock_loss_in_traffic(0, 0.5);
+    end
+
+    // Run traffic after the last loss
+    install_rules(16, 2);
+    plan_mixed_traffic(200);
+    drain();
+    $display("lock_traffic: %0d losses of lock, %0d words offered at the first core edge after them, %0d words taken before the links reopened, %0d results lost in flight",
+             lock_losses, lock_first_offers, reset_words_taken, lost_results);
+    if (lock_first_edges != lock_losses) fail($sformatf("%0d first core edges seen after %0d losses of lock", lock_first_edges, lock_losses));
+  endtask
+
 
   initial begin : watchdog
     wait (watchdog_ns > 0.0);
@@ -2293,16 +2659,28 @@ module groningen_acl_tb;
     case (test_name)
       "workload": test_workload();
       "conflicts": test_conflicts();
-      "back_to_back": test_back_to_back();
-      "config": test_config();
+      "back_to_back": begin
+        test_back_to_back();
+        test_command_rate();
+      end
+      "config": begin
+        test_config();
+        test_register_halves();
+      end
       "epoch": test_epoch();
-      "resets": test_resets();
+      "resets": begin
+        test_resets();
+        test_lock_traffic();
+      end
       "back_pressure": test_back_pressure();
       "dma": test_dma();
       "ties": test_ties();
       "scrub": test_scrub();
       "scrub_latency": test_scrub_latency();
       "excess_hold": test_excess_hold();
+      "register_halves": test_register_halves();
+      "command_rate": test_command_rate();
+      "lock_traffic": test_lock_traffic();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(20);
