@@ -45,12 +45,12 @@ First review
    * - R5
      - A packet with six updates in one bank builds a queue backlog, so a later conflict-free packet leaves late and breaks the 20-cycle latency.
      - medium
-     - The ingress holds one cycle for each update beyond two per bank, counted after the lookup, so the excess falls on the conflicting packet.
+     - The ingress holds one cycle for each update beyond two per bank, counted after the lookup, so the excess falls on the conflicting packet and on the packets accepted before the port's conflict window closes (Interface specification, Flow control and latency).
      - Bench run ``conflicts`` measures the latency of conflict-free packets that follow conflicting ones; goal at most 20. Bench run ``excess_hold`` counts the held cycles at ``desc<n>_ready`` for 3 to 12 updates in one bank and excess in two and three banks, and the latency of the conflict-free packets behind them.
    * - R6
      - A core reset in mid-traffic reaches stations and partitions through registered stages, so ``desc<n>_ready`` stays high for a few cycles of reset and words are accepted and then lost; after release a station accepts a word during the partition's sweep.
      - high
-     - ``desc<n>_ready`` and ``res<n>_valid`` are gated at the ports by a port gate that ``core_rst_n`` clears directly; loss of lock clears the core reset synchronizer and closes the ports at the next edge; the stations keep ready low until the partitions have finished their sweeps. The review of the reset changes (below) narrowed this fix for lock loss and for ``dma_n_valid``.
+     - ``desc<n>_ready`` and ``res<n>_valid`` are gated at the ports by a port gate that ``core_rst_n`` clears directly; a loss of lock clears the same port gates and the core reset synchronizer; the stations keep ready low until the partitions have finished their sweeps. The review of the reset changes (below) changed this fix for ``dma_n_valid``.
      - Bench run ``resets``: core, DMA and reference resets, each in mid-traffic with a word offered in the first cycle after the reset ends.
    * - R7
      - Twelve references of one packet in one bank keep the crossbar busy for six cycles while the next two packets' lookup results arrive and overwrite the pending references.
@@ -146,7 +146,7 @@ functional fault found. The cases below are the faults it did find.
    * - A2
      - The top takes 5 cycles, not 4, so the budget split was wrong. Under forced scrubs a conflict-free packet can reach 20 cycles, exactly the limit, and the bench did not measure those packets.
      - medium
-     - Budget set to top 5 and partition at most 15. A bench run keeps one bank busy with two updates from every packet at a short scrub interval and holds those packets to 20 cycles.
+     - Budget set to top 5 and partition at most 15. A bench run keeps one bank busy with two updates from every packet at a short scrub interval and holds those packets to 20 cycles. The bound holds while ``SCRUB_INTERVAL`` is 2 or more; at 0 and 1, with banks busy in every cycle, every visit is overdue and a forced visit can add one cycle, which the interface specification states.
      - Bench run for forced scrubs under conflict-free traffic.
    * - A3
      - The specification said a scrub writes the tag ``EPOCH ^ 0x80000000``; the banks write the epoch of the newest packet that reached them. Results are unaffected, since a visited word has empty bitmaps, but an ``ACC_READ`` shows the difference.
@@ -183,10 +183,10 @@ reset behaved as specified in every case.
      - Fix
      - Covered by
    * - B1
-     - When the PLL loses lock under traffic, the ports close one core edge later, so a port with ready high takes one word at that edge while the core is already in reset, and the word is erased. This is R6's case again, limited to one word a port.
+     - When the PLL loses lock under traffic, the ports closed one core edge later, so a port with ready high took one word at that edge while the core was already in reset, and the word was erased. This is R6's case again, limited to one word a port.
      - medium
-     - The interface specification requires the NIC to hold every ``desc<n>_valid`` low from before a ``pll_div`` change until the links reopen. A spontaneous loss of lock can still cost one word a port; closing the ports at once does not fit the bound, since the PLL's lock delay alone is 337 ps at SS against 380 ps for the whole path.
-     - Bench run ``resets`` with a divider change under traffic that follows the rule. The spontaneous case stays a listed weakness.
+     - The port gate of each link is cleared by the PLL's lock as well as by ``core_rst_n`` (``core_rst_n & (lock | test_mode)``), so a loss of lock closes the ports at once. The path from the lock output to the port gates by the north pins is bounded at 1000 ps from the reference edge, the lock arc of at least 304 ps at SS included, so in silicon a fall of lock less than 0.7 ns before an edge may be seen from the next edge instead, as the interface specification states. Holding every ``desc<n>_valid`` low around a ``pll_div`` change stays as advice.
+     - Bench run ``resets``, phase ``lock_traffic``: four divider changes and eight stretched reference periods under traffic on all four ports, no word taken from the loss until the links reopen; sign-off's slack check on the bound.
    * - B2
      - The four-state check failed on the good RTL: ``pll_lock`` is unknown until the first reference edge and ``dma_n_valid`` until the third DMA edge, because their registers have no asynchronous reset; and its must-fail patch no longer applied.
      - medium

@@ -391,16 +391,17 @@ The Interface specification, section Resets, gives the exact edges.
    * - Reset
      - What it does alone
    * - ``core_rst_n``
-     - Every ``desc<n>_ready`` and ``res<n>_valid`` falls at once. Words in flight and their results are lost, the top registers return to their reset values, and each partition clears its tables in a 256-cycle sweep after the reset ends. The links stay closed until the sweep is over. The DMA bus and ``pll_lock`` go on.
+     - Every ``desc<n>_ready`` and ``res<n>_valid`` falls at once. Words in flight and their results are lost, the top and partition registers return to their reset values, and each partition clears its tables in a 256-cycle sweep after the reset ends. The links stay closed until the sweep is over. The DMA bus and ``pll_lock`` go on.
    * - loss of PLL lock
-     - As ``core_rst_n``, but the links close at the first ``core_clk`` edge after the loss, so a word taken at that edge is lost. Hold every ``desc<n>_valid`` low from before you change ``pll_div`` until the links reopen.
+     - As ``core_rst_n``: the links close at once. A fall of the PLL's lock output less than 0.7 ns before a ``core_clk`` edge may be seen from the next edge instead. Words in flight are lost, so hold every ``desc<n>_valid`` low from before you change ``pll_div`` until the links reopen.
    * - ``dma_rst_n``
-     - The bus takes no word from the first ``dma_clk`` edge after the fall. Words already taken still leave, three edges after they were taken, and ``dma_n_valid`` is low from the fourth edge, with ``dma_n_data`` at zero (release 1.2). The bus takes words again from the third edge after the rise. The core and reference domains go on.
+     - The bus takes no word from the first ``dma_clk`` edge after the fall. Words already taken still leave, each on ``dma_n`` after the second edge after it was taken, and ``dma_n_valid`` is seen low from the fourth edge, with ``dma_n_data`` at zero. The bus takes words again from the third edge after the rise. The core and reference domains go on.
    * - ``ref_rst_n``
      - ``pll_lock`` falls at the first ``ref_clk`` edge and rises again once the lock has passed its synchronizer after the reset. The divider register keeps sampling ``pll_div``, so the core clock runs on.
 
-No port takes a word while the logic behind it is in reset, and a word
-offered in the first open cycle after a reset is taken normally.
+No port takes a word while the logic behind it is in reset. The four links
+reopen together at the 265th ``core_clk`` edge after a core reset ends or the
+PLL locks again, and a word offered at that edge is taken normally.
 
 Scan
 ----

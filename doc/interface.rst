@@ -39,7 +39,7 @@ PLL makes from ``ref_clk``.
      - out
      - 1, 32
      - ``core_clk``
-     - Result link word
+     - Result link word; valid and data hold until the result is taken
    * - ``res<n>_ready``
      - in
      - 1
@@ -84,7 +84,7 @@ PLL makes from ``ref_clk``.
      - out
      - 1, 576
      - ``dma_clk``
-     - DMA bus to the north edge, three ``dma_clk`` cycles later; while valid is low the data is zero, from the end of the first DMA reset on (release 1.2; in releases 1.0 and 1.1 it held the last word that left)
+     - DMA bus to the north edge: a word taken at a ``dma_clk`` edge is on ``dma_n`` after the second edge that follows, and the receiver takes it at the third; while valid is low the data is zero, from the end of the first DMA reset on
    * - ``test_clk``, ``test_mode``, ``scan_en``
      - in
      - 1
@@ -150,6 +150,10 @@ The key of a field is its value zero-extended to 32 bits.
    * - 63:0
      - write data
 
+Bits that a command does not use are ignored: the way and field outside
+field-table commands, address bits above the index or register number, the
+part of a write, the data of a read and bits 63:32 of a register write.
+
 .. list-table:: Opcodes
    :header-rows: 1
 
@@ -158,7 +162,7 @@ The key of a field is its value zero-extended to 32 bits.
      - Action
    * - 0
      - ``NOP``
-     - None; returns an acknowledge
+     - None; returns command done (type 1)
    * - 1
      - ``FIELD_WRITE``
      - Writes the 64-bit entry at index, field and way
@@ -208,7 +212,7 @@ Result word
    * - 27:26
      - type: 0 packet result, 1 command done, 2 error, 3 unused
    * - 25
-     - hit (packet results)
+     - hit (packet results); 0 in command and error results
    * - 24
      - 0
    * - 23:16
@@ -318,7 +322,8 @@ returns the value left by all earlier words of the port and none of the later
 ones. Words on different ports act on different partitions, except the top
 register ``SCRATCH``. Where two ports write it in the same cycle, the port
 with the higher number wins, and a read in the same cycle as another port's
-write, or in the cycle after it, returns the old value.
+write, or in the cycle after it, returns the old value. The cycles here are
+the cycles in which the ports accept the words.
 
 .. list-table:: Requests that meet on one resource
    :header-rows: 1
@@ -379,7 +384,7 @@ Each port sees the same registers; ``DESC_COUNT`` is its own.
      - ``ID``
      - read
      - ``0x0ac10002``
-     - Block identifier; ``0x0ac10001`` in releases 1.0 and 1.1
+     - Block identifier
    * - 1
      - ``SCRATCH``
      - read, write
@@ -405,7 +410,9 @@ epoch with that epoch XOR ``0x80000000`` as its tag and empty bitmaps. A
 visit waits for an idle bank
 cycle. If a further ``SCRUB_INTERVAL`` packets pass while it waits, it is
 overdue and takes the next bank cycle, and the ingress holds one cycle for it.
-With the reset interval every word is visited within 2^30 packets.
+With the reset interval every word is visited within 2^30 packets. A write
+of ``SCRUB_INTERVAL`` keeps the count of packets since the last visit, so the
+first visit after it can come sooner than the new interval.
 
 Results are exact as long as no accumulator word written under an earlier
 epoch value is visited by a packet with the same epoch. After a write to
@@ -418,18 +425,27 @@ Flow control and latency
 ``desc<n>_ready`` is high at most every other cycle, only while the top's
 descriptor stations can take the word (at most one earlier word waits in
 them), and never while the logic behind the port is in reset or
-initializing. A packet with no bank conflict, accepted while
-the result link is ready, gives its result within 20 core cycles: the latency
-is the number of ``core_clk`` edges from the edge at which the descriptor is
-accepted to the edge at which its result is taken, with ``res<n>_ready``
-high. A packet has a bank conflict when it gives one bank more than two
-updates, or when it is accepted on the same port within eight cycles after a
-packet that does. The second kind finds the crossbar still busy with the
-earlier packet's excess, or the partition's ingress held for it, because that
-excess is known only after the lookup, when the next link slots have already
-been taken. The fourth word after the conflicting one is still taken in
-before the hold reaches the pins, and waits in the stations while the ingress
-is held.
+initializing. A word with no bank conflict, accepted while the result link is
+ready, gives its result within 20 core cycles while ``SCRUB_INTERVAL`` is 2 or
+more; at 0 and 1 forced visits can add one cycle. The bound holds for packets
+and for commands of every kind, errors included. The latency is the number of
+``core_clk`` edges from the edge at which the descriptor is accepted to the
+edge at which its result is taken. The result link is ready when
+``res<n>_ready`` has been high for the 16 cycles before the acceptance and
+stays high until the result is taken. Results that queue behind a longer
+stall delay later words.
+
+A packet has a bank conflict when it gives one bank more than two updates,
+or when it is accepted on the same port before the port's conflict window
+closes. A packet that gives a bank more than two updates moves the close to
+eight edges after its own acceptance, or keeps a later close, and then two
+edges further for each of its updates beyond two, in all banks. The edges
+are ``core_clk`` edges counted between acceptances. A later packet finds the
+crossbar still busy with the earlier packet's excess, or the partition's
+ingress held for it, because that excess is known only after the lookup,
+when the next link slots have already been taken. The fourth word after the
+conflicting one is still taken in before the hold reaches the pins, and
+waits in the stations while the ingress is held.
 
 Each further update to one bank, beyond two, holds the partition's ingress
 one more cycle. The link's descriptor stations may take up that cycle: at
@@ -447,16 +463,18 @@ Resets
    * - Reset
      - Effect
    * - ``core_rst_n`` low, or PLL lock lost
-     - Every ``desc<n>_ready`` and ``res<n>_valid`` falls at once when ``core_rst_n`` falls, and at the first ``core_clk`` edge after a loss of lock, so a descriptor taken at that edge is lost too. To avoid that, hold every ``desc<n>_valid`` low from before you change ``pll_div`` until the links reopen. In silicon, a fall of ``core_rst_n`` less than 0.7 ns before an edge may be seen from the next edge instead. Words in flight and their results are lost. The top registers return to their reset values, and each partition clears its field tables, attribute words and accumulator words in a 256-cycle sweep after the reset ends; ``desc<n>_ready`` stays low until the sweep is over. The DMA path and ``pll_lock`` are not affected.
+     - Every ``desc<n>_ready`` and ``res<n>_valid`` falls at once when ``core_rst_n`` falls or the PLL loses lock. In silicon, a fall of ``core_rst_n`` or of the PLL's lock output less than 0.7 ns before an edge may be seen from the next edge instead. Words in flight and their results are lost, so hold every ``desc<n>_valid`` low from before you change ``pll_div`` until the links reopen. The top and partition registers return to their reset values, and each partition clears its field tables, attribute words and accumulator words in a 256-cycle sweep after the reset ends; ``desc<n>_ready`` stays low until the sweep is over. The DMA path and ``pll_lock`` are not affected.
    * - ``dma_rst_n`` low
-     - The bus takes no word from the first ``dma_clk`` edge after ``dma_rst_n`` falls. The words that it took before that edge are not lost, and each is seen at ``dma_n`` three edges after it was taken, as in normal operation, so the last of them is seen at the third edge after the fall. ``dma_n_valid`` is low from the fourth edge after the fall until the first word taken after the reset is seen, and ``dma_n_data`` is zero in every cycle in which it is low (release 1.2; releases 1.0 and 1.1 held the last word). The bus takes words again from the third edge after ``dma_rst_n`` rises, and words offered at the first two edges are lost. From then on every word taken is seen three edges later, as in normal operation. Edges are counted from the first ``dma_clk`` edge after ``dma_rst_n`` changes. In silicon, a change less than 0.7 ns before an edge may be counted from the next edge instead. The core and reference domains are not affected.
+     - The bus takes no word from the first ``dma_clk`` edge after ``dma_rst_n`` falls. The words that it took before that edge are not lost, and each is on ``dma_n`` after the second edge after it was taken and is taken by the receiver at the third, as in normal operation, so the receiver takes the last of them at the third edge after the fall. The receiver sees ``dma_n_valid`` low from the fourth edge after the fall until it takes the first word taken after the reset, and ``dma_n_data`` is zero in every cycle in which it is low. The bus takes words again from the third edge after ``dma_rst_n`` rises, and words offered at the first two edges are lost. From then on every word taken reaches the receiver three edges later, as in normal operation. Edges are counted from the first ``dma_clk`` edge after ``dma_rst_n`` changes. In silicon, a change less than 0.7 ns before an edge may be counted from the next edge instead. The core and reference domains are not affected.
    * - ``ref_rst_n`` low
      - ``pll_lock`` falls at the first ``ref_clk`` edge after ``ref_rst_n`` falls and stays low while ``ref_rst_n`` is low. It rises at the third ``ref_clk`` edge after ``ref_rst_n`` rises, counting the first edge after the rise as the first: two edges for the reference reset's synchronizer and one for the flag's register. A pulse that ends before the next edge counts that edge as the first after both changes, so ``pll_lock`` falls there and rises two edges later. This holds while the PLL stays locked, since ``ref_rst_n`` does not reach the PLL. Edges are counted from the first ``ref_clk`` edge after ``ref_rst_n`` changes; in silicon, a change less than 0.7 ns before an edge may be counted from the next edge instead. The divider register has no reset and keeps sampling ``pll_div``, so the core clock is not disturbed.
 
 No port accepts a word while the logic behind it is in reset, and the core
 link ports stay closed until every stage of the core reset distribution has
-released and the partitions have finished their sweeps. A word offered in the
-first cycle after that is accepted normally.
+released and the partitions have finished their sweeps. All four links then
+reopen together, at the 265th ``core_clk`` edge after the reset ends (after
+``core_rst_n`` rises, or after the PLL locks again), and a word offered at
+that edge is accepted normally.
 
 PLL
 ---

@@ -288,12 +288,14 @@ while the PLL is not locked. The core reset is synchronized once, beside the
 PLL, and distributed through registered stages to every partition's
 synchronous ``rst`` pin and to the stations, so that all leave reset in the
 same cycle. Each link also has a port gate of its own, a reset synchronizer
-beside its ports that ``core_rst_n`` clears directly, so the link ports
-close at once when ``core_rst_n`` falls. A loss of lock closes them at the
-next core edge, through the first distribution stage, because the path from
-the PLL's lock pin to the north edge does not fit the 0.7 ns bound on an
-asynchronous input. The ports stay closed until the last distribution stage
-has released and the partitions have finished their 256-cycle sweeps.
+beside its ports that ``core_rst_n`` and the PLL's lock clear directly, so
+the link ports close at once when ``core_rst_n`` falls or the PLL loses lock.
+The lock travels over 200 um from the PLL to the north edge, so its path to
+the port gates is bounded at 1000 ps from the reference edge, lock arc
+included; with the arc at least 304 ps at SS, a fall of lock is seen within
+0.7 ns, the bound that ``core_rst_n`` has. The ports stay closed until the
+last distribution stage has released and the partitions have finished their
+256-cycle sweeps.
 
 The DMA reset is synchronized beside the south station and travels north
 with the bus, one register stage a station, so no asynchronous path crosses

@@ -79,7 +79,7 @@ after freeze, in the top's link pacer, found by the bench run
 |---|---|---|---|
 | Throughput per port | at least 700 Mpps | 700 Mpps | sign-off bench, run `workload`, e6 and r19 |
 | Each update beyond two in one bank | adds one cycle | 1.000 cycles per update (0.999 over the whole run, stations' lag included) | sign-off bench, run `excess_hold`, e6 |
-| Descriptor to result, no bank conflict | at most 20 cycles | 18 cycles (20 under forced scrubs, 18 behind excess packets) | sign-off bench, runs `workload`, `scrub_latency`, `excess_hold`, e6 |
+| Descriptor to result, no bank conflict | at most 20 cycles | 18 cycles (20 under forced scrubs at `SCRUB_INTERVAL` 2 or more, 18 behind excess packets once their conflict window has closed) | sign-off bench, runs `workload`, `scrub_latency`, `excess_hold`, e6 |
 | Power in the sign-off workload (the project's goals) | partition at most 230 mW, shipped top at most 945 mW | 142.1 mW (329.8 mW in r16), 594.1 mW (1,343.8 mW in e3) | sign-off `power`, r19 and e6 |
 | Setup at SS, partition | no negative slack | +12.7 ps | partition sign-off, r19 |
 | Hold at SS and FF, partition | no negative slack | +12.3 ps | partition sign-off, r19 |
