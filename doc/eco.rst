@@ -118,9 +118,11 @@ content changes:
    was needed for this patch). The gates that drive nothing then are swept. With every start cell locked, the
    detailed placer moves only the new cells, into free sites next to their
    loads. With every start cell held, and every start net but those that
-   the patch gave new loads, the clear's 576-wide net is buffered, and on
-   extracted wires setup is repaired on the same nets. Only the nets whose
-   pins changed, and the nets of new cells, are routed again.
+   the patch gave new loads, the clear's 576-wide net is buffered. On
+   extracted wires, each start net that the patch loaded and that a failing
+   path passes drives the patch's gates among its loads through one buffer
+   beside its driver, and setup is then repaired on the same nets. Only the
+   nets whose pins changed, and the nets of new cells, are routed again.
 #. ``eco-final`` runs the release flow's fill, final database, merged GDS
    and final views on the patched database.
 
@@ -166,15 +168,15 @@ of the stage's earlier versions had reported 1,256 and 1,362 cells added
   16 a buffer over two levels take 40, and 24 are left for setup repair on
   the decoders' select nets.
 
-From release 1.3 the ECO runs on t20, the top rebuilt with the gated
-partition's views, whose routing repair kept fewer of the release
-netlist's gates for the patch to reuse: the patch has 773 gates there (197
-reused), and the stage's repair added 42 buffers, 815 cells in all (e4).
-The goal followed the same derivation, 773 + 64 = 837. On t22, the top
-rebuilt with r19's views (the partition's output port buffers kept strong),
-the patch has 778 gates (201 reused) and one inverter where only the
-inverse ran nearby, and the stage's repair added 29 buffers (17 on the
-clear, 12 for setup), 808 cells in all (e6); the goal is 778 + 1 + 64 = 843.
+Release 1.4 runs the ECO on t23, the top laid out again from the repaired
+RTL with r20's views. The configuration decoder's response queue now has 16
+entries, so the ID's new gates feed more response bits: the patch has 990
+gates and no inverter, and the goal by the same derivation is 990 + 64 =
+1,054. On t23 the patch's loads on the decoders' opcode decode took the
+link 3 edge registers to -68.8 ps of setup, which the repair could not mend
+with every start cell held. The stage now puts the patch's loads on each
+such net behind one buffer beside the net's driver (five nets on t23), and
+the flow's estimate then gives +17.8 ps (run record of the ECO, e7).
 
 No start cell may move. The frozen table keeps ports, pins, pin order,
 outline, the clock tree and the placement of every start cell. The cells

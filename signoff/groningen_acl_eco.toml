@@ -114,14 +114,11 @@ reason = "release 1.2 changes the north DMA station and the ID register on relea
 
 # the ECO's own goals
 # Cells added: the patch's gates and at most 64 buffers on the new and
-# newly loaded nets (doc/eco.rst derives each figure). On t19 the patch had
-# 745 gates (809 in all); on t20, the top rebuilt with the gated
-# partition's views in release 1.3, it had 773, since the patch reuses only
-# gates that the routed netlist still holds (837 in all); on t22, rebuilt
-# with r19's views, it has 778 and one inverter, so 843 in all.
+# newly loaded nets (doc/eco.rst derives each figure). On t23 the patch has
+# 990 gates and no inverter, so 1,054 in all.
 [[goal]]
 figure = "cells_added"
-max = 843
+max = 1054
 
 [[goal]]
 figure = "cells_moved"

@@ -442,6 +442,53 @@ count_cells $out/eco_cells_placed.txt "after the patch, placed"
 set rerouted [route_patch $cells_before $pins_before $out/eco_nets.txt]
 moved_start_cells $cells_before "routing"
 
+# Put the patch's loads on failing release nets behind a buffer
+# The patch reads the decoders' opcode decode and register select, whose nets
+# lie on the descriptor edge registers' paths, and the repair below may not
+# resize the release's cells. On t23 the new loads took the link 3 edge
+# registers to -68.8 ps. Each start net that the patch loaded and that a
+# failing path passes drives the patch's own gates among its new loads
+# through one buffer beside the net's driver, so the release's path keeps
+# about its old load and the long wire to the patch hangs on the buffer.
+proc isolate_patch_loads {cells_before pins_before} {
+  set loaded [dict create]
+  foreach name [loaded_nets $pins_before] {
+    dict set loaded $name 1
+  }
+  set failing [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path points] {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if {$net eq ""} continue
+      set db_net [sta::sta_to_db_net $net]
+      if {$db_net ne "NULL" && [dict exists $loaded [$db_net getName]]} {
+        dict set failing [$db_net getName] $net
+      }
+    }
+  }
+  dict for {name net} $failing {
+    set old_pins [dict get $pins_before $name]
+    set new_loads {}
+    foreach pin [get_pins -of_objects $net] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [get_property $pin direction] ne "input"} continue
+      set inst_name [[$iterm getInst] getName]
+      if {[dict exists $cells_before $inst_name]} continue
+      if {[lsearch -exact $old_pins "$inst_name/[[$iterm getMTerm] getName]"] < 0} {
+        lappend new_loads $pin
+      }
+    }
+    if {[llength $new_loads] == 0} continue
+    set driver [[sta::sta_to_db_net $net] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set location [lmap value [[$driver getInst] getLocation] {ord::dbu_to_microns $value}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $new_loads -location $location \
+      -buffer_name eco_isolate -net_name eco_isolate
+    puts "eco: [llength $new_loads] new loads of $name put behind a buffer"
+  }
+  return [dict size $failing]
+}
+
 # Repair setup where the patch loaded the release's nets
 # The ID's new gates read the decoders' register select, whose buffered
 # nets already drive some 40 loads each and lie on the descriptor edge
@@ -453,6 +500,7 @@ set cells_round [note_cells]
 set pins_round [net_pins]
 global_route -start_incremental
 set held [hold_start $cells_before $pins_before $free]
+isolate_patch_loads $cells_before $pins_before
 repair_timing -setup -setup_margin $env(SETUP_SLACK_MARGIN) -hold_margin $env(HOLD_SLACK_MARGIN)
 restore_start_cells $cells_before [moved_start_cells $cells_before "setup repair"]
 release_start $held
