@@ -113,8 +113,7 @@ set_false_path -hold -from [get_ports {core_rst_n ref_rst_n dma_rst_n}]
 # The PLL's lock, launched on ref_clk, clears the core reset synchronizer and
 # the gate at each link port directly, so the crossing is bounded, not timed.
 # The bound counts from the reference edge at the PLL and includes the lock
-# arc, at least 304 ps at SS, so a fall of lock reaches the receiver's edge
-# within 696 ps, the 0.7 ns window that core_rst_n has. The port gates stand
-# by the north pins, over 200 um from the PLL.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks ref_clk] -to [get_clocks core_clk]
+# arc, at least 304 ps at SS, so a fall of lock reaches the port gates within
+# 0.4 ns, inside the 0.7 ns window that core_rst_n has.
+set_max_delay -ignore_clock_latency 700 -from [get_clocks ref_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]

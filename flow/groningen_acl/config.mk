@@ -59,6 +59,11 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/stage.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_post.tcl
 export SCAN_REPORT = $(WORK_HOME)/scan_chains.txt
 
+# Chains a clock domain, in bit order
+# The constraints time scan_in[32] to [35] on core_clk, [36] to [38] on
+# dma_clk and [39] on ref_clk, so the split is fixed rather than by flop count.
+export SCAN_DOMAIN_CHAINS = u_core_clock_mux.u_mux 4 u_dma_clock_mux.u_mux 3 u_ref_clock_mux.u_mux 1
+
 # Placement
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/clock_root.tcl
 export PLACE_DENSITY = 0.50

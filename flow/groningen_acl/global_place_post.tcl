@@ -3,15 +3,16 @@
 # Stitch the top's scan chains
 source $::env(PROJECT_DIR)/flow/scan/scan_stitch.tcl
 
-# Buffer the data inputs that port buffering left bare
+# Buffer the data and reset inputs that port buffering left bare
 # The flow's port buffering skipped a few link inputs whose net meets two pins
-# of one cell, and sign-off wants a buffer at every port that switches. Clock,
-# reset and test ports are left as they are.
+# of one cell, and core_rst_n, whose only load is the gate that joins it with
+# the PLL's lock; sign-off wants a buffer at every port that switches. Clock
+# and test ports are left as they are.
 set block [ord::get_db_block]
 set added 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[$bterm getIoType] ne "INPUT" || [regexp {clk|rst_n|test_mode|scan_en} $name]} {
+  if {[$bterm getIoType] ne "INPUT" || [regexp {clk|test_mode|scan_en} $name]} {
     continue
   }
   set net [$bterm getNet]
