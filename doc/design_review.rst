@@ -185,7 +185,7 @@ reset behaved as specified in every case.
    * - B1
      - When the PLL loses lock under traffic, the ports closed one core edge later, so a port with ready high took one word at that edge while the core was already in reset, and the word was erased. This is R6's case again, limited to one word a port.
      - medium
-     - The port gate of each link is cleared by the PLL's lock as well as by ``core_rst_n`` (``core_rst_n & (lock | test_mode)``), so a loss of lock closes the ports at once. The path from the lock output to the port gates by the north pins is bounded at 1000 ps from the reference edge, the lock arc of at least 304 ps at SS included, so in silicon a fall of lock less than 0.7 ns before an edge may be seen from the next edge instead, as the interface specification states. Holding every ``desc<n>_valid`` low around a ``pll_div`` change stays as advice.
+     - The port gate of each link is cleared by the PLL's lock as well as by ``core_rst_n`` (``core_rst_n & (lock | test_mode)``), so a loss of lock closes the ports at once. The path from the lock output to the port gates by the north pins is bounded at 0.7 ns from the reference edge, the lock arc of at least 304 ps at SS inside it, and the timer ends it at the gates, whose asynchronous pins it does not pass to the outputs. In silicon a fall of lock less than 0.7 ns before an edge may be seen from the next edge instead, as for ``core_rst_n``. Holding every ``desc<n>_valid`` low around a ``pll_div`` change stays as advice.
      - Bench run ``resets``, phase ``lock_traffic``: four divider changes and eight stretched reference periods under traffic on all four ports, no word taken from the loss until the links reopen; sign-off's slack check on the bound.
    * - B2
      - The four-state check failed on the good RTL: ``pll_lock`` is unknown until the first reference edge and ``dma_n_valid`` until the third DMA edge, because their registers have no asynchronous reset; and its must-fail patch no longer applied.

@@ -290,10 +290,10 @@ synchronous ``rst`` pin and to the stations, so that all leave reset in the
 same cycle. Each link also has a port gate of its own, a reset synchronizer
 beside its ports that ``core_rst_n`` and the PLL's lock clear directly, so
 the link ports close at once when ``core_rst_n`` falls or the PLL loses lock.
-The lock travels over 200 um from the PLL to the north edge, so its path to
-the port gates is bounded at 1000 ps from the reference edge, lock arc
-included; with the arc at least 304 ps at SS, a fall of lock is seen within
-0.7 ns, the bound that ``core_rst_n`` has. The ports stay closed until the
+The lock's path to the port gates, over 200 um from the PLL to the north
+edge, is bounded at 0.7 ns from the reference edge with the lock arc of at
+least 304 ps at SS inside it, so a fall of lock reaches the gates within
+0.4 ns. The ports stay closed until the
 last distribution stage has released and the partitions have finished their
 256-cycle sweeps.
 
