@@ -46,6 +46,7 @@
       "rtl/top/pll_if.sv",
       "rtl/top/port_link.sv",
       "rtl/top/reset_dist.sv",
+      "rtl/top/reset_join.sv",
       "rtl/top/result_station.sv",
       "model/acl_ref_pkg.sv",
       "tb/acl_tb_pkg.sv",

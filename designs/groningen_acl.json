@@ -29,6 +29,7 @@
     "rtl/top/pll_if.sv",
     "rtl/top/port_link.sv",
     "rtl/top/reset_dist.sv",
+    "rtl/top/reset_join.sv",
     "rtl/top/result_station.sv"
   ],
   "inc": [],

@@ -29,6 +29,7 @@
     "build/groningen_acl_eco/src/rtl/top/pll_if.sv",
     "build/groningen_acl_eco/src/rtl/top/port_link.sv",
     "build/groningen_acl_eco/src/rtl/top/reset_dist.sv",
+    "build/groningen_acl_eco/src/rtl/top/reset_join.sv",
     "build/groningen_acl_eco/src/rtl/top/result_station.sv"
   ],
   "inc": [],

@@ -73,7 +73,7 @@
  endmodule
 --- a/rtl/top/groningen_acl.sv
 +++ b/rtl/top/groningen_acl.sv
-@@ -345,7 +345,9 @@
+@@ -349,7 +349,9 @@
      .out_data  (dma_data[2])
    );
  

@@ -61,7 +61,7 @@ module groningen_acl (
   logic         dma_root_clk;
   logic [11:0]  divider;
   logic         pll_locked;
-  logic         core_release_n;
+  logic         lock_or_test;
   logic         core_rst_sync_n;
   logic [3:0]   partition_rst;
   logic [3:0]   station_rst;
@@ -129,7 +129,7 @@ module groningen_acl (
     .pll_locked      (pll_locked),
     .divider         (divider),
     .pll_lock        (pll_lock),
-    .core_release_n  (core_release_n),
+    .lock_or_test    (lock_or_test),
     .core_rst_sync_n (core_rst_sync_n)
   );
 
@@ -147,7 +147,8 @@ module groningen_acl (
     .clk                  (core_clk),
     .rst                  (station_rst[0]),
     .link_open            (link_open[0]),
-    .core_release_n       (core_release_n),
+    .core_rst_n           (core_rst_n),
+    .lock_or_test         (lock_or_test),
     .test_mode            (test_mode),
     .desc_valid           (desc0_valid),
     .desc_data            (desc0_data),
@@ -170,7 +171,8 @@ module groningen_acl (
     .clk                  (core_clk),
     .rst                  (station_rst[1]),
     .link_open            (link_open[1]),
-    .core_release_n       (core_release_n),
+    .core_rst_n           (core_rst_n),
+    .lock_or_test         (lock_or_test),
     .test_mode            (test_mode),
     .desc_valid           (desc1_valid),
     .desc_data            (desc1_data),
@@ -193,7 +195,8 @@ module groningen_acl (
     .clk                  (core_clk),
     .rst                  (station_rst[2]),
     .link_open            (link_open[2]),
-    .core_release_n       (core_release_n),
+    .core_rst_n           (core_rst_n),
+    .lock_or_test         (lock_or_test),
     .test_mode            (test_mode),
     .desc_valid           (desc2_valid),
     .desc_data            (desc2_data),
@@ -216,7 +219,8 @@ module groningen_acl (
     .clk                  (core_clk),
     .rst                  (station_rst[3]),
     .link_open            (link_open[3]),
-    .core_release_n       (core_release_n),
+    .core_rst_n           (core_rst_n),
+    .lock_or_test         (lock_or_test),
     .test_mode            (test_mode),
     .desc_valid           (desc3_valid),
     .desc_data            (desc3_data),

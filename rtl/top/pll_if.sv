@@ -10,13 +10,13 @@ module pll_if (
   input  logic        pll_locked,
   output logic [11:0] divider,
   output logic        pll_lock,
-  output logic        core_release_n,
+  output logic        lock_or_test,
   output logic        core_rst_sync_n
 );
 
   logic ref_rst_sync_n;
   logic lock_ref;
-  logic lock_or_test;
+  logic core_release_n;
 
   // Sample divider on every reference edge
   // The divider register has no reset, so a reference-domain reset never disturbs the core clock.
@@ -47,8 +47,8 @@ module pll_if (
   end
 
   // Hold core in reset while unlocked
-  // In test mode the lock is ignored, so scan controls the core reset from core_rst_n alone. The same term closes the
-  // link ports at once.
+  // In test mode the lock is ignored, so scan controls the core reset from core_rst_n alone. The link ports take the
+  // same lock term and close at once.
   assign lock_or_test = pll_locked | test_mode;
   assign core_release_n = core_rst_n & lock_or_test;
 

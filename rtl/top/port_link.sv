@@ -4,7 +4,8 @@ module port_link (
   input  logic         clk,
   input  logic         rst,
   input  logic         link_open,
-  input  logic         core_release_n,
+  input  logic         core_rst_n,
+  input  logic         lock_or_test,
   input  logic         test_mode,
 
   // descriptor link at the die edge
@@ -31,6 +32,7 @@ module port_link (
   output logic [31:0]  scratch_data
 );
 
+  logic         gate_release_n;
   logic         port_open;
   logic         pacer_ready;
   logic         word_accepted;
@@ -55,12 +57,18 @@ module port_link (
   logic [31:0]  decoder_scratch_data;
 
   // Close the port at once on core_rst_n or a loss of lock
-  // This synchronizer is cleared straight from the reset pin and the PLL's lock, so the ports close within the reset's
-  // bound, ahead of the registered reset stages. It releases before the distributed reset does, which keeps the port
-  // closed until every stage has released.
+  // This synchronizer and its join stand beside the port pins and are cleared straight from the reset pin and the
+  // PLL's lock, so the ports close within the reset's bound, ahead of the registered reset stages. It releases before
+  // the distributed reset does, which keeps the port closed until every stage has released.
+  reset_join u_port_release (
+    .rst_n    (core_rst_n),
+    .enable   (lock_or_test),
+    .joined_n (gate_release_n)
+  );
+
   reset_sync u_port_gate (
     .clk         (clk),
-    .async_rst_n (core_release_n),
+    .async_rst_n (gate_release_n),
     .test_mode   (test_mode),
     .rst_n       (port_open)
   );
