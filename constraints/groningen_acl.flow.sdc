@@ -117,3 +117,10 @@ set_false_path -hold -from [get_ports {core_rst_n ref_rst_n dma_rst_n}]
 # 0.4 ns, inside the 0.7 ns window that core_rst_n has.
 set_max_delay -ignore_clock_latency 700 -from [get_clocks ref_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
+
+# Lock through the port gates' test bypass
+# With test_mode free, the flow would time the lock through each port gate's
+# test bypass to the link outputs, against the outputs' 320 ps. That leg
+# passes only with test_mode at 1, where the lock term is held at 1
+# (lock | test_mode), so the path exists in neither mode.
+set_false_path -from [get_clocks ref_clk] -through [get_pins {u_link*.u_port_gate.u_bypass/B1}]

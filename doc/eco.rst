@@ -168,15 +168,16 @@ of the stage's earlier versions had reported 1,256 and 1,362 cells added
   16 a buffer over two levels take 40, and 24 are left for setup repair on
   the decoders' select nets.
 
-Release 1.4 runs the ECO on t23, the top laid out again from the repaired
+Release 1.4 runs the ECO on t26, the top laid out again from the repaired
 RTL with r20's views. The configuration decoder's response queue now has 16
-entries, so the ID's new gates feed more response bits: the patch has 990
-gates and no inverter, and the goal by the same derivation is 990 + 64 =
-1,054. On t23 the patch's loads on the decoders' opcode decode took the
-link 3 edge registers to -68.8 ps of setup, which the repair could not mend
-with every start cell held. The stage now puts the patch's loads on each
-such net behind one buffer beside the net's driver (five nets on t23), and
-the flow's estimate then gives +17.8 ps (run record of the ECO, e7).
+entries, so the ID's new gates feed more response bits: the patch has 954
+gates and no inverter, and the goal by the same derivation is 954 + 64 =
+1,018. On t23, the first top of the release, the patch's loads on the
+decoders' opcode decode took the link 3 edge registers to -68.8 ps of setup,
+which the repair could not mend with every start cell held. The stage now
+puts the patch's loads on each such net behind one buffer beside the net's
+driver (four nets on t26), and the flow's estimate gives +12.1 ps on e8 (run
+record of the top's routing, section "Release 1.4").
 
 No start cell may move. The frozen table keeps ports, pins, pin order,
 outline, the clock tree and the placement of every start cell. The cells

@@ -114,11 +114,11 @@ reason = "release 1.2 changes the north DMA station and the ID register on relea
 
 # the ECO's own goals
 # Cells added: the patch's gates and at most 64 buffers on the new and
-# newly loaded nets (doc/eco.rst derives each figure). On t23 the patch has
-# 990 gates and no inverter, so 1,054 in all.
+# newly loaded nets (doc/eco.rst derives each figure). On t26 the patch has
+# 954 gates and no inverter, so 1,018 in all.
 [[goal]]
 figure = "cells_added"
-max = 1054
+max = 1018
 
 [[goal]]
 figure = "cells_moved"
