@@ -9,72 +9,33 @@ passes through the die from south to north. These notes tell you what you
 need to place it in the chip: its outline and pins, supplies, clocks, resets,
 scan, the budgets of the partition, and what is still open.
 
-Every figure names the run it comes from. The figures below come from the
-release layouts, the top run t19 and the partition run r16 (run record
-Release 1.1), wherever those runs give one. t19 differs from t18, the top
-of release 1.0, only in its power grid over the partitions (M6 straps of
-0.288 um every 1.35 um a net) and in the hold buffers of a second
-shift-mode repair round; its outline, pins, bumps, macro places and clock
-tree construction are those of t18, so a figure of those that names t18
-holds for t19. Where neither gives a figure, the figure of the earlier runs
-t17 or r15 is kept under its own run name, and the text says so. Release
-1.2 ships t19 with an ECO, the top e3 (see Changes in release 1.2). Both
-levels of the shipped design are signed off: the partition (r16) and the
-shipped top (e3) ended their whole sign-off in SIGNOFF PASS, in ``make
-signoff`` on a fresh clone of the release commit (run record Release 1.2).
-Timing, power and drop figures that pass through an SRAM or
-the PLL rest on typical-only or estimated views and are estimates.
+Every figure names the run it comes from. The shipped design of release
+1.4 is the partition r20 and the top e8, release 1.2's ECO on t26, the top
+laid out again from release 1.4's RTL with r20's views (run record Release
+1.4). The outline, pins, bumps, macro places and power grid are those of
+release 1.1's top t19, which a figure naming t19 or t18 describes. Clock,
+timing and power figures come from the release 1.4 layouts. Timing, power
+and drop figures that pass through an SRAM or the PLL rest on typical-only
+or estimated views and are estimates.
 
-Changes in release 1.3
+Changes in release 1.4
 ----------------------
 
-Release 1.3 gates each SRAM clock pin inside the partition by its accesses
-(Design plan, section "SRAM clocks"). Nothing changes at the pins, the
-outline, the supplies, the pin layers or the ``ID`` register
-(``0x0ac10002``), and the top's RTL is release 1.2's with its ECO:
+Nothing changes at the pins, the outline, the supplies or the ``ID``
+register (``0x0ac10002``). What you see change:
 
-* Power in the sign-off workload falls from 329.8 to 142.1 mW a partition
-  (r16, r19) and from 1,343.8 mW to 594.1 mW for the macro (e3, e6)
-  (power record of release 1.3).
-* The partition is r19 and the shipped top e6: release 1.2's ECO on t22,
-  the top rebuilt by its scripts with r19's views. The top's routing repair
-  on extracted wires now keeps functional setup while it pads shift-mode
-  hold (run record of the top's routing, section "Release 1.3"), so the
-  top's cells and wires differ from e3's throughout; its floorplan, pins,
-  grid and bumps are release 1.2's.
-* The core clock's insertion delay to the partitions' registers is at most
-  502.7 ps at SS (470.9 ps in release 1.2), and the skew across partitions
-  at most 90.8 ps (56.6 ps), both within the plan's 650 and 120 ps
-  (``make check-clocks`` on e6 with r19).
-* Every partition output is driven by a ``BUFx4_ASAP7_75t_R`` (r19), which
-  no later sizing touches; r16 had ``BUFx2`` cells, and the first build of
-  release 1.3 (r18) had ``HB1xp67`` delay cells on 28 of the 33
-  ``res_data`` and ``res_valid`` pins, sized so by the placement repair,
-  with which the top took 445.6 ps of the 428 ps budget on ``res_data``.
-  With r19 it takes 392.7 ps, and every budget keeps at least 27.4 ps
-  (flat timing of e6 with r19).
-
-Changes in release 1.2
-----------------------
-
-Release 1.2 ships release 1.1's top with an ECO (ECO of release 1.2). You
-see two changes, and none at the pins, the outline, the supplies or the
-timing budgets:
-
-* ``dma_n_data`` is zero in every ``dma_clk`` cycle in which ``dma_n_valid``
-  is low, from the end of the first DMA reset on, through and after every
-  later DMA reset. Releases 1.0 and 1.1 held the last word that left. You
-  can merge this bus with another classifier's by an OR. The outputs still
-  come straight from the third station's registers, and a valid word still
-  leaves three ``dma_clk`` edges after it was taken.
-* The ``ID`` register reads ``0x0ac10002`` (``0x0ac10001`` before).
-
-The partition is unchanged (r16). The top's cells changed only in the third
-DMA station and the four links' configuration decoders; every other cell
-stands where it stood in t19, and the clock trees are those of t19. The
-shipped top's views in ``build/handoff/groningen_acl/`` are those of the
-ECO's layout. Figures below that name t19 hold for the shipped top unless
-the text gives the ECO's own.
+* A loss of PLL lock closes every link at once, as a fall of ``core_rst_n``
+  does (Resets, below). Before, a link could take one word at the first
+  ``core_clk`` edge after the loss, and lose it.
+* A run of top-register commands keeps the link's pace of one word every
+  two cycles. Before, the third top command in a row closed the link for
+  about ten cycles.
+* ``REG_READ`` takes bit 98 alone for every part, so parts 2 and 3 return
+  the halves of parts 0 and 1. Before, they returned zero.
+* The PLL views rate ``lock`` for at most 10 fF, as the PLL requirements
+  give for its outputs.
+* The partition's and the top's cells and wires changed throughout (r20,
+  t26, e8). The clock figures below are measured on them.
 
 Outline and placement
 ---------------------

@@ -498,3 +498,68 @@ ended at +12.7 ps of setup and +12.4 ps of hold. What r19 gains shows at
 the top: flat timing of e6 with r19 gives the top 392.7 ps on ``res_data``,
 a margin of +35.3 ps (run record of the top's routing, section "Release
 1.3, r19's views").
+
+Release 1.4: the barred cells kept out of every repair (r20a, r20)
+------------------------------------------------------------------
+
+The flow's list of barred cells reached only the stock stages that set it
+themselves. The placement repair (``3_6_place_repair_timing``) and the
+floorplan's sizing set none, and neither did the partition's routing repair,
+so r19's final netlist held 8,690 instances of 58 barred masters, 3,860 of
+them ``HB1xp67`` and ``HB2xp67`` delay cells (``make check-dont-use`` on r19
+rebuilt from commit ced34d7). Each level's stage setup, which every stock
+stage reads, now sets the list, and the routing repair sets it as well. The
+scan flops (``SDFH``) and the clock gates (``ICG``), which the scripts and the
+RTL place on purpose, came off the list, so the repairs may size them.
+
+r20a, the first run with the list, placed differently, and the hook that
+lifts the clock gates up the tree hung nine of them, 70 to 154 um apart, on
+one net beside the root::
+
+   Net clknet_leaf_0_clk   Wire capacitance: 101.5   Number of loads: 15
+   slew at gen_field[1].u_lookup.gen_way[0].u_table_gate.u_icg/CLK: 1291 ps
+   gen_field[1].u_lookup.gen_way[0].u_table.u_macro/clk: 715.6 ps (r19: 387.8 ps at the latest SRAM)
+   worst slack max -261.1   worst slack min -328.5   (global routing, 5_slack.txt)
+
+The hook's estimate prices clock wires as straight M5, so the distance cost
+nothing there, as on r19a. The repair on extracted wires then left one
+router violation, a short, after 40 rounds, and its extraction stopped on it
+(``RCX-0577 2 faults of the layout``), so the run ended there. r20
+lets a gate or leaf buffer move up the tree only to a net whose driver stands
+within 40 um (``CLOCK_FEED_REACH``). Global routing then read -112.8 ps of
+setup on one scan output and the latest SRAM clock at 381.7 ps, and the
+repair on extracted wires ended at +6.1 ps of setup and +12.2 ps of hold.
+The SRAMs now lead their registers by less, so hold buffers at SRAM inputs
+rose from 307 to 813.
+
+.. list-table:: r19 (release 1.3) and r20, sign-off with --only (``runs/signoff.csv``) and the final cell report
+   :header-rows: 1
+
+   * - Figure
+     - r19
+     - r20
+   * - Setup, slow corner (ps)
+     - +12.7
+     - +7.0
+   * - Hold, fast corner (ps)
+     - +12.3
+     - +10.8
+   * - Barred instances in the final netlist
+     - 8,690 of 58 masters (3,860 HB delay cells)
+     - 0
+   * - Hold buffers (SRAM inputs, input ports, registers)
+     - 4,304 (307, 430, 3,567)
+     - 4,094 (813, 585, 2,696)
+   * - Placed cells, cell area (sign-off)
+     - 35,946, 5,381 um2
+     - 35,440, 5,440 um2
+   * - Power in the workload (mW)
+     - 142.1
+     - 143.2
+   * - SLVT share of the partition's cells
+     - 7.8%
+     - 8.7%
+
+The register read mend (bit 98 alone) changes one multiplexer of the
+partition's ingress; the partition's pins and outline are release 1.3's.
+The whole sign-off of r20 is in the release record of release 1.4.

@@ -369,3 +369,73 @@ The top's proofs now take the stages of the top's synthesis as hints
 in 5 and 100 s, where the final netlist of t20 had given no answer in CI
 without hints and, in two CI runs, with the hints of the routed database
 before the repair.
+
+Release 1.4: the top from the repaired RTL (t23 to t26, e7 and e8)
+-------------------------------------------------------------------
+
+The repaired RTL gives each link's configuration decoder a 16-entry response
+queue (1,408 more registers over the four links) and clears each link's port
+gate with the PLL's lock as well as with ``core_rst_n``. The top was laid out
+again by its scripts with r20's views, and release 1.2's ECO stage ran on
+it. Four tops were needed, each to mend what the one before showed:
+
+* t23 routed at +20.6 ps of setup and +14.5 ps of hold (func, the flow's
+  final report), but the ECO on it, e7, read -68.8 ps at the link 3 edge
+  registers: the patch's gates loaded the decoders' opcode decode with
+  40 um of new wire, and the stage's repair holds every start cell. The stage
+  now puts those loads behind a buffer beside each net's driver (five nets),
+  and e7 ended at +17.4 ps.
+* Sign-off with ``--only`` then failed e7 on three counts: the 1,000 ps bound
+  on ref_clk to core_clk broke the locked limit on ``set_max_delay`` (at most
+  0.7 ns); ``core_rst_n`` had no port buffer, since its only load was now one
+  gate; and scan chain 36, timed on ``dma_clk``, began with a core register,
+  because the stitch split the chains by flop count and core_clk had gained
+  a fifth. t24 has the 700 ps bound, the reset ports in the top's own input
+  buffering, and ``SCAN_DOMAIN_CHAINS`` (4, 3 and 1 chains).
+* t24's repair on extracted wires ended at -197.9 ps. Synthesis had merged
+  the four port gates' clear with the core reset synchronizer's into one
+  ``OA21`` between the PLL and the north pins, so ``core_rst_n`` reached the
+  link outputs at 577 ps against 380 ps. t25 joins the reset and the lock in
+  a kit ``AND2`` beside each port gate (``reset_join``).
+* t25 still read -207.8 ps, now from the lock through each port gate's test
+  bypass to the link outputs, a path that the flow times because it leaves
+  ``test_mode`` free and that exists in neither mode. t26's flow SDC has a
+  false path through the bypass's ``B1`` pin.
+
+::
+
+   t24  route_eco.txt  worst slack max -197.9   (desc1_ready, path delay group)
+   t25  desc0_ready: u_pll/lock 341.7 ... u_link0.u_port_gate.u_bypass/Y 526.5 ... 588.2, required 380.0, slack -208.2
+   t26  func_slack.txt worst slack max 13.8   worst slack min 14.5
+   e8   func_slack.txt worst slack max 11.6   worst slack min 14.5   shift: worst slack min 0.1
+
+.. list-table:: e6 (release 1.3) and e8, sign-off with --only (``runs/signoff.csv``) and the flow's final reports
+   :header-rows: 1
+
+   * - Figure
+     - e6
+     - e8
+   * - Setup, SS (ps)
+     - +14.2
+     - +19.1
+   * - Hold, both modes and corners (ps)
+     - +12.5 (shift, FF)
+     - +6.5 (shift, FF)
+   * - Cells (final report, taps, ties and fill aside)
+     - 29,772
+     - 33,185 (33,197 placed in sign-off)
+   * - Registers at the top
+     - 4,662
+     - 5,722
+   * - Hold buffers
+     - 7,315
+     - 7,631
+   * - ECO cells added (goal)
+     - 808 (843)
+     - 954 patch gates, 0 inverters, and the stage's buffers (1,018)
+   * - Port gates' lock paths, SS, arrival from the reference edge (bound 700 ps)
+     -
+     - 524.0 to 579.7 ps
+
+Shift-mode hold at the link inputs is the thinnest margin, as it was on
+t19: the flow's final report gives +0.1 ps on e8, sign-off +6.5 ps.

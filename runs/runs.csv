@@ -51,3 +51,11 @@ r19a,acl_port,global route,,,-369.8,-68200.0,-207.5,,,,,acl_port_route.rst
 r19,acl_port,final,,,12.7,0.0,12.3,,0,5381,35946,acl_port_route.rst
 t22,groningen_acl,final,,,16.5,0.0,9.9,,,,,groningen_acl_route.rst
 e6,groningen_acl,ECO final,,,14.2,0.0,12.5,,0,3831,29784,groningen_acl_route.rst
+r20a,acl_port,detailed route (stopped),,,-261.1,-18400.3,-328.5,,,,,acl_port_route.rst
+r20,acl_port,final,,,7.0,0.0,10.8,,0,5440,35440,acl_port_route.rst
+t23,groningen_acl,final,,,20.6,0.0,14.5,,,,,groningen_acl_route.rst
+e7,groningen_acl,ECO final,,,17.4,0.0,14.5,,,,,groningen_acl_route.rst
+t24,groningen_acl,route repair,,,-197.9,-1570.7,14.4,,,,,groningen_acl_route.rst
+t25,groningen_acl,route repair,,,-208.3,-1595.1,12.9,,,,,groningen_acl_route.rst
+t26,groningen_acl,final,,,13.8,0.0,0.2,,,,,groningen_acl_route.rst
+e8,groningen_acl,ECO final,,,19.1,0.0,6.5,,0,4430,33197,groningen_acl_route.rst
