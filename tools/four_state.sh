@@ -37,7 +37,7 @@ files = [f"{source}/{name}" for name in design["files"] if not name.endswith("/a
 files += [f"{source}/views/sim/{name}.v" for name in ("acl_pll", "fakeram_256x64", "fakeregfile_64x64", "fakeram7_128x64")]
 seen = set()
 with open(f"{source}/kit_cells.v", "w") as out:
-    for name in ("AO_RVT_TT_201020", "INVBUF_RVT_TT_201020", "SEQ_RVT_TT_220101"):
+    for name in ("AO_RVT_TT_201020", "INVBUF_RVT_TT_201020", "SEQ_RVT_TT_220101", "SIMPLE_RVT_TT_201020"):
         text = open(f"{cells}/asap7sc7p5t_{name}.v").read()
         def primitive(match):
             if match.group(1) in seen:
