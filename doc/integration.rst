@@ -203,11 +203,11 @@ there and the grid leaves out its M2 to M5 vias beside them.
      - Power
      - Run
    * - Whole macro
-     - 594.1 mW (593.7 mW in e4, 1,342.6 mW in t19, 1,343.8 mW in e3)
-     - top sign-off, e6
+     - 600.5 mW (e8; 594.1 mW in e6, release 1.3)
+     - top sign-off, e8
    * - Each partition
-     - 142.1 mW (r18: of which 118.7 mW in its SRAMs, clock pins 37.5 mW and the limits' 81.2 mW); 329.8 mW in r16
-     - partition sign-off, r19
+     - 143.2 mW (r20, of which 124.6 mW in its SRAMs with the limits' SRAM figures; 142.1 mW in r19)
+     - partition sign-off, r20
    * - PLL
      - 2.8 mW (4 mA at 0.7 V), as stated for its rail
      - top limits
@@ -287,12 +287,12 @@ Timing the links
 ~~~~~~~~~~~~~~~~
 
 The link budgets count from the mean clock arrival of ``core_clk`` at the
-top's registers, which sign-off puts at 425.6 ps after the PLL pin at SS
-(t18, sign-off's timing session). ``core_clk_out`` is tapped from the tree
-so that its edge at the pin matches the link registers, 0.6 ps after their
-mean at SS and 1.6 ps after it at FF (t18, clock report of the top flow).
-Time the links against the rising edge of ``core_clk_out`` at the pin, as
-follows.
+top's registers, 452.7 ps after the PLL pin at SS and 284.9 ps at FF (e8,
+clock report of the top flow's final stage, on extracted wires).
+``core_clk_out`` is tapped from the tree so that its edge at the pin matches
+the link registers, 7.9 ps after their mean at SS and 2.7 ps after it at FF
+(same report). Time the links against the rising edge of ``core_clk_out``
+at the pin, as follows.
 
 * Drive ``desc<n>_valid``, ``desc<n>_data`` and ``res<n>_ready`` so that
   they arrive within 320 ps after that edge and do not change before it.
@@ -303,14 +303,16 @@ follows.
 The DMA bus is timed the same way on ``dma_clk`` with 420 ps each way, and
 ``pll_div`` and ``pll_lock`` on ``ref_clk`` with 4 ns each way. Each of these
 clocks enters at its own port, so your side counts from the clock at that
-port plus the macro's insertion delay of that clock, which is 388.6 ps for
-``dma_clk`` and 156.8 ps for ``ref_clk`` at SS as mean arrival at the
-registers (t18, sign-off's timing session).
+port plus the macro's insertion delay of that clock, the mean arrival at its
+registers: 414.9 ps for ``dma_clk`` and 143.5 ps for ``ref_clk`` at SS, and
+266.1 ps and 91.0 ps at FF (e8, same report). The hand-off views of
+``make handoff`` carry the same layout, and flat timing with its netlist,
+parasitics and SDCs gives every arc.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Core clock from the PLL pin, flat on t19 with r16 (``make check-clocks``, figures of the budget SDC's comments)
+.. list-table:: Core clock from the PLL pin, flat on e8 with r20 (``make check-clocks`` in ``make signoff`` on the release clone)
    :header-rows: 1
 
    * - Corner
@@ -318,26 +320,25 @@ Insertion and skew
      - Skew across partitions
      - Partition register means, late
    * - SS
-     - 470.9 ps
-     - 56.6 ps
-     - 434.1 to 436.7 ps
+     - 488.4 ps
+     - 50.3 ps
+     - 438.0 to 442.8 ps
    * - TT
-     - 366.6 ps
-     - 49.7 ps
-     - 335.0 to 337.7 ps
+     - 372.2 ps
+     - 42.6 ps
+     - 341.9 to 346.1 ps
    * - FF
-     - 310.8 ps
-     - 48.5 ps
-     - 281.3 to 283.9 ps
+     - 311.3 ps
+     - 41.7 ps
+     - 290.5 to 294.1 ps
 
 The limits are 650 ps of insertion and 120 ps of skew across partitions. The
 plan shares the insertion as about 150 ps in the top's tree and at most 400 ps
-in each partition's. On t18 the top's tree reaches the partitions' ``clk``
-pins at 143.7 to 145.0 ps at SS (clock report of the top flow), and the
-partition's tree adds 267.4 ps to its mean register arrival (r16 sign-off,
-midway between early and late); from release 1.3 it adds 288.5 ps (r18
-and r19 sign-off), and flat timing of e6 with r19 gives at most 502.7 ps of
-insertion and 90.8 ps of skew across partitions (85.7 ps on e4 with r18).
+in each partition's. On e8 the top's tree reaches the partitions' ``clk``
+pins at 139.0 to 144.0 ps at SS, and the partition's tree adds 318.3 to
+318.7 ps to its mean register arrival (clock report of the top flow's final
+stage). The SRAM clock pins lead their partition's register mean on
+purpose, by 41.9 ps at SS.
 
 Resets
 ------

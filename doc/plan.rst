@@ -275,9 +275,11 @@ output, as ``ICGx5_ASAP7_75t_SL``, the strongest of the kit's gates, in place
 of the ``BUFx12`` (``BUFx16f`` for both pins of a register file) that clocked
 the SRAM through release 1.2. It is hung on the register tree after the tree
 is built, fed from as high up the tree as makes the SRAM clock pin lead the
-nearest leaf buffer by about 80 ps at the slow corner. Measured against the
-registers that drive each SRAM instead, the lead is smaller and uneven, and
-the hold buffers at the SRAM inputs make up the rest.
+nearest leaf buffer by about 80 ps at the slow corner, but never from a net
+whose driver stands more than 40 um away, since a far feed routed round the
+SRAMs comes out slow. Measured against the registers that drive each SRAM
+instead, the lead is smaller and uneven, and the hold buffers at the SRAM
+inputs make up the rest.
 
 Resets and modes
 ----------------

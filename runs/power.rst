@@ -446,3 +446,35 @@ inverters 3.571 mW (262), other sequential cells 7.921 mW, combinational
 cells 11.332 mW, leakage 0.038 mW and the PLL's 2.8 mW. The saving against
 release 1.2 is 187.6 mW a partition (56.9%) and 749.6 mW for the macro
 (55.8%).
+
+Release 1.4: r20 and e8
+-----------------------
+
+Release 1.4 ships r20 and e8 (release record of release 1.4). The SRAM
+clock gates and their enables are release 1.3's; the partition's cells
+changed with the barred cells kept out of every repair and the shorter
+clock feeds, and the top gained a 16-entry response queue at each link.
+Sign-off's ``power`` check, with ``--only`` on r20 after its whole sign-off
+and on e8 (``runs/signoff.csv``):
+
+.. list-table:: r19 and r20, e6 and e8, sign-off workload (mW)
+   :header-rows: 1
+
+   * - Level
+     - Release 1.3
+     - Release 1.4
+     - Goal
+   * - Partition
+     - 142.118 (r19)
+     - 143.205 (r20)
+     - at most 230
+   * - Shipped top
+     - 594.148 (e6)
+     - 600.501 (e8)
+     - at most 945
+
+In r20, 124.6 mW are in the macros (SRAM clock pins and the limits' SRAM
+figures), 9.2 mW in sequential cells, 6.0 mW in the clock tree, 3.4 mW in
+combinational cells and 5.7 mW leakage. The top's own power is 27.68 mW
+(600.501 less four partitions at 143.205), 2.0 mW above e6's 25.674 mW,
+most of it in the four response queues' registers.
