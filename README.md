@@ -35,8 +35,12 @@ are those of release 1.2. On a fresh clone of release 1.4, `make signoff` built 
 levels, the top and the ECO on it, and the partition's whole sign-off
 ended in SIGNOFF PASS. The shipped top's passed every check but one of the
 ECO's own goals: it adds 1,030 cells against a `cells_added` goal of 1,018,
-so **release 1.4's shipped top is not signed off**; the item stands in
-`signoff/pending` with its cause. The scan shift, the four-state run, every
+so **release 1.4's shipped top is not signed off**. The setup repair of
+the ECO stage added 53 buffers where the goal's derivation left 24, since
+the 16-entry response queues give the patch more loads on the decoders'
+nets. The miss cannot stand in `signoff/pending`: sign-off refuses a second
+list of open items beside the locked `tb/pending`, so it is listed here and
+in the release record. The scan shift, the four-state run, every
 own check and the abstract comparison with release 1.2 passed, and every
 target of the table below is met.
 
@@ -225,7 +229,7 @@ and t18; 14 minutes for t19 on the loaded machine of release 1.1).
 | `scripts/budgets/`, `scripts/analysis/`, `scripts/power/` | The partition budget SDC's generator; the SRAM clock gates' timing (`make port-gate-timing`); the drop path from sign-off's segment currents, and the drop along a partition pin between the top's crossings; the power breakdown of a sign-off run and the SRAM access counts (`make power-counts`) |
 | `eco/` | The patches of release 1.2's ECO: the RTL, and the bench with the reference model |
 | `tools/` | Everything that names the four tools, with their versions |
-| `signoff/` | Sign-off configurations, the locked limits and the pending list (one open item, the ECO's `cells_added` goal) |
+| `signoff/` | Sign-off configurations and the locked limits; open items stand in the locked `tb/pending` alone, since sign-off takes one list |
 | `doc/` | Plan, interface specification, design review, verification, PLL views, scan, integration notes |
 | `runs/` | The table of runs (`runs.csv`) and a record of each run that decided something; `signoff.csv` is written by `signoff run ... --record` (last: partition r19 and the shipped top e6 of release 1.3, from runs with `--only` on the release clone; release 1.1's top t19), and sign-off's `record` check compares later runs with it |
 | `tests/` | Own test cases and check harnesses |
