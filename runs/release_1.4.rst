@@ -143,7 +143,8 @@ signoff``, lost ``eco-ci``, ``scan-shift-groningen_acl`` and
 set to be stopped first, so that the release run kept going). Those steps
 passed when run again in the same clone, and the top's three proofs, whose
 group had raced on one folder of synthesis stages, passed in turn; the CI
-lanes now run them in turn.
+lanes now run them in turn. Alone on a clean clone of commit 6b4e5ce, with
+an empty HOME, ``.ci/run`` then passed 28 of 28 steps in 25 minutes.
 
 What was not run: the release runs with a second draw (``--release --seed
 2``) at either level; the rows of ``runs/signoff.csv`` come from runs with
