@@ -50,11 +50,16 @@ ECO_STAGES := $(EQUIV)/stages/groningen_acl_eco
 TOP_STAGE_HINTS = --stages $(TOP_STAGES)/stages --stages-netlist $(TOP_STAGES)/synth/groningen_acl.v
 ECO_STAGE_HINTS = --stages $(ECO_STAGES)/stages --stages-netlist $(ECO_STAGES)/synth/groningen_acl.v
 
+# The stages are written once a synthesis, and again when its inputs' content changes
 .PHONY: equiv-stages-groningen_acl equiv-stages-groningen_acl_eco
-equiv-stages-groningen_acl: $(TOP_NETLIST)
+equiv-stages-groningen_acl: $(TOP_STAGES)/synth/groningen_acl.v
+$(eval $(call stamp,$(EQUIV)/stamps/top_stages,$(TOP_STAMPS)/synth tools/equiv/stages.tcl,))
+$(TOP_STAGES)/synth/groningen_acl.v: $(EQUIV)/stamps/top_stages | $(TOP_NETLIST)
 	@echo "equiv: writing the stages of the top's synthesis"
 	@$(call top_stages,$(TOP_STAGES),$(TOP_RTL))
-equiv-stages-groningen_acl_eco: $(ECO_NETLIST)
+equiv-stages-groningen_acl_eco: $(ECO_STAGES)/synth/groningen_acl.v
+$(eval $(call stamp,$(EQUIV)/stamps/eco_stages,$(ECO_STAMPS)/synth tools/equiv/stages.tcl,))
+$(ECO_STAGES)/synth/groningen_acl.v: $(EQUIV)/stamps/eco_stages | $(ECO_NETLIST)
 	@echo "equiv: writing the stages of the synthesis of the top with the ECO"
 	@$(call top_stages,$(ECO_STAGES),$(ECO_RTL))
 
