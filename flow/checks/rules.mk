@@ -18,7 +18,8 @@ LEVELS := acl_port groningen_acl
 # The top's proofs run last, after the layout lane's largest group, with
 # the synthesis stages as hints (tools/README.rst, Equivalence), and the
 # check that stages of another netlist are refused after them. They run in
-# turn, since each writes the stages afresh in one folder.
+# turn, so that only the first writes the stages, into a folder that the
+# others then read.
 CI_LANES ?= bench-groningen_acl \
 	eco-src,bench-acl_port,banks8+four-state-both+checks-bad+mutant-cases,bench-eco-ci+four-state-eco+four-state-eco-bad \
 	port-layout,early-acl_port+abstract-compare-bad+scan-shift-acl_port+scan-faults+equiv-acl_port+top-layout,scan-shift-groningen_acl+layout-acl_port+early-groningen_acl+layout-groningen_acl+floorplan-check+top-check-bad+check-top-ir-bad+eco-ci,equiv-groningen_acl,equiv-groningen_acl-hints-bad,equiv-stages-bad
