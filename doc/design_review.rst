@@ -45,7 +45,7 @@ First review
    * - R5
      - A packet with six updates in one bank builds a queue backlog, so a later conflict-free packet leaves late and breaks the 20-cycle latency.
      - medium
-     - The ingress holds one cycle for each update beyond two per bank, counted after the lookup, so the excess falls on the conflicting packet and on the packets accepted before the port's conflict window closes (Interface specification, Flow control and latency).
+     - The ingress holds one cycle for each update beyond two per bank, counted after the lookup, so the excess falls on the conflicting packet and on the words accepted before the port's conflict window closes. The window counts only the edges at which the result link is ready, since the held cycles of packets that wait behind a result stall come after it, and it closes four edges later while ``SCRUB_INTERVAL`` is 3 or less (A2). A command in the window has a bank conflict like a packet (Interface specification, Flow control and latency).
      - Bench run ``conflicts`` measures the latency of conflict-free packets that follow conflicting ones; goal at most 20. Bench run ``excess_hold`` counts the held cycles at ``desc<n>_ready`` for 3 to 12 updates in one bank and excess in two and three banks, and the latency of the conflict-free packets behind them.
    * - R6
      - A core reset in mid-traffic reaches stations and partitions through registered stages, so ``desc<n>_ready`` stays high for a few cycles of reset and words are accepted and then lost; after release a station accepts a word during the partition's sweep.
@@ -146,7 +146,7 @@ functional fault found. The cases below are the faults it did find.
    * - A2
      - The top takes 5 cycles, not 4, so the budget split was wrong. Under forced scrubs a conflict-free packet can reach 20 cycles, exactly the limit, and the bench did not measure those packets.
      - medium
-     - Budget set to top 5 and partition at most 15. A bench run keeps one bank busy with two updates from every packet at a short scrub interval and holds those packets to 20 cycles. The bound holds while ``SCRUB_INTERVAL`` is 2 or more; at 0 and 1, with banks busy in every cycle, every visit is overdue and a forced visit can add one cycle, which the interface specification states.
+     - Budget set to top 5 and partition at most 15. A bench run keeps one bank busy with two updates from every packet at a short scrub interval and holds those packets to 20 cycles. The bound holds while ``SCRUB_INTERVAL`` is 2 or more; at 0 and 1, with banks busy in every cycle, every visit is overdue and a forced visit can add one cycle, which the interface specification states. Beside packets with updates beyond two, a visit that falls overdue while its bank serves the excess takes a bank cycle and holds the ingress once more, so while ``SCRUB_INTERVAL`` is 3 or less the conflict window closes four edges later.
      - Bench run for forced scrubs under conflict-free traffic.
    * - A3
      - The specification said a scrub writes the tag ``EPOCH ^ 0x80000000``; the banks write the epoch of the newest packet that reached them. Results are unaffected, since a visited word has empty bitmaps, but an ``ACC_READ`` shows the difference.

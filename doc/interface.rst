@@ -435,12 +435,14 @@ edge at which its result is taken. The result link is ready when
 stays high until the result is taken. Results that queue behind a longer
 stall delay later words.
 
-A packet has a bank conflict when it gives one bank more than two updates,
-or when it is accepted on the same port before the port's conflict window
-closes. A packet that gives a bank more than two updates moves the close to
-eight edges after its own acceptance, or keeps a later close, and then two
-edges further for each of its updates beyond two, in all banks. The edges
-are ``core_clk`` edges counted between acceptances. A later packet finds the
+A word has a bank conflict when it is a packet that gives one bank more
+than two updates, or when it is accepted on the same port before the port's
+conflict window closes. A packet that gives a bank more than two updates
+moves the close to eight edges after its own acceptance, or keeps a later
+close, and then two edges further for each of its updates beyond two, in
+all banks. While ``SCRUB_INTERVAL`` is 3 or less, the window closes four
+edges later. The edges are ``core_clk`` edges at which ``res<n>_ready`` is
+high, counted between acceptances. A later word finds the
 crossbar still busy with the earlier packet's excess, or the partition's
 ingress held for it, because that excess is known only after the lookup,
 when the next link slots have already been taken. The fourth word after the
