@@ -80,10 +80,11 @@ The goal was set before the run as the patch's 954 gates and at most 64
 buffers; the stage added 76 buffers (19 on the DMA clear, 4 putting the
 patch's loads on failing decoder nets behind a buffer, 53 in its setup
 repair, where the derivation left 24). The release's shipped top is
-therefore not signed off. The miss is not in ``signoff/pending``: a CI run
-with that file failed at once (``SIGNOFF ERROR: there are two lists of open
-items, tb/pending and signoff/pending; keep one``), and ``tb/pending`` is
-locked, so the miss stands in this record and the README. The
+therefore not signed off. A ``signoff/pending`` beside ``tb/pending``
+failed a CI run at once (``SIGNOFF ERROR: there are two lists of open
+items, tb/pending and signoff/pending; keep one``). The miss stands in
+``tb/pending``, whose locked copy now holds its row with the figure and
+cause above, so a whole sign-off of e8 ends in SIGNOFF OPEN. The
 partition's whole sign-off ended ``SIGNOFF PASS acl_port: 28 passed``.
 
 .. list-table:: Release 1.3 and release 1.4, from the release clones' runs

@@ -38,9 +38,10 @@ ECO's own goals: it adds 1,030 cells against a `cells_added` goal of 1,018,
 so **release 1.4's shipped top is not signed off**. The setup repair of
 the ECO stage added 53 buffers where the goal's derivation left 24, since
 the 16-entry response queues give the patch more loads on the decoders'
-nets. The miss cannot stand in `signoff/pending`: sign-off refuses a second
-list of open items beside the locked `tb/pending`, so it is listed here and
-in the release record. The scan shift, the four-state run, every
+nets. The miss stands as an open item in `tb/pending`, the one list of
+open items that sign-off reads, with this figure and cause, and the shipped
+top's whole sign-off ends in SIGNOFF OPEN with 31 checks passed
+(`make signoff-groningen_acl_eco` on e8 with r20); the goal stays as it is. The scan shift, the four-state run, every
 own check and the abstract comparison with release 1.2 passed, and every
 target of the table below is met.
 
@@ -58,7 +59,7 @@ of release 1.4, each with a bench phase that fails without it
 |---|---|---|---|
 | Throughput per port | at least 700 Mpps | 700 Mpps | sign-off bench, run `workload`, e8 and r20 |
 | Each update beyond two in one bank | adds one cycle | 0.999 cycles per update over the whole run, stations' lag included | sign-off bench, run `excess_hold`, e8 |
-| Descriptor to result, no bank conflict | at most 20 cycles | 18 cycles (20 under forced scrubs at `SCRUB_INTERVAL` 2 or more, 18 behind excess packets once their conflict window has closed) | sign-off bench, runs `workload`, `scrub_latency`, `excess_hold`, e8 |
+| Descriptor to result, no bank conflict | at most 20 cycles | 18 cycles (20 under forced scrubs at `SCRUB_INTERVAL` 2 or more, 18 behind excess packets once their conflict window has closed; the window counts the edges at which `res<n>_ready` is high, and closes four edges later while `SCRUB_INTERVAL` is 3 or less) | sign-off bench, runs `workload`, `scrub_latency`, `excess_hold`, e8 |
 | Power in the sign-off workload (the project's goals) | partition at most 230 mW, shipped top at most 945 mW | 143.2 mW, 600.5 mW | sign-off `power`, r20 and e8 |
 | Setup at SS, partition | no negative slack | +7.0 ps | partition sign-off, r20 |
 | Hold at SS and FF, partition | no negative slack | +10.8 ps | partition sign-off, r20 |
@@ -119,10 +120,11 @@ Known weaknesses:
   707 s), and hints from an earlier database's proof failed the same way in
   two CI runs. With the stages every top proof of the release passed in 5
   to 100 s (`tools/README.rst`, Equivalence).
-- The locked bench pending list (`tb/pending`) holds one line, given with
-  the lock, that lets any bench item stand open while this revision is
-  closed. Every bench run passed in the whole runs of r19 and e6, so no
-  bench item is open. The commit that added the file called it empty.
+- The locked pending list (`tb/pending`) holds two lines: one that lets any
+  bench item stand open while the partition power revision is closed, and
+  the shipped top's open item, the ECO's `cells_added` goal missed on e8
+  (1,030 of 1,018). Every bench run passed in the whole runs of r20 and e8,
+  so no bench item is open.
 - Yosys, which sign-off uses to read the RTL, now and then crashed, hung or
   read the top into a netlist without one port's result path when its
   `opt_clean` pass ran on several threads (7 of 100 reads). On one thread
@@ -228,7 +230,7 @@ and t18; 14 minutes for t19 on the loaded machine of release 1.1).
 | `scripts/budgets/`, `scripts/analysis/`, `scripts/power/` | The partition budget SDC's generator; the SRAM clock gates' timing (`make port-gate-timing`); the drop path from sign-off's segment currents, and the drop along a partition pin between the top's crossings; the power breakdown of a sign-off run and the SRAM access counts (`make power-counts`) |
 | `eco/` | The patches of release 1.2's ECO: the RTL, and the bench with the reference model |
 | `tools/` | Everything that names the four tools, with their versions |
-| `signoff/` | Sign-off configurations and the locked limits; open items stand in the locked `tb/pending` alone, since sign-off takes one list |
+| `signoff/` | Sign-off configurations and the locked limits; open items stand in the locked `tb/pending` (the ECO's `cells_added` goal on e8), since sign-off takes one list |
 | `doc/` | Plan, interface specification, design review, verification, PLL views, scan, integration notes |
-| `runs/` | The table of runs (`runs.csv`) and a record of each run that decided something; `signoff.csv` is written by `signoff run ... --record` (last: partition r19 and the shipped top e6 of release 1.3, from runs with `--only` on the release clone; release 1.1's top t19), and sign-off's `record` check compares later runs with it |
+| `runs/` | The table of runs (`runs.csv`) and a record of each run that decided something; `signoff.csv` is written by `signoff run ... --record` (last: partition r20 and the shipped top e8 of release 1.4, from runs with `--only` in the development checkout, r20's after its whole sign-off; release 1.1's top t19), and sign-off's `record` check compares later runs with it |
 | `tests/` | Own test cases and check harnesses |
