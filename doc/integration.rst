@@ -212,8 +212,8 @@ there and the grid leaves out its M2 to M5 vias beside them.
      - 2.8 mW (4 mA at 0.7 V), as stated for its rail
      - top limits
    * - Top cells
-     - 22.9 mW, the whole less four partitions and the PLL (22.5 mW in e4)
-     - top sign-off, e6 (power record of release 1.3)
+     - 24.9 mW, the whole less four partitions and the PLL
+     - top sign-off, e8, and partition sign-off, r20
 
 The SRAM power is that of their typical-only views, so the partition and
 macro figures are estimates.
@@ -388,22 +388,22 @@ clock domain and needs no lockup latch.
      - ``u_port0`` to ``u_port3``, 8 chains each
      - ``core_clk``
      - 935, except bit 3 of each partition with 936
-     - r16
+     - r20
    * - 32 to 35
      - top
      - ``core_clk``
-     - 724, 725, 724, 724
-     - t18
+     - 989, 990, 989, 989
+     - t26, kept by e8
    * - 36 to 38
      - top
      - ``dma_clk``
      - 578, 577, 578
-     - t18
+     - t26, kept by e8
    * - 39
      - top
      - ``ref_clk``
      - 15
-     - t18
+     - t26, kept by e8
 
 Every scan flop has only an inverted output, so a bit comes back inverted
 after a chain of odd length. The Scan document gives the chains' build and
@@ -461,12 +461,11 @@ Each partition was built and signed off to port budgets of 60% of the period
 ``res_ready``, which drives its result advance directly. The budgets count
 from the mean clock arrival at the partition's registers. ``make
 check-budgets`` measures what the top takes of each budget in the flat timing
-of the shipped top e3 with r16 (release 1.2): setup at SS, hold at SS and
-FF. The ECO moved the hold margin of ``res_data`` from 34.3 to 26.4 ps and
-every other figure by 1.9 ps at most from t19's, and changed no constraint
-of the budget SDC.
+of the shipped top e8 with r20: setup at SS, hold at SS and FF. The figures
+below are those that ``make budget-sdc`` wrote into the budget SDC from the
+same flat sessions.
 
-.. list-table:: Functional mode (ps)
+.. list-table:: Functional mode, e8 with r20 (ps)
    :header-rows: 1
 
    * - Ports
@@ -478,60 +477,60 @@ of the budget SDC.
      - Margin
    * - ``rst``
      - 428
-     - 365.8
-     - 62.2
+     - 324.7
+     - 103.3
      - 0
-     - 97.1
-     - 97.1
+     - 109.3
+     - 109.3
    * - ``desc_valid``
      - 428
-     - 339.8
-     - 88.2
+     - 292.0
+     - 136.0
      - 0
-     - 77.9
-     - 77.9
+     - 78.7
+     - 78.7
    * - ``desc_data``
      - 428
-     - 373.8
-     - 54.2
+     - 354.9
+     - 73.1
      - 0
-     - 60.3
-     - 60.3
+     - 59.4
+     - 59.4
    * - ``scan_in``
      - 428
      - untimed
      -
      - 0
-     - 59.4
-     - 59.4
+     - 59.3
+     - 59.3
    * - ``res_ready``
      - 357
-     - 286.9
-     - 70.1
+     - 267.5
+     - 89.5
      - 0
-     - 95.4
-     - 95.4
+     - 83.9
+     - 83.9
    * - ``desc_ready``
      - 428
-     - 407.0
-     - 21.0
+     - 374.6
+     - 53.4
      - 0
-     - 17.7
-     - 17.7
+     - 24.7
+     - 24.7
    * - ``res_valid``
      - 428
-     - 334.6
-     - 93.4
+     - 356.1
+     - 71.9
      - 0
-     - 71.9
-     - 71.9
+     - 83.2
+     - 83.2
    * - ``res_data``
      - 428
-     - 422.8
-     - 5.2
+     - 398.9
+     - 29.1
      - 0
-     - 26.4
-     - 26.4
+     - 32.8
+     - 32.8
    * - ``scan_out``
      - 428
      - untimed
@@ -540,18 +539,15 @@ of the budget SDC.
      - untimed
      -
 
-The least margin is 5.2 ps, on the setup side of ``res_data`` at SS
-(``u_port2``, bit 30), and the least on the hold side is 17.7 ps, on
-``desc_ready`` at SS (``u_port0``). On t19 they were 4.9 ps and 18.1 ps, and
-on t18 with r16 9.7 ps
-(``res_data``) and 24.6 ps (``desc_ready``), and on t17 with r15 the least
-margin was 18.9 ps, on the hold side of ``desc_ready``. The scan data goes untimed for
-setup in this mode, because every scan flop ignores its scan input while
-``scan_en`` is low and each chain ends on a gate with ``scan_en``. In shift
-mode the budgets are 6 ns in and out and 5 ns on ``res_ready`` against the
-10 ns ``test_clk``. The budget check does not measure shift mode. The flat
-worst slack through the partition pins there is 5,888.4 ps for setup and
-117.1 ps for hold at SS (t18 with r16).
+The least margin is 24.7 ps, on the hold side of ``desc_ready``, and the
+least on the setup side is 29.1 ps, on ``res_data``. The scan data goes
+untimed for setup in this mode, because every scan flop ignores its scan
+input while ``scan_en`` is low and each chain ends on a gate with
+``scan_en``. In shift mode the budgets are 6 ns in and out and 5 ns on
+``res_ready`` against the 10 ns ``test_clk``. The budget check does not
+measure shift mode. The flat worst slack through the partition pins there is
+5,863.7 ps for setup and 97.1 ps for hold at SS, and 59.3 ps for hold at FF
+(e8 with r20).
 
 .. list-table:: Other partition budgets
    :header-rows: 1
@@ -562,90 +558,55 @@ worst slack through the partition pins there is 5,888.4 ps for setup and
      - Run
    * - Clock tree inside the partition
      - at most 400 ps
-     - 288.5 ps mean register arrival from ``clk``, SS
-     - r18 sign-off
+     - 275.6 ps mean register arrival from ``clk``, SS
+     - r20 sign-off
    * - Port register skew
      - within 35.7 ps of the mean
-     - 30.0 ps
-     - r18 sign-off
+     - 9.8 ps in func mode (14.0 ps in shift mode, whose bar is 500 ps)
+     - r20 sign-off
    * - Power
-     - at most 230 mW (the project's goal from release 1.3)
-     - 142.1 mW (TT, sign-off workload, estimate)
-     - r19 sign-off
+     - at most 230 mW (the project's goal)
+     - 143.2 mW (TT, sign-off workload, estimate)
+     - r20 sign-off
    * - Static drop, pins to cells
      - 1.0% of each core rail
      - VDD 0.48%, VSS 0.46%
-     - r19 sign-off
+     - r20 sign-off
    * - Static drop, bumps to partition pins
      - 2.0% of each core rail (top share)
-     - VDD 0.77%, VSS 0.73%
-     - e6 sign-off
+     - VDD 0.78%, VSS 0.73%
+     - e8 sign-off
 
 ``constraints/budgets/acl_port.sdc`` gives all of these as constraints of the
 partition written from the top's context, with each group's use and margin
-on e6 with r19 as comments. It is generated by ``make budget-sdc`` from the
+on e8 with r20 as comments. It is generated by ``make budget-sdc`` from the
 flat sessions and the partition's sign-off report, so regenerate it whenever
 either changes. Its port delays count from one register of the partition,
-``u_xbar.gen_group[2].epoch_copy[27]``, which the flat timing of e6 clocks
-within 0.8 ps of the partition's mean register arrival in all four copies
-at SS, TT and FF. The budgets themselves are those of the plan. On e4 with r18 the top took
-445.6 ps of the 428 ps on ``res_data``, a margin of -17.6 ps; on e6 with
-r19, which the file now records, it takes 392.7 ps (+35.3 ps), and the least
-margin of any group is 27.4 ps (``res_data`` hold at FF). The partition
-meets every budget, and ``make budget-readback`` passes on r19 in both
-modes (least setup slack 13.3 ps in func, least hold slack 16.3 ps). Read it in a timing session on the partition's netlist, and set
-``budget_mode`` first for shift mode:
+``gen_bank[10].u_bank.merge_conjunction[3]``, which the flat timing of e8
+clocks within 0.1 ps of the partition's mean register arrival in all four
+copies at SS, TT and FF. The budgets themselves are those of the plan. The
+partition meets every budget, and ``make budget-readback`` passes on r20 in
+both modes (below). Read the file in a timing session on the partition's
+netlist, and set ``budget_mode`` first for shift mode:
 
 ::
 
    set ::budget_mode shift   ;# leave out for func
    read_sdc constraints/budgets/acl_port.sdc
 
-The file's version written from t17 with r15 was first read so by hand on
-the r15 netlist and parasitics, where it gave the partition's sign-off slack
-back within 0.3 ps, with no unconstrained endpoint. The versions written from
-t18, from t19 and from the shipped top e3 with r16 set the same
-constraints and differ from it only in their comments. The version from t19
-with r16 is read back on r16 by ``make budget-readback`` (see Budgets read
-back on the partition below); the version from e3, now in the file, gives
-the same figures.
-
-.. list-table:: Partition r15 timed with the budget SDC of t17 with r15 (ps)
-   :header-rows: 1
-
-   * - Mode, corner
-     - Setup
-     - Hold
-     - Sign-off r15
-   * - func, SS
-     - +5.1
-     - +33.2
-     - +5.4, +33.2
-   * - func, FF
-     - +127.7
-     - +13.2
-     - +127.9, +13.2
-   * - shift, SS
-     - +3,440.5
-     - +33.2
-     - +3,440.8, +33.2
-   * - shift, FF
-     - +3,544.6
-     - +13.2
-     - +3,544.4, +13.2
-
 Note that in shift mode the kit's clock gate view passes no clock while its
 test enable is held at 1, so a plain timing session leaves every register
-behind a clock gate untimed (7,525 unconstrained endpoints on r15). The
-sessions above used a run-time copy of the kit's sequential views without the
-``when`` condition on the gate's clock-to-output fall arc, as sign-off does.
+behind a clock gate untimed (7,525 unconstrained endpoints on r15). Time
+shift mode with a run-time copy of the kit's sequential views without the
+``when`` condition on the gate's clock-to-output fall arc, as sign-off does,
+or in the layout tool, as the read-back below does.
 
 Budgets read back on the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make budget-readback`` times the partition alone with the budget SDC, on
 its routed layout, in one session a mode. Each session reads the final
-database of r16 and the parasitics that the layout flow extracted from it, at
+database of r20 and the parasitics that the layout flow extracted from it, at
 SS and FF, with propagated clocks. The derates are those of the file, and
 the session checks that they equal the partition's own: 5% on cells and
 nets, and 10% on the SRAMs, whose views are typical only. For each port
@@ -664,10 +625,10 @@ The read-back fails when any of the following holds:
   untimed. Only the scan outputs in functional mode are listed, because
   ``scan_en`` holds them low.
 
-On r16 with the budget SDC from t19, both modes pass. Each slack below is
-what the partition keeps of its budget on that group.
+On r20 with the budget SDC from e8 with r20, both modes pass. Each slack
+below is what the partition keeps of its budget on that group.
 
-.. list-table:: Partition r16 timed with the budget SDC of t19 with r16 (ps)
+.. list-table:: Partition r20 timed with the budget SDC of e8 with r20 (ps)
    :header-rows: 1
 
    * - Ports
@@ -679,102 +640,102 @@ what the partition keeps of its budget on that group.
      - shift hold SS, FF
    * - ``rst``
      - 428, 0
-     - 9.3
-     - 82.0, 22.6
+     - 17.5
+     - 71.2, 19.0
      - 6000, 0
-     - 3,444.7
-     - 82.0, 22.6
+     - 3,452.9
+     - 71.2, 19.0
    * - ``desc_valid``
      - 428, 0
-     - 24.0
-     - 75.0, 22.4
+     - 15.0
+     - 81.2, 23.9
      - 6000, 0
-     - 3,459.4
-     - 75.0, 22.4
+     - 3,450.4
+     - 81.2, 23.9
    * - ``desc_data``
      - 428, 0
-     - 3.4
-     - 78.7, 26.4
+     - 6.6
+     - 81.7, 24.1
      - 6000, 0
-     - 3,438.8
-     - 78.7, 26.4
+     - 3,442.0
+     - 81.7, 24.1
    * - ``scan_in``
      - 428, 0
-     - 11.4
-     - 53.5, 25.4
+     - 11.5
+     - 39.9, 13.8
      - 6000, 0
-     - 3,446.8
-     - 53.5, 25.4
+     - 3,446.9
+     - 39.9, 13.8
    * - ``res_ready``
      - 357, 0
-     - 7.4
-     - 109.7, 40.1
+     - 15.8
+     - 99.9, 32.7
      - 5000, 0
-     - 4,371.8
-     - 109.7, 40.1
+     - 4,380.2
+     - 99.9, 32.7
    * - ``desc_ready``
      - 428, 0
-     - 27.9
-     - 134.8, 76.6
+     - 49.5
+     - 113.0, 59.9
      - 6000, 0
-     - 3,463.3
-     - 134.8, 76.6
+     - 3,484.9
+     - 113.0, 59.9
    * - ``res_valid``
      - 428, 0
-     - 20.1
-     - 139.8, 78.5
+     - 70.5
+     - 96.1, 45.9
      - 6000, 0
-     - 3,455.5
-     - 139.8, 78.5
+     - 3,505.9
+     - 96.1, 45.9
    * - ``res_data``
      - 428, 0
-     - 11.2
-     - 95.2, 45.9
+     - 60.3
+     - 75.9, 35.1
      - 6000, 0
-     - 3,446.6
-     - 95.2, 45.9
+     - 3,495.7
+     - 75.9, 35.1
    * - ``scan_out``
      - 428, 0
      - untimed
      - untimed
      - 6000, 0
-     - 3,451.0
-     - 106.2, 50.2
+     - 3,456.2
+     - 85.2, 40.4
 
-The least margin is 3.4 ps, on the setup side of ``desc_data`` at SS
-(``desc_data[98]`` into ``u_ingress.input_data[98]``), and it is also the
-worst setup path of the whole partition. The least on the hold side is
-22.4 ps, on ``desc_valid`` at FF. Note that the partition has less room than
-the top on ``desc_data``: the top keeps 54.6 ps of the same budget.
+The least margin is 6.6 ps, on the setup side of ``desc_data`` at SS, and it
+is also the worst setup path of the whole partition in these sessions. The
+least on the hold side is 13.8 ps, on ``scan_in`` at FF. The partition has
+less room than the top on ``desc_data``: the top keeps 73.1 ps of the same
+budget.
 
 Timed the same way with the partition's own constraints (``make
 budget-readback BUDGET_READBACK_SDC=constraints/acl_port.MODE.sdc
-BUDGET_READBACK_OUT=build/budget_check/own``), every group's slack is within
-0.5 ps of the table. The two files count from different registers near the
-mean clock arrival, because the partition's constraints choose theirs on r16
-alone.
+BUDGET_READBACK_OUT=build/budget_check/own``, functional mode), every
+group's slack is within 0.9 ps of the table. The two files count from
+different registers near the mean clock arrival, because the partition's
+constraints choose theirs on the partition alone.
 
 ``make budget-readback-bad`` runs the read-back in functional mode on two
 bad copies of the file, made by the sed scripts in
 ``tests/cases/budget_readback_tight`` and
 ``tests/cases/budget_readback_unmatched``, and passes only if both fail for
-the expected reason. They did:
+the expected reason. On r20 they did:
 
-.. list-table:: Bad copies of the budget SDC, on r16
+.. list-table:: Bad copies of the budget SDC, on r20
    :header-rows: 1
 
    * - Copy
      - Result
    * - Registered link inputs given 440 ps in place of 428 ps
-     - fails on setup at SS: ``desc_data`` -8.6 ps, ``rst`` -2.7 ps, ``scan_in`` -0.6 ps
+     - fails on setup at SS: ``desc_data`` -5.4 ps, ``scan_in`` -0.5 ps
    * - ``res_ready`` misspelt as ``res_rdy``
      - fails as the file is read: port ``res_rdy`` not found
 
-The sessions read the parasitics of the layout flow's own extraction of r16,
+The sessions read the parasitics of the layout flow's own extraction of r20,
 not those of sign-off, which extracts afresh and was not run for this check.
-The worst setup path of the partition reads +3.4 ps here, where sign-off
-read +5.4 ps on r16, and hold reads +13.4 ps here against +13.2 ps. The
-read-back was not run at TT, nor for setup at FF. It times the partition's
+The worst setup path of the partition reads +6.6 ps here, where sign-off
+read +7.0 ps on r20, and hold reads +12.2 ps at FF here against +10.8 ps.
+The read-back was not run at TT, nor for setup at FF. It times the partition's
 side of each budget alone, and ``make check-budgets`` measures the top's
 side. The sessions run in
 the layout tool, whose timer passes the clock through the clock gates in
@@ -786,14 +747,49 @@ Flat timing
 
 ``make check-flat`` times the whole macro flat, with the top's netlist and
 parasitics and the four partitions' netlists and parasitics, in both modes.
-On the shipped top e3 with r16 it passes with setup slack of at least
-8.8 ps (func, SS) and hold slack of at least 13.2 ps (10.0 ps and 13.2 ps
-on t19). The worst paths across the partition edge are given in the run
-record Flat timing of e3 with r16, and the full report is written to
+On the shipped top e8 with r20 it passes with setup slack of at least
+19.1 ps (func, SS) and hold slack of at least 0.2 ps (shift, SS). Each
+session reads 175,134 leaf cells with every driver annotated and reports
+one unconstrained endpoint. The full report is written to
 ``build/checks/flat/flat_timing.rpt``.
+
+.. list-table:: Flat timing of e8 with r20 (ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, SS
+     - 19.1
+     - 24.0
+   * - func, TT
+     - 127.7
+     - 20.1
+   * - func, FF
+     - 189.9
+     - 12.0
+   * - shift, SS
+     - 5,813.7
+     - 0.2
+   * - shift, FF
+     - 6,241.5
+     - 2.2
+
+The worst setup path, 19.1 ps, is the top's own: ``dma_s_data[426]`` into
+``u_dma_stage0.out_data[426]`` on ``dma_clk``. The worst hold path, 0.2 ps
+in shift mode at SS, is the top's path from the port ``pll_div[9]`` to
+``u_pll_if.divider[9]``: in shift mode ``test_clk`` reaches the reference
+domain's registers through a chain of delay buffers at 757.5 ps, and the
+port's input delay counts from the mean arrival at the core registers,
+670.0 ps. Across the partition edge the least slacks are 5,863.7 ps for
+setup (shift, SS, a scan input of ``u_port1``) and 45.4 ps for hold (func,
+FF, ``u_link0.u_result_spine.entry[0][8]``).
 
 Known weaknesses and open items
 -------------------------------
+
+These are the open items of the shipped layouts, the partition r20 and the
+top e8.
 
 .. list-table::
    :header-rows: 1
@@ -801,33 +797,36 @@ Known weaknesses and open items
    * - Item
      - Figure
      - Source
+   * - The shipped top is not signed off: its ECO stage adds more cells than the ECO's own ``cells_added`` goal allows. The stage's setup repair added 53 buffers where the goal's derivation leaves 24, since the 16-entry response queues give the patch more loads on the decoders' nets. The item stands open in ``tb/pending``
+     - 1,030 cells added against 1,018 (954 patch gates and at most 64 buffers; 76 buffers added)
+     - whole sign-off of e8: SIGNOFF OPEN, 31 checks passed
+   * - Thin timing margins: at the top the window between functional setup and shift-mode hold at the link and PLL inputs is narrow, and moved by 15 ps or more between layouts
+     - flat hold +0.2 ps (shift, SS, ``pll_div[9]``); top hold +6.5 ps (shift, FF), top setup +19.1 ps (e8); partition setup +7.0 ps and hold +10.8 ps (r20)
+     - ``make check-flat`` and sign-off, e8 with r20
+   * - The partition's SRAM clock pins lead its registers by less than they could, because the clock tree hooks take no feed whose driver stands more than 40 um away (a farther feed, routed round the SRAMs, came out hundreds of ps late), so the SRAM inputs need more hold buffers
+     - 813 hold buffers at SRAM inputs (r20; 307 on r19)
+     - partition layout, r20 (run record of the partition's routing, section "Release 1.4: the barred cells kept out of every repair")
    * - The drop along a partition supply pin between two of the top's crossings, which neither level's analysis counts
-     - at most 0.066% on VDD and 0.083% on VSS, on top of the partition's 0.65% and 0.62%
-     - ``scripts/analysis/pin_drop.py`` on r16's segment currents, t19's crossings
-   * - Yosys, which sign-off uses to read the RTL, dropped one port's result path, crashed or hung in 7 of 100 reads when its ``opt_clean`` pass ran on several threads; the sign-off steps run it on one thread, where 100 of 100 reads agreed
-     - 29 of 30 and 19 of 20 mutants caught at the top in the default draw of t19 (28 of 30 and 19 of 20 on t18)
-     - the whole runs of t18 and t19
-   * - A loss of lock under traffic closes the links one core edge late
-     - one word lost on each port that offers one at that edge
-     - Interface specification, section Resets
-   * - The bench run ``excess_hold`` found that the frozen RTL's link lost one cycle after every hold of the partition's ingress of two cycles or more; the pacer was fixed after freeze
-     - 1.150 held cycles per excess update before, 1.000 after
-     - bench, t18
-   * - Mutant survivors with no test that reaches them
-     - at the top, the port gate's first stage (equivalent at the pins) and a lookup's valid that loads unused registers; three in the partition's default draw (r16), and six more in its second draw, not analysed. The other three survivors of the top's two draws of release 1.0 are caught by the bench since commit 3fb2bbb
-     - run records Release 1.0 and Release 1.1, and Verification, section Coverage and mutants
-   * - The partition budget on ``res_data`` was missed in release 1.3's first build (r18, e4), where the placement repair had sized 28 result port buffers into ``HB1xp67`` delay cells; closed in r19, whose routing repair sets every output buffer to a ``BUFx4`` and keeps it
-     - the top takes 392.7 ps of 428 ps (445.6 ps on e4 with r18)
-     - ``make check-budgets`` on e6 with r19
-   * - Thin timing margins
-     - top setup +14.2 ps and shift-mode hold +12.5 ps (e6), partition setup +12.7 ps (r19), flat setup +14.2 ps and hold +12.3 ps
-     - e6 with r19
+     - at most 0.044% on VDD and 0.049% on VSS over every phase of the 1.35 um crossing pitch, on top of the partition's 0.48% and 0.46%
+     - ``scripts/analysis/pin_drop.py`` on r20's segment currents from its whole sign-off
+   * - The bench closes the links in the same time step as a loss of lock or a fall of ``core_rst_n``, as the RTL does without delays; the 0.7 ns within which silicon may see the change only at the next edge is not exercised
+     - none
+     - bench, runs ``resets``
+   * - Mutant survivors with no test that reaches them, each argued in the Verification notes
+     - at the top (e8: 29 of 30 and 19 of 20 caught in the default draw, 28 of 30 and 20 of 20 in the second) the first stage of a port gate, a field lookup's ``match_valid`` stuck at 1, and an attribute macro's chip enable stuck at 1, which was argued and not simulated; in the partition (r20: 29 of 30 and 18 of 20, and 30 of 30 and 18 of 20) a way register's enable, a scrub issue's sweep term, an attribute enable and a read enable of one bank. None changes a pin in functional mode
+     - whole sign-offs of e8 and r20, their second draws, and the Verification notes
+   * - Yosys, which sign-off uses to read the RTL, crashes, hangs or drops one port's result path now and then when its ``opt_clean`` pass runs on several threads; the sign-off steps of the Makefile run it on one thread
+     - 7 of 100 reads on several threads, 100 of 100 on one; a sign-off run started without the setting lost its mutant check to a crash (e8, ``--release --seed 2``)
+     - the whole runs of t18 and t19; e8
+   * - DRC runs on samples of windows
+     - 83 of 414 windows at the partition and 442 of 2,209 at the top in the default draw; the second draw ran on e8 (442 windows) and on r20 (83 windows) and passed; the overlap of the draws was not compared
+     - sign-off of r20 and e8
    * - SRAM and PLL views are typical only or estimated
      - every timing, power and drop figure through them is an estimate
      - all runs
    * - The macro's timing views have no arcs for the core-clock links, because ``core_clk`` starts inside the PLL, and the view writer leaves out exceptions with ``-through`` or ``-to``: time the links with the netlist, the parasitics and the func SDC
      - only ``dma_clk`` and ``ref_clk`` arcs in the views
-     - ``make handoff``, t19
+     - ``make handoff``, e8 with r20
 
 What was run
 ------------
@@ -837,37 +836,24 @@ What was run
 
    * - Run
      - Result
-   * - ``make signoff`` on a fresh clone of release 1.1, r16 and t19 (run record Release 1.1)
-     - every level passed sign-off and every check passed: the partition and the top SIGNOFF PASS, scan shift through every chain and the four-state run at both levels, and all seven own checks, ``check-ir`` on sign-off's drop figures among them
-   * - Release run of the partition, r16 (``--release --seed 2``), release 1.1
-     - SIGNOFF PASS. DRC on a second draw of 83 of 414 windows; mutants 26 of 30 and 18 of 20 caught
-   * - Release run of the top, t19 (``--release --seed 2``), release 1.1
-     - SIGNOFF PASS, 30 checks. DRC on a second draw of 442 windows; one mutant survivor, equivalent at the pins
-   * - ``make handoff`` and ``make handoff-check`` on t19 and r16
-     - 31 views read back, every check passes
-   * - ``make budget-readback`` and ``make budget-readback-bad``, the budget SDC from t19 with r16 on r16
-     - both modes pass, least margin 3.4 ps (``desc_data``, setup at SS); both bad copies fail as they must
-   * - Whole sign-off of the partition, r16, in ``make signoff`` on a clean clone of release 1.0
-     - SIGNOFF PASS with 28 checks, as on r15, and SIGNOFF PASS again with ``--release``. DRC ran on 83 of the die's 414 windows, with no marker outside the rules that stock blocks break too
-   * - Whole sign-off of the top, t18, in ``make signoff`` on a clean clone of release 1.0
-     - SIGNOFF OPEN. 29 checks pass, among them DRC on 442 of the die's 2,209 windows with no marker outside the rules that stock blocks break too, LVS, slack, mutants and levels. The drop on VDD and VSS was open, then listed as pending
-   * - Release run of the top, t18 (``--release --seed 2``)
-     - SIGNOFF FAIL, because the open drop rows fail under ``--release``. Every other check passes, DRC on a second draw of 442 windows among them. The mutant check passed with three survivors of its own draw, two of which the bench catches since commit 3fb2bbb
-   * - Whole sign-off of the top, t17
-     - SIGNOFF FAIL. 28 checks pass, among them slack, clocks, electrical, LVS, routing, equivalence and levels. The mutant check stopped on its baseline and the drop is open. DRC passed on 442 of the die's 2,209 windows
-   * - ``make check-flat``, ``check-clocks``, ``check-budgets``, ``check-slvt``, ``check-utilization``, ``check-top-ir`` on t18 with r16, in ``make signoff``
-     - all pass (run record Release 1.0). ``check-ir``, which adds sign-off's drop figures, fails on the sum: 4.276% on VDD and 4.272% on VSS against 3%
-   * - ``make budget-sdc`` on t18 with r16
-     - wrote the budget SDC with the figures given in Partition budgets. A timing session of the partition with that file was run on r15 only, with its version from t17
-   * - ``make signoff`` on a clean clone, r16 and t18 (run record Release 1.0)
-     - not signed off. The partition passes, the top is open on the drop, scan shift through every chain and the four-state run pass at both levels, and the own checks pass but ``check-ir``
-   * - ``make handoff`` and ``make handoff-check`` on t18 and r16
-     - 31 views read back, every check passes
+   * - ``make signoff`` on a fresh clone of release 1.4, r20 and e8 (run record Release 1.4)
+     - the partition SIGNOFF PASS (28 checks); the shipped top 30 checks passed and one failed, the ECO's ``cells_added`` goal; scan shift through every chain at both levels, the four-state run, the eight own checks and the abstract comparison with release 1.2 passed
+   * - Whole sign-off of e8 with the ECO goal's row in ``tb/pending`` (``make signoff-groningen_acl_eco``, with r20's whole sign-off in place)
+     - SIGNOFF OPEN: 31 checks passed, among them DRC on the default draw of 442 windows, LVS, slack, electrical, power (600.5 mW), drop, bench, coverage and mutants (29 of 30, 19 of 20); the goal is open
+   * - The eight own checks on e8 with r20 after that run (``check-flat``, ``check-clocks``, ``check-budgets``, ``check-slvt``, ``check-dont-use``, ``check-ir``, ``check-top-ir``, ``check-utilization``)
+     - all pass: flat setup 19.1 ps and hold 0.2 ps, insertion 488.4 ps, skew across partitions 50.3 ps, least budget margin 24.7 ps, SLVT 7.9%, no barred cell, 1.259% drop over both levels, 60.2% placed
+   * - Release run of the top, e8 (``--release --seed 2``)
+     - SIGNOFF FAIL. 30 checks passed, DRC on a second draw of 442 windows among them. The goal fails, as an open item must under ``--release``, and the mutant check did not run: Yosys crashed reading the RTL, as the run was started without the one-thread setting. Run again alone with the second draw and that setting (``--seed 2 --only mutants``), the mutant check passed: 28 of 30 and 20 of 20 caught
+   * - Release run of the partition, r20 (``--release --seed 2``)
+     - SIGNOFF PASS, 29 checks. DRC on a second draw of 83 windows; mutants 30 of 30 and 18 of 20 caught
+   * - ``make budget-sdc`` on e8 with r20, ``make budget-readback`` and ``make budget-readback-bad`` on r20
+     - the budget SDC renewed; both modes pass, least margin 6.6 ps (``desc_data``, setup at SS); both bad copies fail as they must
+   * - ``make handoff``, ``make handoff-check`` and ``make handoff-check-bad`` on e8 and r20, on the release clone
+     - 31 views read back, every check passes; the three bad copies fail
 
-These were not run on t19 and r16: DRC of the windows beyond the two draws
-at each level, flat timing of shift mode at TT, and the budget read-back on
-sign-off's parasitics or at TT. The scan shift simulation through every chain is part of the
-integration run in CI, and passed in ``make signoff`` on t19 and r16.
-Equivalence passed in the partition's sign-off of r16 and in the top's
-whole run on t19. LVS traced the metal to the pins with the SRAMs and the PLL as
-black boxes, since the kit has no LVS deck.
+These were not run on e8 and r20: DRC of the windows beyond the draws, flat
+timing of shift mode at TT, and the budget read-back on sign-off's
+parasitics or at TT. Equivalence passed in both levels' whole sign-offs.
+LVS traced the metal to the pins with the SRAMs and the PLL as black boxes,
+since the kit has no LVS deck. The run records of earlier releases give
+their own runs.

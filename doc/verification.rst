@@ -271,7 +271,7 @@ row says.
      - Reason
    * - Top
      - ``reset_sync``: the first stage of the port gate of link 3 never cleared by ``core_rst_n``
-     - The gate then releases at the first core edge after ``core_rst_n`` rises instead of the second. The distributed reset keeps the link closed from the first core edge after ``core_rst_n`` falls until the fifth edge after it rises, and before that first edge the gate's second stage, which is still set at once, holds the port closed. No port changes in any cycle.
+     - The gate then releases at the first core edge after ``core_rst_n`` rises instead of the second. The distributed reset keeps the link closed from the first core edge after ``core_rst_n`` falls until the fifth edge after it rises, and before that first edge the gate's second stage, which is still set at once, holds the port closed. No port changes in any cycle. The gate and the core reset synchronizer are both cleared by the join of ``core_rst_n`` with the PLL's lock (``pll_if``), so a loss of lock moves the same edges, and the reasoning holds for it too. The default draw on e8 left this survivor again, on link 3.
    * - Top
      - ``groningen_acl``: ``ref_clk`` inverted at the PLL's reference pin
      - Only the phase of the PLL's reference changes. At the ports this moves the core clock against ``ref_clk`` and moves ``pll_lock`` by one reference cycle (in the ``resets`` run it rose at 195 ns instead of 205 ns after start-up, fell at 5515 ns instead of 5505 ns after the first divider change and rose at 6575 ns instead of 6585 ns after the second). The specification fixes no phase of the two clocks. It now gives the edges at which ``pll_lock`` falls and rises after a divider change, and the ``resets`` run fails on this mutant, whose ``pll_lock`` rises one reference edge early after each divider change (case ``pll_reference_inverted``).
@@ -511,6 +511,43 @@ last column also gives the runs that fail when the macros start from zeros,
 as in the sign-off bench. With all thirteen cases ``make mutant-cases``
 passed. The bench was not run on the netlists, and the top's mutant check was
 not run on the release 1.3 RTL.
+
+Release 1.4: mutant draws on r20 and e8
+---------------------------------------
+
+Sign-off's mutant check ran on release 1.4's RTL at both levels, with the
+default draw in the whole sign-offs of r20 and e8 and with the second draw
+(``--seed 2``) in the partition's release run and in a run of the mutant
+check alone on the shipped top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, draw
+     - Caught
+     - Survivors
+   * - Partition r20, default
+     - 29 of 30, 18 of 20 control
+     - the way register's enable of field 0, ``!init_active`` in ``issue_scrub`` of bank 10, and ``acc_read_enable`` of bank 14, each in the table of section "Release 1.3: SRAM clock gates"
+   * - Partition r20, second
+     - 30 of 30, 18 of 20 control
+     - ``attr_enable`` of bank 11 and ``acc_read_enable`` of bank 14, both in that table
+   * - Top e8, default
+     - 29 of 30, 19 of 20 control
+     - the first stage of the port gate of link 3, and ``match_valid`` stuck at 1 in field 4 of port 3, both in the table of section "Coverage and mutants"
+   * - Top e8, second
+     - 28 of 30, 20 of 20 control
+     - the first stage of the port gate of link 1, as above; the attribute macro's ``ce_in`` stuck at 1 in bank 11 of port 1 (below)
+
+The attribute macro's ``ce_in`` is driven by ``attr_enable``, and the same
+``attr_enable`` is the enable of ``u_attribute_gate``, which clocks the
+macro. With ``ce_in`` stuck at 1 the macro still sees an edge only when the
+gate passes one, and in functional mode the gate passes an edge only when
+``attr_enable`` is high, when ``ce_in`` is 1 anyway. No pin changes in
+functional mode. In test mode the gate passes every edge, and the macro
+then also reads, or writes where ``write`` is high, in cycles in which it
+would not; the specification gives no table contents after scan. This
+survivor was argued from the RTL and not applied as a patch or simulated.
 
 Known weaknesses
 ----------------
