@@ -147,7 +147,66 @@ group had raced on one folder of synthesis stages, passed in turn; the CI
 lanes now run them in turn. Alone on a clean clone of commit 6b4e5ce, with
 an empty HOME, ``.ci/run`` then passed 28 of 28 steps in 25 minutes.
 
-What was not run: the release runs with a second draw (``--release --seed
-2``) at either level; the rows of ``runs/signoff.csv`` come from runs with
+What was not run in the release clone: the release runs with a second
+draw (``--release --seed 2``) at either level (they were run later, below);
+the rows of ``runs/signoff.csv`` come from runs with
 ``--only`` in the development checkout (r20 after its whole sign-off, e8),
 and the release clone's ``record`` checks passed against them.
+
+Later runs on the release's layouts
+-----------------------------------
+
+These ran in the development checkout on the same r20 and e8 (its final
+DEFs are byte for byte the release clone's), after ``tb/pending`` took the
+ECO goal's row. No source or script that the layouts read changed.
+
+The shipped top's whole sign-off, ``make signoff-groningen_acl_eco`` with
+r20's whole sign-off in place (92 minutes), ends open on the goal alone::
+
+    OPEN  goals        5 of 6 items passed, 0 s
+            fail cells_added: 1030 (at most 1018) [open: 1,030 cells added on e8 ...]
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN groningen_acl_eco (not signed off): 31 passed; open: goals; not applicable: antenna, faults
+
+The eight own checks then ran on that run's layout and parasitics, as in
+``make signoff``::
+
+    check-flat: PASS, setup WNS 19.1 ps, hold WNS 0.2 ps over 4 sessions
+    check-clocks: PASS, insertion at most 488.4 ps (limit 650), skew across partitions at most 50.3 ps (limit 120) at 3 corners
+    check-budgets: PASS, every timed port group within its budget, least margin 24.7 ps at func:FF u_port1/desc_ready
+    check-slvt: PASS, SLVT 7.9% of all 170209 cells (limit 32%)
+    check-dont-use: PASS, no barred master in 2 netlists
+    check-ir: PASS, worst core rail 1.259% over 2 levels (limit 3%)
+    check-top-ir: PASS on VDD VSS
+    check-utilization: PASS, reported 60.2% placed against the 62% start target
+
+The release runs with the second draw, each in a folder of its own:
+
+* The partition, ``signoff run signoff/acl_port.toml --release --seed 2``
+  (about 40 minutes): ``SIGNOFF PASS acl_port: 29 passed``. DRC ran on a
+  second draw of 83 of 414 windows, and the mutant check caught 30 of 30
+  and 18 of 20 control mutants.
+* The shipped top, ``signoff run signoff/groningen_acl_eco.toml --release
+  --seed 2`` (about 85 minutes): ``SIGNOFF FAIL groningen_acl_eco (not
+  signed off): 30 passed; failed: mutants, goals``. DRC passed on a second
+  draw of 442 windows. The goal fails, since ``--release`` allows no open
+  item. The mutant check did not run: this run was started by hand without
+  ``YOSYS_MAX_THREADS=1``, which the Makefile exports for sign-off, and
+  Yosys stopped in its ``opt_clean`` pass as it read the RTL (README, Known
+  weaknesses). Run again alone with the setting (``signoff run
+  signoff/groningen_acl_eco.toml --seed 2 --only mutants``), it passed::
+
+    PASS  mutants      3 of 3 items passed, 592 s
+      all 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+      control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+  Its two survivors, the first stage of the port gate of link 1 and the
+  attribute macro's ``ce_in`` stuck at 1 in bank 11 of port 1, are taken up
+  in the verification notes, section "Release 1.4: mutant draws on r20 and
+  e8".
+
+``make budget-readback`` and ``make budget-readback-bad`` passed again on
+r20 with the renewed budget SDC, and ``scripts/analysis/pin_drop.py`` on
+r20's segment currents gave at most 0.306 mV (0.044%) on VDD and 0.345 mV
+(0.049%) on VSS along a partition pin, over every phase of the 1.35 um
+crossing pitch.

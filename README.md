@@ -104,11 +104,15 @@ Known weaknesses:
   more than 40 um away, so the SRAMs lead their registers by less, and r20
   has 813 hold buffers at SRAM inputs where r19 had 307
   (`runs/acl_port_route.rst`, section "Release 1.4").
-- No release run with a second draw (`signoff run ... --release --seed 2`)
-  has completed on a shipped top since release 1.2: on e6 (release 1.3) it
-  had passed 23 checks, none failed, when its session ended, and it was not
-  run on e8. The partition's passed on r19 (30 of 30 mutants, 18 of 20
-  control, DRC on a second draw of 83 windows; `runs/release_1.3.rst`).
+- The release run with a second draw (`signoff run ... --release --seed 2`)
+  cannot pass on the shipped top while the ECO goal stands open, since a
+  release run allows no open item. On e8 it passed 30 checks, DRC on a
+  second draw of 442 windows among them, and failed the goal; its mutant
+  check, lost to a Yosys crash in that run, passed when run alone with the
+  second draw (28 of 30 and 20 of 20). The partition's release run passed
+  on r20 (29 checks, 30 of 30 and 18 of 20 mutants, DRC on a second draw of
+  83 windows; `runs/release_1.4.rst`, section "Later runs on the release's
+  layouts").
 - The bench closes the links in the same time step as a loss of lock, as
   the RTL does without delays; the 0.7 ns within which silicon may see the
   loss only at the next edge is not exercised (`doc/verification.rst`).
@@ -130,7 +134,8 @@ Known weaknesses:
   `opt_clean` pass ran on several threads (7 of 100 reads). On one thread
   100 of 100 reads agreed, so the sign-off steps run with
   `YOSYS_MAX_THREADS=1`; CI still runs a bench step once more when it fails
-  on a crash or a short read alone. No RTL construct was found behind it
+  on a crash or a short read alone. A sign-off run started by hand without
+  that setting lost its mutant check to such a crash (e8, release 1.4). No RTL construct was found behind it
   (`runs/groningen_acl_signoff.rst`).
 - Sign-off's drop analysis gave the partitions no power, with no note, when
   the partition's sign-off report was missing, and also when it came from a
@@ -150,14 +155,21 @@ Known weaknesses:
   run and are kept as patches under `tests/cases/mutants/`. The sixth, a
   read enable of one bank stuck at 1, is equivalent at the pins. That draw
   run again caught 30 of 30 and 19 of 20 (Verification, section "Second
-  draw at the partition").
+  draw at the partition"). On release 1.4 the top's two draws (e8) left
+  four survivors: the first stage of a port gate at two links, a lookup's
+  `match_valid` stuck at 1, and an attribute macro's chip enable stuck at
+  1, which changes nothing in functional mode because the macro's clock
+  gate has the same enable; that last one was argued from the RTL and not
+  simulated. The partition's two draws (r20) left four survivors, all among
+  those argued for release 1.3 (Verification, section "Release 1.4: mutant
+  draws on r20 and e8").
 - The top's hand-off Liberty has no arcs for the core-clock links, because
   `core_clk` starts inside the PLL: time the links with the netlist, the
   parasitics and the func SDC (`doc/integration.rst`).
 - DRC runs on samples of windows at each level: 83 of 414 at the partition
   and 442 of 2,209 at the shipped top, the default draws on r20 and e8
-  (`runs/release_1.4.rst`); a second draw ran on r19, none on r20, e6 or
-  e8, and the overlap of the draws was not compared.
+  (`runs/release_1.4.rst`); a second draw passed on r20 and on e8, and the
+  overlap of the draws was not compared.
 - CI beside `make signoff` runs out of memory: two clean-clone runs next to
   release 1.4's `make signoff` lost steps to the kernel's memory limit
   (`runs/release_1.4.rst`). Alone, CI passed 28 of 28 steps in 25 minutes.
