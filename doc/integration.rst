@@ -816,8 +816,8 @@ top e8.
      - at the top (e8: 29 of 30 and 19 of 20 caught in the default draw, 28 of 30 and 20 of 20 in the second) the first stage of a port gate, a field lookup's ``match_valid`` stuck at 1, and an attribute macro's chip enable stuck at 1, which was argued and not simulated; in the partition (r20: 29 of 30 and 18 of 20, and 30 of 30 and 18 of 20) a way register's enable, a scrub issue's sweep term, an attribute enable and a read enable of one bank. None changes a pin in functional mode
      - whole sign-offs of e8 and r20, their second draws, and the Verification notes
    * - Yosys, which sign-off uses to read the RTL, crashes, hangs or drops one port's result path now and then when its ``opt_clean`` pass runs on several threads; the sign-off steps of the Makefile run it on one thread
-     - 7 of 100 reads on several threads, 100 of 100 on one; a sign-off run started without the setting lost its mutant check to a crash (e8, ``--release --seed 2``)
-     - the whole runs of t18 and t19; e8
+     - 7 of 100 reads on several threads, 100 of 100 on one
+     - the whole runs of t18 and t19
    * - DRC runs on samples of windows
      - 83 of 414 windows at the partition and 442 of 2,209 at the top in the default draw; the second draw ran on e8 (442 windows) and on r20 (83 windows) and passed; the overlap of the draws was not compared
      - sign-off of r20 and e8

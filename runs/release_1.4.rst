@@ -206,7 +206,8 @@ The release runs with the second draw, each in a folder of its own:
   e8".
 
 ``make budget-readback`` and ``make budget-readback-bad`` passed again on
-r20 with the renewed budget SDC, and ``scripts/analysis/pin_drop.py`` on
-r20's segment currents gave at most 0.306 mV (0.044%) on VDD and 0.345 mV
+r20 with the renewed budget SDC, and ``scripts/analysis/pin_drop.py --dir
+build/signoff/acl_port/ir --net VDD --width 0.12 --height 222.75 --pitch
+1.35 --phase 0`` (and ``--net VSS``) on r20's segment currents gave at most 0.306 mV (0.044%) on VDD and 0.345 mV
 (0.049%) on VSS along a partition pin, over every phase of the 1.35 um
 crossing pitch.

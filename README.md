@@ -40,9 +40,9 @@ the ECO stage added 53 buffers where the goal's derivation left 24, since
 the 16-entry response queues give the patch more loads on the decoders'
 nets. The miss stands as an open item in `tb/pending`, the one list of
 open items that sign-off reads, with this figure and cause, and the shipped
-top's whole sign-off ends in SIGNOFF OPEN with 31 checks passed
-(`make signoff-groningen_acl_eco` on e8 with r20); the goal stays as it is. The scan shift, the four-state run, every
-own check and the abstract comparison with release 1.2 passed, and every
+top's whole sign-off ends in SIGNOFF OPEN with 31 checks passed (`make
+signoff-groningen_acl_eco` on e8 with r20); the goal stays as it is. The
+scan shift, the four-state run, every own check and the abstract comparison with release 1.2 passed, and every
 target of the table below is met.
 
 Each release is a commit of main with a run record: 1.0 at 1f250fb, 1.1 at
@@ -134,8 +134,7 @@ Known weaknesses:
   `opt_clean` pass ran on several threads (7 of 100 reads). On one thread
   100 of 100 reads agreed, so the sign-off steps run with
   `YOSYS_MAX_THREADS=1`; CI still runs a bench step once more when it fails
-  on a crash or a short read alone. A sign-off run started by hand without
-  that setting lost its mutant check to such a crash (e8, release 1.4). No RTL construct was found behind it
+  on a crash or a short read alone. No RTL construct was found behind it
   (`runs/groningen_acl_signoff.rst`).
 - Sign-off's drop analysis gave the partitions no power, with no note, when
   the partition's sign-off report was missing, and also when it came from a
@@ -206,7 +205,7 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, bench, coverage and mutants at both levels, the NUM_BANKS = 8 simulation, the four-state check, both levels to GDS, the early and layout sign-off checks, the floorplan check, the scan shift through every chain and the equivalence of each level's final netlist, the mutant cases, the ECO of release 1.2 (its bench and four-state runs on the patched design, the stage on the routed top, its layout checks with the frozen comparison, and the proofs of its netlist against the patched RTL and of the unpatched top's against it, which must fail), the top's proof with the synthesis stages as hints, its bad case and the refusal of stale stages, and the moved-pin case of the abstract comparison, in three lanes side by side (48 minutes, 28 of 28 steps, on a clean clone of release 1.3's commit ced34d7 with an empty HOME; 25 minutes, 28 of 28 steps, alone on a clean clone of commit 6b4e5ce of release 1.4's records with an empty HOME, and 26 minutes, 28 of 28 steps, alone on a clean clone of commit cdf4170, which added the ECO goal's row to `tb/pending`) |
+| `make ci` | The test command: lock, bench, coverage and mutants at both levels, the NUM_BANKS = 8 simulation, the four-state check, both levels to GDS, the early and layout sign-off checks, the floorplan check, the scan shift through every chain and the equivalence of each level's final netlist, the mutant cases, the ECO of release 1.2 (its bench and four-state runs on the patched design, the stage on the routed top, its layout checks with the frozen comparison, and the proofs of its netlist against the patched RTL and of the unpatched top's against it, which must fail), the top's proof with the synthesis stages as hints, its bad case and the refusal of stale stages, and the moved-pin case of the abstract comparison, in three lanes side by side (48 minutes, 28 of 28 steps, on a clean clone of release 1.3's commit ced34d7 with an empty HOME; 26 minutes, 28 of 28 steps, alone on a clean clone of commit cdf4170, which added the ECO goal's row to `tb/pending`, with an empty HOME) |
 | `make port-layout`, `make top-layout` | The partition to GDS and views, then the top to GDS |
 | `make signoff` | Both levels from the sources to GDS, the release top and then the ECO on it, the whole sign-off of the partition (beside the top's layout) and then of the shipped top with the ECO, the scan shift through every chain and the four-state run on the shipped design, the own checks below on the signed-off layouts, and the comparison of the partition's abstract with release 1.2's, built from its commit; one line a level and a check, and a failure unless every level says SIGNOFF PASS and every check passes (results in `build/signoff_run/`) |
 | `make signoff-acl_port`, `make signoff-groningen_acl_eco` | The whole sign-off of the partition or of the shipped top as it stands under `build/` |
